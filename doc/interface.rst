@@ -1,0 +1,282 @@
+Citadelle-LDPC interface
+========================
+
+The block takes one 9,216-bit codeword of 4-bit channel LLRs on the LLR stream, decodes it, and
+returns 8,192 hard decisions and a status word on the decoded stream. Settings and status are
+reached through a register port on its own clock. Both streams are AXI4-Stream and run on ``clk``.
+The register port runs on ``reg_clk``, which is asynchronous to ``clk``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.064 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low
+   * - ``llr_tdata``
+     - in
+     - 64
+     - ``clk``
+     - sixteen channel LLRs
+   * - ``llr_tvalid``, ``llr_tlast``
+     - in
+     - 1
+     - ``clk``
+     - beat valid, last beat of a codeword
+   * - ``llr_tready``
+     - out
+     - 1
+     - ``clk``
+     - beat accepted when high with ``llr_tvalid``
+   * - ``dec_tdata``
+     - out
+     - 64
+     - ``clk``
+     - 64 hard decisions or the status word
+   * - ``dec_tvalid``, ``dec_tlast``
+     - out
+     - 1
+     - ``clk``
+     - beat valid, status beat
+   * - ``dec_tready``
+     - in
+     - 1
+     - ``clk``
+     - receiver ready
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register-port clock, 200 MHz
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - register-port reset, active low
+   * - ``reg_req``, ``reg_write``
+     - in
+     - 1
+     - ``reg_clk``
+     - request, write (1) or read (0)
+   * - ``reg_addr``
+     - in
+     - 8
+     - ``reg_clk``
+     - register address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - read data, valid with ``reg_ack``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - scan shift enable, test mode (both 0 in functional mode)
+   * - ``scan_in``
+     - in
+     - 17
+     -
+     - chain inputs (chains 0 to 15 on ``clk``, chain 16 on ``reg_clk``)
+   * - ``scan_out``
+     - out
+     - 17
+     -
+     - chain outputs
+
+LLR stream
+----------
+
+A codeword is 576 beats. Bits 4j to 4j + 3 of beat b hold the LLR of codeword bit 16b + j, least
+significant bit at bit 4j, for j = 0 to 15. An LLR is a 4-bit two's complement number, and a
+positive value favours a 0. Codeword bits 0 to 8,191 are the information bits and bits 8,192 to
+9,215 the parity bits.
+
+Framing is by ``llr_tlast``. The beats up to and including the first beat with ``llr_tlast`` form
+one codeword:
+
+- If ``llr_tlast`` is on the 576th beat, the codeword is decoded.
+- If it comes earlier, the codeword ends there and is not decoded.
+- If the 576th beat has no ``llr_tlast``, the codeword goes on until a beat with ``llr_tlast``.
+  Beats after the 576th are accepted and dropped, and the codeword is not decoded.
+
+A codeword that is not decoded gets only a status beat, with the length error set. The beat after
+``llr_tlast`` starts the next codeword.
+
+The iteration limit and the stop enable are sampled from the core's copy of ``CONTROL`` in the
+cycle that accepts a codeword's first beat. They hold for that codeword whatever is written later.
+
+``llr_tready`` is low from the cycle after the ``llr_tlast`` beat until the codeword's status beat
+has been accepted on the decoded stream. It is high again in the next cycle, so a sender with data
+waiting starts the next codeword right after the status beat. Gaps in ``llr_tvalid`` delay the
+load and nothing else.
+
+Decoded stream
+--------------
+
+A decoded codeword gives 128 data beats and then one status beat. Bit i of data beat b is the hard
+decision of codeword bit 64b + i (1 where the posterior LLR is negative). Only the status beat has
+``dec_tlast`` set.
+
+.. list-table:: Status word (status beat and ``STATUS``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - converged
+     - the stop rule ended decoding
+   * - 1
+     - limit reached
+     - decoding ran 8 x limit layers without meeting the stop rule
+   * - 2
+     - length error
+     - the codeword was not 576 beats and was not decoded
+   * - 14:8
+     - layers used
+     - layers decoded (0 for a length error, at most 120)
+   * - 19:16
+     - limit
+     - the iteration limit sampled for this codeword
+   * - 20
+     - stop enable
+     - the stop enable sampled for this codeword
+   * - 63:21, 7:3, 15
+     - zero
+     -
+
+A codeword that meets the stop rule after the last allowed layer reports converged, not limit
+reached. With the stop enable at 0, every decoded codeword runs to the limit.
+
+``dec_tready`` may be low at any time. The beat on the port is then held, and no data is lost.
+With ``dec_tready`` high throughout, the data beats leave in 128 consecutive cycles and the
+status beat follows in the next one.
+
+Register port
+-------------
+
+A transfer is a ``reg_clk`` cycle in which ``reg_req`` and ``reg_ack`` are both high. The
+requester holds ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable while ``reg_req`` is high.
+The block raises ``reg_ack`` for one cycle, in the cycle after it first sees ``reg_req`` high, so
+a transfer takes two cycles. ``reg_rdata`` is valid in the ``reg_ack`` cycle and is 0 for a
+write. The requester may keep ``reg_req`` high to start the next transfer, which is then
+acknowledged two cycles after the previous one. Every request is acknowledged.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - read only
+     - 0x4C445043
+     - block identifier
+   * - 0x01
+     - ``CONTROL``
+     - read and write
+     - 0x00000014
+     - bits 3:0 iteration limit, bit 4 stop enable, other bits read 0
+   * - 0x02
+     - ``STATUS``
+     - read only
+     - 0
+     - bits 31:0 of the last status word sent on the decoded stream
+   * - 0x03
+     - ``COUNT``
+     - read only
+     - 0
+     - bits 15:0 status beats sent since the core's reset, wrapping; other bits read 0
+
+Other addresses read 0 and ignore writes. Writes to read-only registers are ignored.
+
+The iteration limit is 1 to 15. A write of 0 to the limit field stores 1, and a read then returns
+1. The bits above bit 4 of a ``CONTROL`` write are ignored.
+
+``CONTROL`` is copied to the core by a handshake after each write. A codeword samples the copy at
+its first beat, so a write reaches the next codeword whose first beat is accepted at least
+12 ``clk`` cycles plus 3 ``reg_clk`` cycles after the write's acknowledge. A write closer to that
+beat may reach either that codeword or the next one, and the codeword's status word tells which
+settings it used.
+
+``STATUS`` and ``COUNT`` are updated together after each status beat. They change in the same
+``reg_clk`` cycle, at most 3 ``reg_clk`` cycles plus 6 ``clk`` cycles after the status beat is
+accepted. A read in that window returns either the old pair or the new one, never a mix.
+
+Resets
+------
+
+Each clock domain has its own reset. A reset is asserted asynchronously and released in step with
+its clock, two cycles after the pin rises. ``llr_tready``, ``dec_tvalid`` and ``reg_ack`` fall in
+the cycle in which their domain's reset pin falls, so no transfer is accepted while the logic
+behind the port is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``rst_n`` asserted
+     - The codeword being loaded, decoded or sent is lost. Both streams stop at once.
+       The core's copy of ``CONTROL`` returns to limit 4 and stop enable 1. The register port
+       still answers. ``STATUS`` and ``COUNT`` read 0 while ``rst_n`` is asserted.
+   * - ``rst_n`` released
+     - The register port sends ``CONTROL`` to the core again. ``llr_tready`` rises and the first
+       beat may be accepted in the first cycle after the reset ends. A codeword cut by the reset
+       is not resumed, so the sender starts again with a new first beat.
+   * - ``reg_rst_n`` asserted
+     - ``CONTROL`` returns to 0x14, ``STATUS`` and ``COUNT`` read 0, and ``reg_ack`` is low.
+       The core goes on with the codeword in progress, with the settings that it sampled,
+       and its copy of ``CONTROL`` keeps its value.
+   * - ``reg_rst_n`` released
+     - ``CONTROL`` (0x14) is sent to the core again. A request may be made in the first cycle
+       after the reset ends. ``STATUS`` and ``COUNT`` show the next status beat after it.
+
+A request that is pending on the register port when ``reg_rst_n`` falls is not acknowledged, and
+the requester must make it again.
+
+Throughput
+----------
+
+With no stalls on either stream, a decoded codeword takes (L - 1) x 168 + 1,063 cycles from its
+first beat to its status beat, both included, where L is the number of layers used. At the
+default limit of four iterations that is at most 6,271 cycles. A layer takes 168 cycles and an
+iteration 1,344.
+
+Scan
+----
+
+In functional mode ``scan_en`` and ``test_mode`` are 0. In shift mode both are 1, both clocks
+run at 100 MHz, and each chain shifts one bit per clock from ``scan_in[i]`` to ``scan_out[i]``.
+Chains 0 to 15 are clocked by ``clk`` and chain 16 by ``reg_clk``. The flip-flops of the chains
+keep QN only, so each chain inverts its data between flip-flops. ``test_mode`` bypasses the reset
+synchronisers, so both resets act directly on the pins. Synchroniser flip-flops and the SRAMs are
+not on any chain.

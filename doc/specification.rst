@@ -1,0 +1,334 @@
+Citadelle-LDPC specification
+============================
+
+Citadelle-LDPC is the soft-decision LDPC decoder engine of an SSD controller. It decodes one
+9,216-bit codeword at a time with 128 bit-serial check lanes, using the layered offset min-sum
+schedule with a syndrome-based early stop, as described in A Review of Hardware Implementation
+Challenges for LDPC Decoders in 5G Devices (Strategies, parts 1 and 2: parallel and pipelined
+architectures, and algorithm and arithmetic optimisations). It is one flat block,
+``citadelle_ldpc``, on ASAP7, closed at 1.064 GHz (940 ps) at the SS corner (0.63 V, 100 C).
+Its ports and registers are specified in the Citadelle-LDPC interface document.
+
+The frozen architecture used six 256x128 SRAMs. That shape is withdrawn from the qualified memory
+release, so each one is a pair of fakeram_256x64 at the same depth. The low macro of a pair holds
+bits 0 to 63 of a 128-bit plane and the high macro bits 64 to 127. No cycle count changes.
+
+Code
+----
+
+The code is our own quasi-cyclic code with 128-bit circulants. Its base matrix has 72 columns
+(64 information and 8 parity) and 8 layers of 128 rows. Every column has weight 3 and every layer
+27 circulants, so the matrix holds 216 circulants and the rate is 64/72 = 8/9. The payload is
+8,192 bits (1 KB).
+
+The base matrix is one table in the RTL package ``citadelle_code_pkg``. For each layer m and slot
+k (0 to 26) it gives the column c and the shift s of the circulant. Row r of that circulant checks
+codeword bit 128c + ((r + s) mod 128), and lane r handles row r of every layer. The table also
+gives each column's posterior bank and its place in the bank. The construction script in model/
+writes the table and the reference model reads it back, so the table has one source.
+
+The script chooses shifts with no 4-cycle and a parity part (columns 64 to 71) of full rank, so a
+systematic encoder exists. It orders each layer's columns and assigns the banks so that the
+schedule rules below hold in every cycle. Its check mode reads any table back and fails on the
+first broken rule.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - channel LLR
+     - 4-bit two's complement, positive favours 0
+   * - posterior P
+     - 6-bit two's complement, loaded as the sign-extended LLR
+   * - check message R
+     - sign and 4-bit magnitude
+   * - Q = P - R
+     - 6-bit two's complement, saturated
+   * - offset
+     - 1
+
+The hard decision of a bit is the sign of its posterior.
+
+Lane arithmetic
+---------------
+
+Each layer is processed in two phases. Phase 1 reads the layer's 27 columns, and phase 2 writes
+them back. Phase 2 of a layer overlaps phase 1 of the next ones.
+
+Phase 1, for edge k of row r:
+
+- Q = sat6(P - R_old), where R_old is the message that the row sent to this edge in the previous
+  iteration. In the first iteration R_old is zero and no record is read.
+- The edge sign is Q < 0. The magnitude |Q| is saturated to 15 for the search.
+- The search runs in slot order from min1 = min2 = 15 and index 0. If |Q| < min1, min2 takes min1,
+  min1 takes |Q| and the index takes k. Else if |Q| < min2, min2 takes |Q|.
+- The row parity collects the sign of P.
+
+At the end of phase 1 the row's record is formed. It holds the offset magnitudes
+min1' = max(min1 - 1, 0) and min2' = max(min2 - 1, 0), the index, and for each edge the message
+sign, which is the product of all 27 edge signs times the edge's own sign. The message to edge k is
+that sign with magnitude min2' at the index and min1' elsewhere. R_old and R_new use this same
+formula, so a record stores exactly the message that was sent.
+
+Phase 2, for edge k:
+
+- P_new = sat6(Q + R_new), written back to the column.
+- The edge flipped if the sign of P_new differs from the sign of P as read in phase 1. This equals
+  the sign of Q + R_old even when Q saturated.
+
+A layer is clean when the parity of every row is even and no edge flipped.
+
+Stop rule
+---------
+
+Layers run in order 0 to 7 and again from 0. The iteration limit (1 to 15) and the stop enable are
+sampled at the codeword's first beat. After layer m of the codeword (m counted from 0):
+
+- If the stop enable is set, m is at least 7 and layers m - 7 to m were all clean, decoding stops
+  with L = m + 1 layers and the codeword is reported converged.
+- Otherwise, if m + 1 = 8 x limit, decoding stops with L = 8 x limit and limit reached.
+
+When layers m - 7 to m are clean, each of them checked the final hard decisions, because no later
+write-back changed a sign. The decisions sent are then exactly the vector that passed every check.
+On a stop, the reads and writes of the layers that have already started are aborted, so the
+posterior holds the result of layers 0 to m.
+
+Schedule
+--------
+
+A slot is the six cycles in which one column's planes are read, least significant first. A layer
+reads 27 columns in 162 cycles. We start a layer every T = 168 cycles, which is 27 slots and one
+idle slot. Cycles below count from a layer's first posterior read, and an access at cycle t is one
+that the SRAM samples at the end of cycle t.
+
+.. list-table:: Posterior accesses of a layer
+   :header-rows: 1
+
+   * - Access
+     - Cycle
+   * - read of plane p of slot k
+     - 6k + p
+   * - plane in the lane register
+     - 6k + p + 4 at the latest
+   * - write of plane p of slot k
+     - D + 6k + p, with D = 186
+
+The write-back delay D comes from the lane. The last plane is read at 161 and reaches the lane at
+165. The lane needs the whole layer's minima before phase 2, and phase 2 passes each column through
+the layer FIFO, the serial adder, the saturation and the write path, which adds 21 cycles. We add
+one stated pipeline register so that D = 186 is a whole number of slots (31).
+
+So the read of slot k of layer m + 1 meets the write of slot k - 3 of layer m, and slots 0 and 1 of
+layer m + 2 meet slots 25 and 26 of layer m. The construction script makes the following hold in
+every cycle of the cyclic schedule:
+
+1. A column is read no earlier than the cycle in which the previous layer that holds it writes it
+   back. In that same cycle the bypass serves the read from the write register, and the bank only
+   writes. Some shared columns sit at exactly that distance, so the bypass is part of the function.
+2. A read and a write in one cycle go to different banks, unless the bypass serves the read.
+3. Check-record and layer FIFO accesses never collide on one SRAM pair.
+4. Loading and decoding never share an SRAM.
+
+.. list-table:: Layer FIFO and check-record accesses of a layer
+   :header-rows: 1
+
+   * - Access
+     - Cycle
+   * - FIFO write of plane q of slot k
+     - 6k + q + 11
+   * - FIFO read of plane q of slot k
+     - 6k + q + 174
+   * - record head plane reads (iterations after the first)
+     - -19 to -1, skipping the third and fourth cycle of each slot
+   * - record sign read of slot k
+     - 6k + 1
+   * - record head plane write i
+     - 6i + 172
+   * - record sign write of slot k
+     - 6k + 183
+
+Record writes use only the third and fourth cycle of a slot and reads never do, so the layer two
+back never meets the current one on the record pair. The FIFO of a layer's parity is written by
+phase 1 in cycles 11 to 172 and read by phase 2 in cycles 174 to 335, before the layer two later
+writes it from cycle 347.
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Formula
+     - Value
+     - Target
+   * - layer
+     - T
+     - 168 cycles
+     - at most 180
+   * - iteration
+     - 8 T
+     - 1,344 cycles
+     - at most 1,440
+   * - load
+     - 576 beats, first read 9 cycles after the last beat
+     - 584 cycles
+     -
+   * - decode of L layers
+     - (L - 1) T + D + 162
+     - 5,556 cycles for L = 32
+     -
+   * - unload
+     - status beat 131 cycles after the last write
+     - 131 cycles
+     -
+   * - codeword at four iterations
+     - (L - 1) T + 1,063, L = 32
+     - 6,271 cycles
+     - at most 6,500
+
+Decoding starts once the loader's last plane is written. The loader writes the high half of column
+71 in the seven cycles after the last beat, so the first read of layer 0 comes 9 cycles after that
+beat. The output unit owns the banks from the last write on. It reads the 64 sign planes of the
+information columns and sends each as two beats, so the status beat follows the last write by
+131 cycles. A codeword counts from its first beat to its status beat, both included.
+
+With 64 lanes every circulant would take two passes and every layer 336 cycles, so 128 lanes are
+the only accepted lane count that meets the codeword target.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``citadelle_llr_loader``
+     - stream slave, transposes 16 LLRs a beat into bit planes, writes 6 planes per half column
+   * - ``citadelle_posterior``
+     - two banks of an SRAM pair, column select, bypass, read and write address registers
+   * - ``citadelle_rotator``
+     - 128-way one-bit cyclic shift in two pipeline stages, used for the read (by s) and the
+       write-back (by -s)
+   * - ``citadelle_lane_group``
+     - 8 lanes, their copy of the sequencer strobes and their clock gate (16 groups)
+   * - ``citadelle_lane``
+     - one check row: serial subtract, turnaround, two-minimum search, serial add, saturation,
+       flip and parity
+   * - ``citadelle_layer_fifo``
+     - Q planes in lane order, ping pair for even layers, pong pair for odd layers
+   * - ``citadelle_check_records``
+     - records in lane order, even-layer pair and odd-layer pair
+   * - ``citadelle_sequencer``
+     - base-matrix table, layer order, slot and plane counters, limit, stop rule, status
+   * - ``citadelle_output``
+     - reads the sign planes, stream master, status beat
+   * - ``citadelle_registers``
+     - register port and register file on ``reg_clk``
+   * - ``citadelle_cdc``
+     - handshakes between ``reg_clk`` and ``clk``
+   * - wrappers
+     - ``citadelle_sram`` (the only file naming fakeram_256x64), ``citadelle_clock_gate``,
+       ``citadelle_sync``, ``citadelle_reset_sync``
+
+Memories
+--------
+
+All twelve SRAMs are fakeram_256x64: 16.72 x 42.0 um, pins on one edge on M4, read data one cycle
+after the access and undefined when the SRAM is not enabled, no write mask. The kit's Verilog
+model ORs each write into the old word and fills the array with X on an unknown address, so the
+project keeps its own model of the macro, in which a write replaces the word. The wrapper
+registers enable, write, address and data, and holds the enable low in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - SRAMs
+     - Address
+     - Used
+   * - posterior bank 0 and 1
+     - 2 pairs
+     - 6 x (column's place in its bank) + plane, 36 columns a bank
+     - 216 of 256
+   * - check records even and odd
+     - 2 pairs
+     - 40 x (layer / 2) + plane: min1' 0 to 3, min2' 4 to 7, index 8 to 12, sign of slot k 13 + k
+     - 160 of 256
+   * - layer FIFO ping and pong
+     - 2 pairs
+     - 6 x slot + plane: Q sign first, then Q bits 0 to 4
+     - 162 of 256
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+   * - core
+     - ``clk``
+     - 940 ps
+     - 10 ns
+   * - register port
+     - ``reg_clk``
+     - 5.0 ns, asynchronous to ``clk``
+     - 10 ns
+
+Uncertainty is 28 ps for setup and 8 ps for hold in both modes. Setup is timed at SS (0.63 V,
+100 C) and hold at every corner, with 5% on-chip variation. In ``func`` both ``scan_en`` and
+``test_mode`` are 0, and in ``shift`` both are 1.
+
+Each domain has its own active-low reset, asserted asynchronously and released through
+``citadelle_reset_sync``. All other flip-flops use the synchronised reset synchronously, because
+ASAP7 scan flip-flops have no reset pin. In ``test_mode`` the synchroniser is bypassed. Every
+clock-gate enable is ORed with its domain's reset, so the synchronous reset reaches gated
+flip-flops. Flip-flops behind port handshakes are on the ungated clock. ``llr_tready``,
+``dec_tvalid`` and ``reg_ack`` are ANDed with the synchroniser's output, which falls with the reset
+pin. Register values cross between the domains by request and acknowledge handshakes through
+``citadelle_sync``.
+
+Scan has 16 chains on ``clk`` and one on ``reg_clk``, built from SDFH flip-flops (QN only, so the
+chains invert). Flip-flops are swapped and chains stitched by location after placement. The
+synchronisers and the SRAMs are not on chains. Clock gates are the ICG cell through the wrapper:
+16 lane-group gates and one each for the loader, the output unit and the records, with the test
+enable on ``scan_en``.
+
+Floorplan
+---------
+
+The block is an L shape: a bounding box 1.2 wide to 1 tall with the north-east corner notched by
+35% of the width and 40% of the height for the hard-decision decoder. The notch carries full
+placement and routing blockages.
+
+- The posterior SRAMs form a hub of 2 x 2 whose pins face a central channel at least 22 um wide,
+  which holds the column select, the bypass, both rotators and the write register. The sequencer
+  sits at the channel's north end.
+- Lanes 0 to 63 take the western part and the upper arm, lanes 64 to 127 the lower arm east of the
+  hub, with equal placeable area.
+- The four low FIFO and record SRAMs line the western half: two on the north edge of the upper arm
+  (pins south) and two upright on the west edge (pins east). The four high ones: two upright on the
+  east edge of the lower arm (pins west) and two on the south edge east of the decoded pins (pins
+  north).
+- SRAMs keep 2 um halos, at least 10 um between facing SRAMs, and 10 um from every port group.
+- The LLR stream sits on the notch's east-facing inner wall, the decoded stream on the south edge,
+  ``clk`` and ``rst_n`` at the south centre, and the register port, ``reg_clk``, ``reg_rst_n`` and
+  the test pins on the west edge.
+
+Signals use M1 to M7. M8 and M9 carry power only.
+
+Power
+-----
+
+One supply pair, VDD and VSS: M1 and M2 rails, M5 and M6 straps that also cross every SRAM to
+reach its M4 pins, M7 straps, and M8 and M9 straps that carry the block pins. Static IR drop must
+stay within 3% per rail at 3 mW per SRAM, fed over the M9 pins.
