@@ -1,0 +1,320 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+import time
+from dataclasses import dataclass
+from pathlib import Path
+
+import numpy as np
+
+import sv_package
+from citadelle_model import Code
+
+DEFAULT_SEED = 11
+CASES = sv_package.REPOSITORY / "tests" / "cases"
+COMMAND = "model/gen_vectors.py"
+
+
+@dataclass
+class Codeword:
+    name: str
+    llr_beats: list                 # (tlast, tdata)
+    limit: int
+    stop_enable: int
+    ebn0: float = None
+    result: object = None
+    length_error: bool = False
+    bit_errors: int = None
+
+
+@dataclass
+class Target:
+    name: str
+    ebn0: float
+    limit: int
+    stop_enable: int
+    accept: object                  # predicate on the model result
+    notes: str = ""
+
+
+class Generator:
+    def __init__(self, seed):
+        self.code = Code()
+        self.seed = seed
+        self.rate = self.code.info_bits / self.code.bits
+        self.const = self.code.const
+
+    # STREAMS
+
+    def llr_beats(self, llr, beats=None, tlast_beat=None):
+        width = self.const["LLR_WIDTH"]
+        per_beat = 64 // width
+        total = self.const["LLR_BEATS"] if beats is None else beats
+        last = total - 1 if tlast_beat is None else tlast_beat
+        values = np.asarray(llr, dtype=np.int64) & ((1 << width) - 1)
+        out = []
+        for b in range(total):
+            data = 0
+            for j, v in enumerate(values[per_beat * b:per_beat * (b + 1)]):
+                data |= int(v) << (width * j)
+            out.append((int(b == last), data))
+        return out
+
+    def output_beats(self, word):
+        beats = []
+        if not word.length_error:
+            hard = word.result.hard
+            for b in range(self.const["OUTPUT_BEATS"]):
+                bits = hard[64 * b:64 * (b + 1)]
+                beats.append((0, int(sum(int(bit) << i for i, bit in enumerate(bits)))))
+        status = self.code.status_word(word.result, word.limit, word.stop_enable, word.length_error)
+        beats.append((1, status))
+        return beats
+
+    def meta(self, word):
+        cycles = 0 if word.length_error else self.code.codeword_cycles(word.result.layers)
+        data_beats = 0 if word.length_error else self.const["OUTPUT_BEATS"]
+        return cycles | word.limit << 16 | word.stop_enable << 20 | data_beats << 24
+
+    # CODEWORDS
+
+    def random_codeword(self, target, set_index, position):
+        for attempt in range(400):
+            rng = np.random.default_rng([self.seed, set_index, position, attempt])
+            info = rng.integers(0, 2, self.code.info_bits, dtype=np.uint8)
+            word = self.code.encode(info)
+            llr = self.code.channel(word, self.code.sigma_for(target.ebn0, self.rate), rng)
+            result = self.code.decode(llr, target.limit, target.stop_enable)
+            if target.accept(result):
+                errors = int(np.count_nonzero(result.hard != info))
+                return Codeword(target.name, self.llr_beats(llr), target.limit, target.stop_enable,
+                                target.ebn0, result, bit_errors=errors)
+        raise RuntimeError(f"no codeword found for {target.name} at {target.ebn0} dB")
+
+    def garbage_codeword(self, name, set_index, position, beats, tlast_beat, limit, stop_enable):
+        rng = np.random.default_rng([self.seed, set_index, position])
+        width = self.const["LLR_WIDTH"]
+        llr = rng.integers(-(1 << (width - 1)), 1 << (width - 1), beats * (64 // width))
+        return Codeword(name, self.llr_beats(llr, beats, tlast_beat), limit, stop_enable, length_error=True)
+
+    def pattern_codeword(self):
+        i = np.arange(self.code.bits)
+        llr = (i * 7 + i // 16) % 15 - 7
+        result = self.code.decode(llr, 1, 1)
+        return Codeword("pattern", self.llr_beats(llr), 1, 1, result=result)
+
+
+def converged(low, high):
+    return lambda r: r.converged and low <= r.layers <= high
+
+
+def limit_reached(r):
+    return r.limit_reached and not r.converged
+
+
+def sets(generator):
+    """Codewords of every set, in stream order."""
+    out = {}
+    workload = [
+        Target("clean", 11.0, 4, 1, converged(8, 8)),
+        Target("early", 8.0, 4, 1, converged(9, 16)),
+        Target("limit", 4.0, 4, 1, limit_reached),
+        Target("middle", 6.0, 4, 1, converged(17, 24)),
+        Target("late", 4.8, 4, 1, converged(25, 31)),
+        Target("limit", 4.2, 4, 1, limit_reached),
+        Target("early", 7.0, 4, 1, converged(9, 16)),
+        Target("middle", 5.5, 4, 1, converged(17, 24)),
+    ]
+    out["workload"] = [generator.random_codeword(t, 0, n) for n, t in enumerate(workload)]
+
+    short = [
+        Target("clean", 11.0, 4, 1, converged(8, 8)),
+        Target("early", 8.0, 4, 1, converged(9, 16)),
+        Target("clean", 11.0, 4, 1, converged(8, 8)),
+    ]
+    out["short"] = [generator.random_codeword(t, 1, n) for n, t in enumerate(short)]
+
+    limits = [
+        Target("limit 1", 8.0, 1, 1, lambda r: r.limit_reached and r.layers == 8),
+        Target("no stop", 8.0, 15, 0, lambda r: r.limit_reached and r.layers == 120),
+        Target("limit 15", 4.2, 15, 1, converged(33, 119)),
+    ]
+    out["limits"] = [generator.random_codeword(t, 2, n) for n, t in enumerate(limits)]
+
+    beats = generator.const["LLR_BEATS"]
+    out["malformed"] = [
+        generator.garbage_codeword("short frame", 3, 0, 100, 99, 4, 1),
+        generator.garbage_codeword("long frame", 3, 1, beats + 24, beats + 23, 4, 1),
+        generator.random_codeword(Target("early", 8.0, 4, 1, converged(9, 16)), 3, 2),
+    ]
+
+    out["pattern"] = [generator.pattern_codeword()]
+    return out
+
+
+def hex_lines(beats):
+    return "".join(f"{tlast << 64 | data:017x}\n" for tlast, data in beats)
+
+
+def readme_text(command, summary):
+    rows = []
+    for name, words in summary.items():
+        for n, word in enumerate(words):
+            if word.length_error:
+                outcome = ("length error", "-", "0")
+            else:
+                r = word.result
+                state = "converged" if r.converged else "limit reached"
+                outcome = (state, str(r.layers), str(word.code_cycles))
+            ebn0 = "-" if word.ebn0 is None else f"{word.ebn0:.1f}"
+            rows.append((name, str(n), word.name, ebn0, str(word.limit), str(word.stop_enable)) + outcome)
+    header = ("Set", "Codeword", "Kind", "Eb/N0 (dB)", "Limit", "Stop", "Outcome", "L", "Cycles")
+    widths = [max(len(row[i]) for row in rows + [header]) for i in range(len(header))]
+    rule = "  ".join("=" * w for w in widths)
+    lines = [rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(v.ljust(w) for v, w in zip(row, widths)).rstrip() for row in rows]
+    lines.append(rule)
+    table = "\n".join(lines)
+    return f"""Test vectors
+============
+
+The files in this folder are generated by ``{command}`` from the code table and
+constants in ``rtl/``, and must be regenerated whenever either changes. The testbench reads the
+hex files with ``$readmemh``. ``bad_code_pkg.sv`` is generated by
+``model/construct_code.py --bad tests/cases/bad_code_pkg.sv`` and must fail
+``model/construct_code.py --check``.
+
+Every set ``SET`` has four files:
+
+- ``SET.llr.hex`` holds one LLR stream beat per line in 17 hex digits. Bit 64 is ``llr_tlast`` and
+  bits 63 to 0 are ``llr_tdata``. The codewords of the set follow each other.
+- ``SET.out.hex`` holds the expected decoded stream in the same form, with bit 64 as ``dec_tlast``.
+  A decoded codeword gives 128 data beats and its status beat, and a codeword with a length error
+  gives its status beat only.
+- ``SET.meta.hex`` holds one line per codeword in 8 hex digits. Bits 15 to 0 are the expected
+  codeword cycles without stalls (0 for a length error), bits 19 to 16 the iteration limit and
+  bit 20 the stop enable to program before the codeword, and bits 31 to 24 the number of data beats.
+- ``SET.count.hex`` holds the number of codewords in the set.
+
+Channel LLRs come from BPSK over AWGN at the Eb/N0 given below, quantised with 8 LLR steps per unit
+of amplitude and clipped to -8 to 7. The ``malformed`` set ends its first codeword on beat 100 and
+its second on beat 600. The ``pattern`` codeword is not encoded: the LLR of bit i is
+((7 i + i / 16) mod 15) - 7, so a wrong nibble or plane order in the loader changes its output.
+
+{table}
+"""
+
+
+def read_hex(path, digits):
+    lines = [line.strip() for line in Path(path).read_text().splitlines() if line.strip()]
+    for line in lines:
+        if len(line) != digits or any(ch not in "0123456789abcdefABCDEF" for ch in line):
+            raise ValueError(f"{path}: bad line '{line}'")
+    return [int(line, 16) for line in lines]
+
+
+def check_vectors(folder):
+    """Re-frame every LLR stream, decode it with the model and compare with the stored files."""
+    generator = Generator(DEFAULT_SEED)
+    const = generator.const
+    width = const["LLR_WIDTH"]
+    per_beat = 64 // width
+    faults = 0
+    for name in ("workload", "short", "limits", "malformed", "pattern"):
+        try:
+            stream = read_hex(Path(folder) / f"{name}.llr.hex", 17)
+            decoded = read_hex(Path(folder) / f"{name}.out.hex", 17)
+            meta = read_hex(Path(folder) / f"{name}.meta.hex", 8)
+            count = read_hex(Path(folder) / f"{name}.count.hex", 8)
+        except (OSError, ValueError) as error:
+            print(f"FAIL {name}: {error}")
+            faults += 1
+            continue
+
+        frames, current = [], []
+        for beat in stream:
+            current.append(beat)
+            if beat >> 64:
+                frames.append(current)
+                current = []
+        problems = []
+        if current:
+            problems.append("stream ends without tlast")
+        if count != [len(frames)] or len(meta) != len(frames):
+            problems.append(f"{len(frames)} frames, count file {count}, {len(meta)} meta lines")
+
+        expected = []
+        for position, (frame, word_meta) in enumerate(zip(frames, meta)):
+            limit, stop_enable = word_meta >> 16 & 0xF, word_meta >> 20 & 1
+            word = Codeword(name, frame, limit, stop_enable)
+            if len(frame) == const["LLR_BEATS"]:
+                values = [(beat >> (width * j)) & ((1 << width) - 1) for beat in frame for j in range(per_beat)]
+                llr = np.array([v - (1 << width) if v >> (width - 1) else v for v in values])
+                word.result = generator.code.decode(llr, limit, stop_enable)
+            else:
+                word.length_error = True
+            if generator.meta(word) != word_meta:
+                problems.append(f"codeword {position}: meta {word_meta:08x}, model gives {generator.meta(word):08x}")
+            expected += [tlast << 64 | data for tlast, data in generator.output_beats(word)]
+        if expected != decoded:
+            first = next((i for i, (a, b) in enumerate(zip(expected, decoded)) if a != b),
+                         min(len(expected), len(decoded)))
+            problems.append(f"decoded stream differs from the model from beat {first} "
+                            f"({len(decoded)} beats stored, {len(expected)} expected)")
+        for problem in problems:
+            print(f"FAIL {name}: {problem}")
+        if not problems:
+            print(f"PASS {name}: {len(frames)} codewords, {len(decoded)} decoded beats match the model")
+        faults += len(problems)
+    return 1 if faults else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--seed", type=int, default=DEFAULT_SEED)
+    parser.add_argument("--output", default=str(CASES))
+    parser.add_argument("--check", metavar="FOLDER", help="check stored vectors against the model")
+    args = parser.parse_args()
+    if args.check:
+        return check_vectors(args.check)
+    started = time.time()
+
+    generator = Generator(args.seed)
+    out = Path(args.output)
+    out.mkdir(parents=True, exist_ok=True)
+    summary = sets(generator)
+    total = 0
+    for name, words in summary.items():
+        llr, decoded, meta = [], [], []
+        for word in words:
+            llr += word.llr_beats
+            decoded += generator.output_beats(word)
+            meta.append(generator.meta(word))
+            word.code_cycles = meta[-1] & 0xFFFF
+        files = {
+            f"{name}.llr.hex": hex_lines(llr),
+            f"{name}.out.hex": hex_lines(decoded),
+            f"{name}.meta.hex": "".join(f"{m:08x}\n" for m in meta),
+            f"{name}.count.hex": f"{len(words):08x}\n",
+        }
+        for file_name, text in files.items():
+            (out / file_name).write_text(text)
+            total += len(text)
+
+        for n, word in enumerate(words):
+            if word.length_error:
+                print(f"{name:9s} {n}  {word.name:12s} length error, {len(word.llr_beats)} beats")
+            else:
+                r = word.result
+                print(f"{name:9s} {n}  {word.name:12s} L {r.layers:3d}  converged {int(r.converged)}  "
+                      f"limit reached {int(r.limit_reached)}  cycles {word.code_cycles}  "
+                      f"bit errors {'-' if word.bit_errors is None else word.bit_errors}")
+
+    command = COMMAND + ("" if args.seed == DEFAULT_SEED else f" --seed {args.seed}")
+    (out / "README.rst").write_text(readme_text(command, summary))
+    print(f"wrote {total / 1e6:.2f} MB of vectors to {out} in {time.time() - started:.1f} s")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
