@@ -221,15 +221,17 @@ Other addresses read 0 and ignore writes. Writes to read-only registers are igno
 The iteration limit is 1 to 15. A write of 0 to the limit field stores 1, and a read then returns
 1. The bits above bit 4 of a ``CONTROL`` write are ignored.
 
-``CONTROL`` is copied to the core by a handshake after each write. A codeword samples the copy at
-its first beat, so a write reaches the next codeword whose first beat is accepted at least
-12 ``clk`` cycles plus 3 ``reg_clk`` cycles after the write's acknowledge. A write closer to that
-beat may reach either that codeword or the next one, and the codeword's status word tells which
-settings it used.
+``CONTROL`` is copied to the core by a four-phase handshake after each write that changes it.
+The core's copy takes the new value at most 10 ``reg_clk`` cycles after the write's acknowledge,
+and a codeword whose first beat is accepted after that uses it. A write closer to a first beat may
+reach either that codeword or the next one, and the codeword's status word tells which settings it
+used.
 
-``STATUS`` and ``COUNT`` are updated together after each status beat. They change in the same
-``reg_clk`` cycle, at most 3 ``reg_clk`` cycles plus 6 ``clk`` cycles after the status beat is
-accepted. A read in that window returns either the old pair or the new one, never a mix.
+``STATUS`` and ``COUNT`` are updated together, in one ``reg_clk`` cycle, at most 10 ``reg_clk``
+cycles after a status beat is accepted. A read in that window returns either the old pair or the
+new one, never a mix. When status beats follow each other faster than that, as with a run of
+short malformed codewords, only the latest pair is sent. ``COUNT`` then moves by more than one, and
+the skipped status words are not shown.
 
 Resets
 ------
