@@ -1,0 +1,88 @@
+# TECHNOLOGY
+set top_module citadelle_ldpc
+set macro_master fakeram_256x64
+set withdrawn_macro fakeram_256x128
+set site_name asap7sc7p5t
+set cell_flavours {R L SL}                       ;# LEF suffixes of RVT, LVT and SLVT
+set timing_libraries {RVT LVT SLVT}
+set timing_corner SS
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# FLOORPLAN
+# The die is a box of aspect_ratio (width over height) with the north-east corner notched.
+# Its size follows from the netlist unless die_size gives width and height in microns.
+set die_size {}
+set aspect_ratio 1.2
+set notch_width_share 0.35
+set notch_height_share 0.40
+set core_margin 1.08
+set starting_utilisation 0.50                    ;# cells over core less macros and halos
+set utilisation_tolerance 0.02
+
+# PINS
+set pin_pitch 0.4
+set pin_edge_margin 5.0
+set pin_group_gap 2.0
+set horizontal_pin_layers {M4 M6}                ;# west edge and notch wall
+set vertical_pin_layers {M5 M7}                  ;# south edge
+
+# MACROS
+set macro_halo 2.0
+set macro_spacing 10.0                           ;# between facing macros, for hold buffers
+set macro_pair_gap 4.0                           ;# between edge macros that meet pinless sides
+set port_keepout 10.0
+set hub_channel 24.0
+set hub_south_clearance 30.0                     ;# room for the output unit under the hub
+
+# Each macro is found by its master and its place in the hierarchy, then given its slot.
+set macro_slots {
+    posterior_bank0_lo hub_north_west
+    posterior_bank0_hi hub_north_east
+    posterior_bank1_lo hub_south_west
+    posterior_bank1_hi hub_south_east
+    fifo_ping_lo       north_west
+    fifo_pong_lo       north_east
+    records_even_lo    west_upper
+    records_odd_lo     west_lower
+    fifo_ping_hi       east_upper
+    fifo_pong_hi       east_lower
+    records_even_hi    south_west
+    records_odd_hi     south_east
+}
+
+# TAPS
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# POWER
+set power_pin_layer M9
+set rail_width 0.018
+set strap_m5 {0.12 0.072 5.4 0.300}              ;# width spacing pitch offset
+set strap_m6 {0.288 0.096 5.4 0.513}
+set strap_m7 {0.544 0.256 10.8 1.0}
+set strap_m8 {1.6 1.0 21.6 2.0}
+set strap_m9 {1.6 1.0 21.6 2.0}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+set resistance_m8 8.4e-3
+set resistance_m9 8.9e-3
+
+# SCAN
+set scan_flop_pattern {^DFFHQNx([0-9])_ASAP7_75t_(L|R|SL)$}
+set scan_master_format SDFHx%s_ASAP7_75t_%s
+set scan_excluded_flops {*first_stage* *second_stage*}
+set core_clock_port clk
+set register_clock_port reg_clk
+set core_chains 16
+set register_chains 1
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+
+# ROUTING LAYERS
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# PLACEMENT
+set place_density 0.60
+set setup_margin 0.0
