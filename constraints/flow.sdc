@@ -1,0 +1,28 @@
+set constraints_dir [file dirname [file normalize [info script]]]
+
+# CLOCKS
+create_clock -name clk -period 940 [get_ports clk]
+create_clock -name reg_clk -period 5000 [get_ports reg_clk]
+
+source $constraints_dir/common.sdc
+source $constraints_dir/ports.sdc
+
+# TEST PORTS
+# scan_en and test_mode are left free, so that the shift paths behind the clock gates and the scan
+# inputs of the flops are timed at the core clock and get their hold repaired. The test ports keep
+# their shift budgets.
+set core_test_inputs [concat [get_ports {scan_en test_mode}] $core_scan_in]
+set_input_delay {*}$core_arrival -max 3000 $core_test_inputs
+set_input_delay {*}$core_arrival -min 0 $core_test_inputs
+set_input_delay {*}$register_arrival -max 3000 $register_scan_in
+set_input_delay {*}$register_arrival -min 0 $register_scan_in
+set_output_delay {*}$core_arrival -max 3000 $core_scan_out
+set_output_delay {*}$core_arrival -min 0 $core_scan_out
+set_output_delay {*}$register_arrival -max 3000 $register_scan_out
+set_output_delay {*}$register_arrival -min 0 $register_scan_out
+
+# The test ports change only with the 10 ns shift clock, so their paths are bounded by one shift
+# period, which leaves them the 7 ns of shift mode in either domain. Hold is still checked.
+set shift_period 10000
+set_max_delay $shift_period -from [concat $core_test_inputs $register_scan_in]
+set_max_delay $shift_period -to [concat $core_scan_out $register_scan_out]

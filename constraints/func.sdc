@@ -1,0 +1,36 @@
+set constraints_dir [file dirname [file normalize [info script]]]
+
+# CLOCKS
+create_clock -name clk -period 940 [get_ports clk]
+create_clock -name reg_clk -period 5000 [get_ports reg_clk]
+
+source $constraints_dir/common.sdc
+source $constraints_dir/ports.sdc
+
+# RESET RELEASE
+# A release near the clock edge is resolved by the synchroniser's first stage, so removal and hold
+# are not checked from the reset pins. The flow keeps these checks, because shift mode times the
+# same pins as plain inputs.
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# TEST PORTS
+# Functional mode holds scan shift and the reset bypass off.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# The test ports keep their shift budgets. scan_in reaches only the scan inputs of the flops, which
+# scan_en = 0 leaves untimed, so it needs no exception.
+set_input_delay {*}$core_arrival -max 3000 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_arrival -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_arrival -max 3000 $core_scan_in
+set_input_delay {*}$core_arrival -min 0 $core_scan_in
+set_input_delay {*}$register_arrival -max 3000 $register_scan_in
+set_input_delay {*}$register_arrival -min 0 $register_scan_in
+set_output_delay {*}$core_arrival -max 3000 $core_scan_out
+set_output_delay {*}$core_arrival -min 0 $core_scan_out
+set_output_delay {*}$register_arrival -max 3000 $register_scan_out
+set_output_delay {*}$register_arrival -min 0 $register_scan_out
+
+# The last flop of each chain drives its scan_out in every mode, but outside shift the pin carries
+# no data that anything samples.
+set_false_path -to [get_ports {scan_out[*]}]
