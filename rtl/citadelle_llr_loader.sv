@@ -145,12 +145,13 @@ module citadelle_llr_loader
   end
 
   // COLUMN PLACE
-  // Looked up one beat ahead, so a half ends with its base address already registered.
+  // Looked up one beat ahead, so a half ends with its base address already registered. Beats of
+  // an overlong codeword count past column 71, so the index is held to the table.
   logic [6:0] column;
   logic [7:0] next_base;
   logic       next_bank;
 
-  assign column = beat_index[9:3];
+  assign column = (beat_index[9:3] < 7'(COLUMNS)) ? beat_index[9:3] : 7'd0;
 
   always_ff @(posedge clk) begin
     next_base <= 8'(POSTERIOR_WIDTH * citadelle_code_pkg::COLUMN_INDEX[column]);
