@@ -145,17 +145,34 @@ module citadelle_llr_loader
   end
 
   // COLUMN PLACE
-  // Looked up one beat ahead, so a half ends with its base address already registered. Beats of
-  // an overlong codeword count past column 71, so the index is held to the table.
+  // Looked up one beat ahead, so a half ends with its base address already registered. The table
+  // is padded to 128 entries, so that every value of the 7-bit column count reads a defined entry.
+  localparam int COLUMN_ENTRIES = 128;
+
+  function automatic logic [COLUMN_ENTRIES-1:0][7:0] column_base_table();
+    for (int column = 0; column < COLUMN_ENTRIES; column++) begin
+      column_base_table[column] = column < COLUMNS ? 8'(POSTERIOR_WIDTH * citadelle_code_pkg::COLUMN_INDEX[column]) : '0;
+    end
+  endfunction
+
+  function automatic logic [COLUMN_ENTRIES-1:0] column_bank_table();
+    for (int column = 0; column < COLUMN_ENTRIES; column++) begin
+      column_bank_table[column] = column < COLUMNS ? 1'(citadelle_code_pkg::COLUMN_BANK[column]) : 1'b0;
+    end
+  endfunction
+
+  localparam logic [COLUMN_ENTRIES-1:0][7:0] COLUMN_BASE = column_base_table();
+  localparam logic [COLUMN_ENTRIES-1:0]      COLUMN_BANK_BIT = column_bank_table();
+
   logic [6:0] column;
   logic [7:0] next_base;
   logic       next_bank;
 
-  assign column = (beat_index[9:3] < 7'(COLUMNS)) ? beat_index[9:3] : 7'd0;
+  assign column = beat_index[9:3];
 
   always_ff @(posedge clk) begin
-    next_base <= 8'(POSTERIOR_WIDTH * citadelle_code_pkg::COLUMN_INDEX[column]);
-    next_bank <= 1'(citadelle_code_pkg::COLUMN_BANK[column]);
+    next_base <= COLUMN_BASE[column];
+    next_bank <= COLUMN_BANK_BIT[column];
   end
 
   // PLANE WRITES

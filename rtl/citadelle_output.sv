@@ -117,9 +117,26 @@ module citadelle_output
     end
   end
 
+  // SIGN PLANE PLACE
+  // One entry per information column, so the 6-bit column count indexes the whole table.
+  function automatic logic [INFO_COLUMNS-1:0][7:0] sign_address_table();
+    for (int column = 0; column < INFO_COLUMNS; column++) begin
+      sign_address_table[column] = 8'(POSTERIOR_WIDTH * citadelle_code_pkg::COLUMN_INDEX[column] + SIGN_PLANE);
+    end
+  endfunction
+
+  function automatic logic [INFO_COLUMNS-1:0] sign_bank_table();
+    for (int column = 0; column < INFO_COLUMNS; column++) begin
+      sign_bank_table[column] = 1'(citadelle_code_pkg::COLUMN_BANK[column]);
+    end
+  endfunction
+
+  localparam logic [INFO_COLUMNS-1:0][7:0] SIGN_ADDRESS = sign_address_table();
+  localparam logic [INFO_COLUMNS-1:0]      SIGN_BANK = sign_bank_table();
+
   always_ff @(posedge clk) begin
-    read_address <= 8'(POSTERIOR_WIDTH * citadelle_code_pkg::COLUMN_INDEX[{1'b0, read_column}] + SIGN_PLANE);
-    read_bank <= 1'(citadelle_code_pkg::COLUMN_BANK[{1'b0, read_column}]);
+    read_address <= SIGN_ADDRESS[read_column];
+    read_bank <= SIGN_BANK[read_column];
   end
 
   assign unload_read_valid = issue;
