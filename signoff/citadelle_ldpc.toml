@@ -1,0 +1,66 @@
+include = "signoff/citadelle_ldpc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/citadelle_ldpc.synth.v"
+def = "build/layout/final/citadelle_ldpc.def"
+gds = "build/layout/final/citadelle_ldpc.gds"
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are swapped to scan cells and stitched into chains after placement, so the RTL ties scan_out low and leaves scan_in unread"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin, released through a two-stage reset synchroniser on clk and another on reg_clk for the register side's copy"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+modes = ["func"]
+reason = "register-port reset pin, released through a two-stage reset synchroniser on reg_clk and another on clk for the handshakes"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronisers, so both pins act on the flip-flops directly and are held inactive while the chains shift"
+
+# HANDSHAKES
+[[crossing]]
+scheme = "synchroniser"
+from = ["crossings.control_request", "crossings.control_acknowledge", "crossings.status_request", "crossings.status_acknowledge"]
+reason = "request and acknowledge of the CONTROL and STATUS handshakes, each through a two-stage citadelle_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["crossings.control_sent", "crossings.status_sent", "crossings.count_sent"]
+reason = "held stable while their request is raised, and loaded on the other side only after the synchronised request arrives"
+
+# SCAN PORTS IN FUNCTIONAL MODE
+# scan_in reaches no register while scan_en is 0, but the port still needs a budget in func. It
+# takes the shift-mode budget of the specification (3.0 ns).
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
