@@ -97,6 +97,13 @@ class Generator:
         llr = rng.integers(-(1 << (width - 1)), 1 << (width - 1), beats * (64 // width))
         return Codeword(name, self.llr_beats(llr, beats, tlast_beat), limit, stop_enable, length_error=True)
 
+    def random_llr_codeword(self, name, set_index, position, limit, stop_enable):
+        rng = np.random.default_rng([self.seed, set_index, position])
+        width = self.const["LLR_WIDTH"]
+        llr = rng.integers(-(1 << (width - 1)), 1 << (width - 1), self.code.bits)
+        result = self.code.decode(llr, limit, stop_enable)
+        return Codeword(name, self.llr_beats(llr), limit, stop_enable, result=result)
+
     def pattern_codeword(self):
         i = np.arange(self.code.bits)
         llr = (i * 7 + i // 16) % 15 - 7
@@ -149,6 +156,15 @@ def sets(generator):
     ]
 
     out["pattern"] = [generator.pattern_codeword()]
+
+    # Far below the code's threshold the posteriors stay small for many iterations, so the
+    # message arithmetic of later iterations is seen without saturation.
+    out["noise"] = [
+        generator.random_codeword(Target("noise", 2.0, 4, 0, limit_reached), 5, 0),
+        generator.random_codeword(Target("noise", 3.0, 4, 0, limit_reached), 5, 1),
+        generator.random_llr_codeword("random LLR", 5, 2, 4, 0),
+        generator.random_codeword(Target("noise", 3.5, 4, 1, limit_reached), 5, 3),
+    ]
     return out
 
 
