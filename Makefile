@@ -14,7 +14,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-.PHONY: all synth equiv constraints place bench early check clean FORCE
+.PHONY: all synth equiv constraints place bench early check clean model-check function-signoff ci FORCE
 all: synth
 
 # SOURCES
@@ -86,12 +86,38 @@ check: check-floorplan
 # Constraints and taps of the placed layout, judged before routing.
 PLACED_DEF ?= $(LAYOUT_DIR)/09_detail_place/$(TOP).def
 early: layout-place
-	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) -j $(THREADS)
+	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
 
 # The testbench's make fragment defines one target for each run of the bench.
 BENCH_TARGETS ?= $(addprefix bench-,$(BENCH_RUNS))
 bench: $(BENCH_TARGETS)
 	$(if $(strip $(BENCH_TARGETS)),,$(error no bench run is defined: tb/bench.mk lists them))
+
+# MODEL
+# The code table must pass the schedule check, and the deliberately broken copy must fail it.
+model-check:
+	python3 model/construct_code.py --check rtl/citadelle_code_pkg.sv
+	if python3 model/construct_code.py --check tests/cases/bad_code_pkg.sv > $(BUILD)/bad_code_pkg.log 2>&1; \
+	    then echo "the broken code table passed the schedule check"; exit 1; fi
+	python3 model/citadelle_model.py --selftest
+	python3 model/gen_vectors.py --check tests/cases
+
+# SIGN-OFF GROUPS FOR EVERY LANDING
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants
+function-signoff:
+	signoff run signoff/$(TOP).toml --only $(SIGNOFF_FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/function
+
+# CONTINUOUS INTEGRATION
+# Function checks, the flow through placement with its constraint, macro and supply checks,
+# equivalence of the placed netlist, the early sign-off and the floorplan check.
+ci:
+	$(MAKE) model-check
+	$(MAKE) function-signoff
+	$(MAKE) synth constraints
+	$(MAKE) place
+	$(MAKE) check
+	$(MAKE) equiv
+	$(MAKE) early
 
 # build/ may be a link to a cache folder: its contents go, the link stays.
 clean:
