@@ -236,7 +236,7 @@ def check_vectors(folder):
     width = const["LLR_WIDTH"]
     per_beat = 64 // width
     faults = 0
-    for name in ("workload", "short", "limits", "malformed", "pattern"):
+    for name in ("workload", "short", "limits", "malformed", "pattern", "noise"):
         try:
             stream = read_hex(Path(folder) / f"{name}.llr.hex", 17)
             decoded = read_hex(Path(folder) / f"{name}.out.hex", 17)
