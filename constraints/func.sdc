@@ -18,8 +18,7 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-# The test ports keep their shift budgets. scan_in reaches only the scan inputs of the flops, which
-# scan_en = 0 leaves untimed, so it needs no exception.
+# The test ports keep their shift budgets.
 set_input_delay {*}$core_arrival -max 3000 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_arrival -min 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_arrival -max 3000 $core_scan_in
@@ -34,3 +33,8 @@ set_output_delay {*}$register_arrival -min 0 $register_scan_out
 # The last flop of each chain drives its scan_out in every mode, but outside shift the pin carries
 # no data that anything samples.
 set_false_path -to [get_ports {scan_out[*]}]
+
+# scan_in reaches only the scan input of the first flop of each chain, which that flop selects only
+# while scan_en is 1. The timer still checks setup at the scan input, so these paths are cut here.
+# The testbench drives scan_in at random in every functional run, and no output may change.
+set_false_path -from [concat $core_scan_in $register_scan_in]

@@ -229,6 +229,11 @@ module citadelle_ldpc_tb;
     return $sformatf("%0d layers, %s", status[14:8], outcome);
   endfunction
 
+  // SCAN INPUTS
+  // scan_en stays 0 in every run, so random data on scan_in must leave every output unchanged.
+  always @(negedge clk)
+    scan_in <= 17'($urandom);
+
   // VECTOR LOADING
   // A set is four files written by the reference model. Codewords of every loaded set share one store.
   task automatic load_set(input string name, output int first);
