@@ -103,12 +103,12 @@ model-check:
 	python3 model/gen_vectors.py --check tests/cases
 
 # SIGN-OFF GROUPS FOR EVERY LANDING
-SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function-signoff:
 	signoff run signoff/$(TOP).toml --only $(SIGNOFF_FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/function
 
 # CONTINUOUS INTEGRATION
-# Function checks, the flow through placement with its constraint, macro and supply checks,
+# Function checks with coverage and mutants, the flow through placement with its constraint, macro and supply checks,
 # equivalence of the placed netlist, the early sign-off and the floorplan check.
 ci:
 	$(MAKE) model-check
