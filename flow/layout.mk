@@ -14,7 +14,7 @@ export LAYOUT_DIR LAYOUT_PLATFORM LAYOUT_NETLIST LAYOUT_SDC LAYOUT_DIE_SIZE
 
 LAYOUT_SCRIPTS := flow/common.tcl flow/settings.tcl
 
-.PHONY: layout-platform layout-floorplan layout-place check-floorplan
+.PHONY: layout-platform layout-floorplan layout-place check-floorplan layout-cts layout-global-route layout-route layout-eco layout-final layout-gds layout-views clock-report
 
 # TECHNOLOGY
 $(LAYOUT_PLATFORM)/.ready: flow/platform.tcl
@@ -68,3 +68,79 @@ layout-place: $(LAYOUT_DIR)/09_detail_place/$(LAYOUT_TOP).odb
 # FLOORPLAN CHECK
 check-floorplan: $(LAYOUT_DIR)/09_detail_place/$(LAYOUT_TOP).odb
 	$(LAYOUT_VIEWER) -no_splash -exit -threads 4 scripts/check_floorplan.tcl
+
+# CLOCK TREE AND ROUTING
+# These stages time SS for setup and FF for hold together, and restart from the stage before.
+LATE_SCRIPTS := flow/corners.tcl
+
+$(LAYOUT_DIR)/10_cts/$(LAYOUT_TOP).odb: $(LAYOUT_DIR)/09_detail_place/$(LAYOUT_TOP).odb flow/cts.tcl $(LATE_SCRIPTS)
+	$(call run_stage,flow/cts.tcl)
+
+layout-cts: $(LAYOUT_DIR)/10_cts/$(LAYOUT_TOP).odb
+
+$(LAYOUT_DIR)/11_global_route/$(LAYOUT_TOP).odb: $(LAYOUT_DIR)/10_cts/$(LAYOUT_TOP).odb flow/global_route.tcl $(LATE_SCRIPTS)
+	$(call run_stage,flow/global_route.tcl)
+
+layout-global-route: $(LAYOUT_DIR)/11_global_route/$(LAYOUT_TOP).odb
+
+$(LAYOUT_DIR)/12_detail_route/$(LAYOUT_TOP).odb: $(LAYOUT_DIR)/11_global_route/$(LAYOUT_TOP).odb flow/detail_route.tcl $(LATE_SCRIPTS)
+	$(call run_stage,flow/detail_route.tcl)
+
+layout-route: $(LAYOUT_DIR)/12_detail_route/$(LAYOUT_TOP).odb
+
+$(LAYOUT_DIR)/13_eco/$(LAYOUT_TOP).odb: $(LAYOUT_DIR)/12_detail_route/$(LAYOUT_TOP).odb flow/eco.tcl $(LATE_SCRIPTS)
+	$(call run_stage,flow/eco.tcl)
+
+# FINAL
+# Fill, the final database, DEF, netlist, SDC and SPEF, then the GDS with the cells' layouts merged.
+$(LAYOUT_DIR)/final/$(LAYOUT_TOP).odb: $(LAYOUT_DIR)/13_eco/$(LAYOUT_TOP).odb flow/finish.tcl $(LATE_SCRIPTS)
+	$(call run_stage,flow/finish.tcl)
+
+$(LAYOUT_DIR)/final/$(LAYOUT_TOP).gds: $(LAYOUT_DIR)/final/$(LAYOUT_TOP).odb scripts/merge_gds.py
+	$(or $(PYTHON_EXE),python3) scripts/merge_gds.py --platform $(LAYOUT_PLATFORM) \
+	    --def $(LAYOUT_DIR)/final/$(LAYOUT_TOP).def --top $(LAYOUT_TOP) --out $@ \
+	    > $(LAYOUT_DIR)/final/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/final/gds.log; exit 1; }
+
+layout-eco: $(LAYOUT_DIR)/13_eco/$(LAYOUT_TOP).odb
+
+layout-final: $(LAYOUT_DIR)/final/$(LAYOUT_TOP).odb
+
+layout-gds: $(LAYOUT_DIR)/final/$(LAYOUT_TOP).gds
+
+# HAND-OFF VIEWS
+# The timing views read a copy of the functional constraints without set_driving_cell, and each
+# corner is written in a session of its own.
+LAYOUT_VIEWS ?= build/views
+LAYOUT_VIEW_SDC_DIR := $(LAYOUT_VIEWS)/constraints
+export LAYOUT_VIEWS
+
+$(LAYOUT_VIEW_SDC_DIR)/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(LAYOUT_VIEWS)/$(LAYOUT_TOP).lef: $(LAYOUT_DIR)/final/$(LAYOUT_TOP).odb flow/abstract.tcl
+	mkdir -p $(@D)
+	$(PNR_RUN) flow/abstract.tcl > $(LAYOUT_VIEWS)/abstract.log 2>&1 || { tail -20 $(LAYOUT_VIEWS)/abstract.log; exit 1; }
+
+$(LAYOUT_VIEWS)/$(LAYOUT_TOP)_%.lib: $(LAYOUT_DIR)/final/$(LAYOUT_TOP).odb flow/timing_model.tcl $(LATE_SCRIPTS) \
+		$(patsubst constraints/%,$(LAYOUT_VIEW_SDC_DIR)/%,$(wildcard constraints/*.sdc))
+	mkdir -p $(@D)
+	LAYOUT_VIEW_CORNER=$* LAYOUT_VIEW_SDC=$(LAYOUT_VIEW_SDC_DIR)/func.sdc \
+	    $(PNR_RUN) flow/timing_model.tcl > $(LAYOUT_VIEWS)/timing_model_$*.log 2>&1 \
+	    || { tail -20 $(LAYOUT_VIEWS)/timing_model_$*.log; exit 1; }
+
+$(LAYOUT_VIEWS)/$(LAYOUT_TOP).sdc $(LAYOUT_VIEWS)/$(LAYOUT_TOP).spef: $(LAYOUT_VIEWS)/%: $(LAYOUT_DIR)/final/%
+	mkdir -p $(@D)
+	cp $< $@
+
+layout-views: $(addprefix $(LAYOUT_VIEWS)/$(LAYOUT_TOP),.lef _slow.lib _fast.lib .sdc .spef)
+
+$(addprefix $(LAYOUT_DIR)/final/$(LAYOUT_TOP),.v .sdc .spef .def): $(LAYOUT_DIR)/final/$(LAYOUT_TOP).odb ;
+
+# CLOCK REPORT
+# Insertion delay and skew of each clock at SS on the routed design, for the specification.
+$(LAYOUT_DIR)/final/clock_report.txt: $(LAYOUT_DIR)/final/$(LAYOUT_TOP).odb scripts/clock_report.tcl $(LATE_SCRIPTS)
+	$(PNR_RUN) scripts/clock_report.tcl > $(LAYOUT_DIR)/final/clock_report.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/final/clock_report.log; exit 1; }
+
+clock-report: $(LAYOUT_DIR)/final/clock_report.txt

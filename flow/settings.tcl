@@ -6,12 +6,13 @@ set site_name asap7sc7p5t
 set cell_flavours {R L SL}                       ;# LEF suffixes of RVT, LVT and SLVT
 set timing_libraries {RVT LVT SLVT}
 set timing_corner SS
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* CKINVDC*}
 
 # FLOORPLAN
 # The die is a box of aspect_ratio (width over height) with the north-east corner notched.
-# Its size follows from the netlist unless die_size gives width and height in microns.
-set die_size {}
+# Its size follows from the netlist unless die_size gives width and height in microns. The outline
+# is frozen with the RTL at the size derived from the first complete netlist (50% of the free area).
+set die_size {222.32 185.49}
 set aspect_ratio 1.2
 set notch_width_share 0.35
 set notch_height_share 0.40
@@ -29,7 +30,6 @@ set vertical_pin_layers {M5 M7}                  ;# south edge
 # MACROS
 set macro_halo 2.0
 set macro_spacing 10.0                           ;# between facing macros, for hold buffers
-set macro_pair_gap 4.0                           ;# between edge macros that meet pinless sides
 set port_keepout 10.0
 set hub_channel 24.0
 set hub_south_clearance 30.0                     ;# room for the output unit under the hub
@@ -86,3 +86,28 @@ set clock_layers M4-M7
 # PLACEMENT
 set place_density 0.60
 set setup_margin 0.0
+
+# CORNERS
+# From the clock tree on, setup is repaired at SS and hold at FF in one session.
+set timing_corners {slow SS fast FF}
+# SLVT is kept out of repairs, so that it stays well under its share of the cells.
+set repair_dont_use {*_ASAP7_75t_SL}
+
+# PORT BUFFERS
+set port_buffer BUFx4_ASAP7_75t_L
+
+# CLOCK TREE
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_max_skew 40                            ;# ps
+set clock_max_slew 70                            ;# ps at SS, for 60 ps at TT
+set clock_trunk_rule clock_trunk                 ;# double spacing
+set hold_margin 10                               ;# ps at FF
+
+# ROUTING
+set global_route_adjustment 0.1
+set drc_iterations 64
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,229 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+load_corner_stage 09_detail_place 0
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# CLOCK WIRES
+# The platform prices clock wires at 51 ohm/um; the trunks run on M5 and M6, near 19.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# PORT BUFFERS
+# Every port that switches meets a buffer first. Ports that reach logic directly get one at their
+# pin, kept from later repairs, so that their drive and load do not depend on the logic behind.
+set core [$block getCoreArea]
+set clock_ports [list $core_clock_port $register_clock_port]
+set buffered 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set direct 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![regexp {^BUF} [$master getName]] || (!$input && [llength [$net getITerms]] > 1)} {
+            set direct 1
+        }
+    }
+    if {!$direct || [llength [$net getITerms]] == 0} {
+        continue
+    }
+    set name [string map {[ _ ] _} [$bterm getName]]
+    set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] port_buffer_$name]
+    set port_net [odb::dbNet_create $block port_net_$name]
+    $bterm disconnect
+    $bterm connect $port_net
+    if {$input} {
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $net
+    } else {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $port_net
+    }
+    set pin [$bterm getBBox]
+    set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells [$buffer getName]]
+    incr buffered
+}
+puts "port buffers added: $buffered"
+detailed_placement
+connect_supplies
+
+# SRAM CLOCK PINS
+# The tree builder would put the macros on a tree of their own, clocked well ahead of the flops
+# they talk to. Their clock pins are taken off before the tree and hung on its leaves after it.
+set macro_clocks {}
+foreach inst [find_macros] {
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    lappend macro_clocks [list $inst $driver [$net getName]]
+    $pin disconnect
+}
+
+# TREE
+clock_tree_synthesis \
+    -root_buf $clock_root_buffer \
+    -buf_list $clock_buffers \
+    -max_skew $clock_max_skew \
+    -max_slew $clock_max_slew \
+    -apply_ndr none
+
+# Clock nets that feed only tree cells and gates form the trunk.
+proc is_sink {iterm} {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+        return [$iterm isInputSignal]
+    }
+    return [expr {[[$iterm getMTerm] getName] eq "CLK" && ![regexp {^(ICG|BUF)} [$master getName]]}]
+}
+
+proc clock_nets {} {
+    set nets {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# Nets on which a clock leaves a tree buffer or gate for registers, with their driver.
+proc leaf_nets {root_net} {
+    set leaves {}
+    set queue [list $root_net]
+    set seen [dict create]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[is_sink $iterm]} {
+                incr sinks
+            } elseif {[$iterm isInputSignal]} {
+                set inst [$iterm getInst]
+                if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend queue [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        if {$sinks > 0} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+# TRUNK RULE
+# The width tables of M4 to M7 go from 24 nm straight to 120 nm, so a double width is not legal
+# there and the router would drop the whole rule. The trunk keeps the least width at double spacing.
+create_ndr -name $clock_trunk_rule -spacing *2
+set trunks 0
+foreach net [clock_nets] {
+    set feeds_sinks 0
+    foreach iterm [$net getITerms] {
+        if {[is_sink $iterm]} {
+            set feeds_sinks 1
+        }
+    }
+    if {!$feeds_sinks} {
+        assign_ndr -ndr $clock_trunk_rule -net [$net getName]
+        incr trunks
+    }
+}
+puts "clock trunk nets with $clock_trunk_rule: $trunks"
+
+# MACROS ON THE TREE
+# Each macro gets a buffer of its own beside the leaf buffer, behind its former driver, that stands
+# nearest its pin. Fed from the same net, it gives the macro the flops' latency without loading
+# their leaf, whose slew the macro's clock pin would spoil.
+set index 0
+foreach entry $macro_clocks {
+    lassign $entry inst driver net_name
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    if {$driver eq ""} {
+        set root [$block findNet $net_name]
+    } else {
+        set root "NULL"
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set root [$iterm getNet]
+            }
+        }
+    }
+    set best ""
+    set best_distance 0
+    foreach leaf [leaf_nets $root] {
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best [$iterm getInst]
+                    set best_distance $distance
+                }
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "no clock leaf found for [$inst getName] behind $net_name"
+    }
+    set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$index]
+    set net [odb::dbNet_create $block clknet_macro_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "macro %s on %s beside %s, %.1f um away" [$inst getName] [$buffer getName] \
+        [$best getName] [microns $best_distance]]
+    incr index
+}
+detailed_placement
+
+# TIMING BEHIND THE TREE
+# The SDC is read again, so that port budgets count from the tree's mean arrival.
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_latency
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+connect_supplies
+
+# REPORTS
+estimate_parasitics -placement
+report_stage 10_cts
+report_cts -out_file [file join [stage_dir 10_cts] cts.rpt]
+check_constrained
+
+finish_stage 10_cts
