@@ -182,9 +182,7 @@ proc floorplan_geometry {die core} {
     set macro_height [microns [$master getHeight]]
     # Spacings get a tenth of a micron more, so that moving pins onto tracks cannot break them.
     set gap [expr {$::macro_spacing + 0.1}]
-    set pair_gap [expr {$::macro_pair_gap + 0.1}]
 
-    # Upright macros are macro_width wide, turned ones (R90, R270) macro_height wide.
     set slots [dict create]
     set hub_west [snap [expr {$split - $::hub_channel / 2.0 - $macro_width}] $core_x0 $site_width down]
     set hub_east [snap [expr {$split + $::hub_channel / 2.0}] $core_x0 $site_width up]
@@ -200,11 +198,14 @@ proc floorplan_geometry {die core} {
     dict set slots west_upper [list $core_x0 $west_upper MY]
     dict set slots west_lower [list $core_x0 $west_lower MY]
 
-    set north_y [snap [expr {$core_y1 - $macro_width}] $core_y0 $row_height down]
+    # The router reaches the SRAM's M4 pins only from the side, so every macro stands upright. The
+    # north pair lines the top of the upper arm with pins east, the south pair the foot of the lower
+    # arm with pins west, each facing the lanes that it serves.
+    set north_y [snap [expr {$core_y1 - $macro_height}] $core_y0 $row_height down]
     set north_west [snap [expr {$core_x0 + $macro_width + $gap}] $core_x0 $site_width up]
-    set north_east [snap [expr {$north_west + $macro_height + $pair_gap}] $core_x0 $site_width up]
-    dict set slots north_west [list $north_west $north_y R90]
-    dict set slots north_east [list $north_east $north_y R90]
+    set north_east [snap [expr {$north_west + $macro_width + $gap}] $core_x0 $site_width up]
+    dict set slots north_west [list $north_west $north_y MY]
+    dict set slots north_east [list $north_east $north_y MY]
 
     set east_x [snap [expr {$core_x1 - $macro_width}] $core_x0 $site_width down]
     set east_lower [snap [expr {$core_y0 + ($lower_height - 2.0 * $macro_height - $gap) / 2.0}] $core_y0 $row_height up]
@@ -212,10 +213,10 @@ proc floorplan_geometry {die core} {
     dict set slots east_lower [list $east_x $east_lower R0]
     dict set slots east_upper [list $east_x $east_upper R0]
 
-    set south_east [snap [expr {$east_x - $gap - $macro_height}] $core_x0 $site_width down]
-    set south_west [snap [expr {$south_east - $pair_gap - $macro_height}] $core_x0 $site_width down]
-    dict set slots south_east [list $south_east $core_y0 R270]
-    dict set slots south_west [list $south_west $core_y0 R270]
+    set south_east [snap [expr {$east_x - $gap - $macro_width}] $core_x0 $site_width down]
+    set south_west [snap [expr {$south_east - $gap - $macro_width}] $core_x0 $site_width down]
+    dict set slots south_east [list $south_east $core_y0 R0]
+    dict set slots south_west [list $south_west $core_y0 R0]
 
     return [dict create \
         die [list $die_x0 $die_y0 $die_x1 $die_y1] \

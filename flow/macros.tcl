@@ -26,10 +26,12 @@ foreach role [dict keys $macro_slots] {
 }
 
 # PLACEMENT
-# Pins are on the macro's west edge in R0: MY puts them east, R90 south and R270 north. The macro is
-# then moved by less than a track so that its pins sit on the tracks that reach them: M4 for pins
-# on a west or east edge, M5 for pins on a south or north edge.
+# Pins are on the macro's west edge in R0 and on its east edge in MY. The macro is then moved along
+# y by less than a track, so that its pins sit on the M4 tracks that reach them.
 proc align_pins {inst} {
+    if {[$inst getOrient] ni {R0 MY}} {
+        error "macro [$inst getName] is not upright"
+    }
     set pin ""
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] eq "SIGNAL"} {
@@ -38,13 +40,21 @@ proc align_pins {inst} {
         }
     }
     lassign [$inst getLocation] x y
-    if {[$inst getOrient] in {R0 MY}} {
-        set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
-        incr y [expr {[nearest_track M4 y $centre] - $centre}]
-    } else {
-        set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
-        incr x [expr {[nearest_track M5 x $centre] - $centre}]
+    set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set shift [expr {[nearest_track M4 y $centre] - $centre}]
+
+    # A macro on the core's south edge may only move up.
+    set block [ord::get_db_block]
+    if {$y + $shift < [[$block getCoreArea] yMin]} {
+        set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+        foreach track [$tracks getGridY] {
+            if {$track >= $centre} {
+                set shift [expr {$track - $centre}]
+                break
+            }
+        }
     }
+    incr y $shift
     $inst setPlacementStatus PLACED
     place_macro -macro_name [$inst getName] -location [list [microns $x] [microns $y]] \
         -orientation [$inst getOrient] -exact

@@ -24,16 +24,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
-# MACRO GRIDS
+# MACRO GRID
 # The M5 and M6 straps run on over the macros, whose supply pins are M4 bars across the short
-# side. Upright macros meet the M5 straps at right angles; turned ones meet the M6 straps.
+# side. Every macro stands upright, so the bars meet the M5 straps at right angles.
 define_pdn_grid -name macros_upright -voltage_domains CORE -macro -cells $macro_master \
     -orient {R0 MY MX R180} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid macros_upright -layers {M4 M5}
-
-define_pdn_grid -name macros_turned -voltage_domains CORE -macro -cells $macro_master \
-    -orient {R90 R270 MXR90 MYR90} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid macros_turned -layers {M4 M6}
 
 pdngen
 

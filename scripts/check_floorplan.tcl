@@ -225,14 +225,14 @@ set expected {
     posterior_bank1_lo {MY hub east}
     posterior_bank0_hi {R0 hub west}
     posterior_bank1_hi {R0 hub west}
-    fifo_ping_lo {{R90 MY} {north west} {south east}}
-    fifo_pong_lo {{R90 MY} {north west} {south east}}
-    records_even_lo {{R90 MY} {north west} {south east}}
-    records_odd_lo {{R90 MY} {north west} {south east}}
-    fifo_ping_hi {{R0 R270} {east south} {west north}}
-    fifo_pong_hi {{R0 R270} {east south} {west north}}
-    records_even_hi {{R0 R270} {east south} {west north}}
-    records_odd_hi {{R0 R270} {east south} {west north}}
+    fifo_ping_lo {MY north east}
+    fifo_pong_lo {MY north east}
+    records_even_lo {MY west east}
+    records_odd_lo {MY west east}
+    fifo_ping_hi {R0 east west}
+    fifo_pong_hi {R0 east west}
+    records_even_hi {R0 south west}
+    records_odd_hi {R0 south west}
 }
 
 set macros {}
