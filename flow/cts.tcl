@@ -32,17 +32,21 @@ foreach bterm [$block getBTerms] {
     if {!$direct || [llength [$net getITerms]] == 0} {
         continue
     }
+    # The port keeps its net, which carries the port's name in the netlist. The logic moves to a
+    # new net behind the buffer, so that no inner net shares a name with a port.
     set name [string map {[ _ ] _} [$bterm getName]]
     set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] port_buffer_$name]
-    set port_net [odb::dbNet_create $block port_net_$name]
-    $bterm disconnect
-    $bterm connect $port_net
+    set logic_net [odb::dbNet_create $block port_logic_$name]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $logic_net
+    }
     if {$input} {
-        [$buffer findITerm A] connect $port_net
-        [$buffer findITerm Y] connect $net
-    } else {
         [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $port_net
+        [$buffer findITerm Y] connect $logic_net
+    } else {
+        [$buffer findITerm A] connect $logic_net
+        [$buffer findITerm Y] connect $net
     }
     set pin [$bterm getBBox]
     set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]

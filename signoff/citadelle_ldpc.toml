@@ -64,3 +64,9 @@ reason = "held stable while their request is raised, and loaded on the other sid
 name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 3.0]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "CONTROL holds bits 4 to 0 and every other register is read only, so the upper write-data bits have no destination; the interface specification says that they are ignored"
