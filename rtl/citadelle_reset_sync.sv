@@ -19,7 +19,10 @@ module citadelle_reset_sync (
     end
   end
 
-  // The test controller drives the reset pin directly during scan.
-  assign reset_out_n = test_mode ? reset_in_n : second_stage;
+  // The test controller drives the reset pin directly during scan. The bypass is an OR with an AND
+  // rather than a multiplexer, because a glitch-free multiplexer keeps a path from the pin to the
+  // output with test_mode at 0, and the raw reset would then reach every flip-flop. While the pin
+  // is low, second_stage is cleared, so the output follows the pin in both modes.
+  assign reset_out_n = second_stage || (test_mode && reset_in_n);
 
 endmodule
