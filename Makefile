@@ -14,7 +14,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-.PHONY: all synth equiv constraints place bench early check clean model-check function-signoff ci FORCE
+.PHONY: all synth equiv constraints place bench early check clean model-check function-signoff ci signoff FORCE
 all: synth
 
 # SOURCES
@@ -118,6 +118,27 @@ ci:
 	$(MAKE) check
 	$(MAKE) equiv
 	$(MAKE) early
+
+# FULL SIGN-OFF
+# Rebuilds every result from the sources, runs the sign-off command on the final layout and then
+# the project's own checks on the final netlist, DEF and GDS. Each own check runs even when an
+# earlier one fails, and the target fails if any of them did.
+FINAL_DIR := $(LAYOUT_DIR)/final
+SIGNOFF_FLAGS ?=
+signoff:
+	$(MAKE) synth constraints
+	$(MAKE) layout-gds layout-views clock-report check-floorplan
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) | tee $(BUILD)/signoff/$(TOP).log || true
+	failed=0; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v || failed=1; \
+	$(MAKE) reset-x RESET_X_NETLIST= || failed=1; \
+	$(MAKE) reset-x RESET_X_NETLIST=$(FINAL_DIR)/$(TOP).v || failed=1; \
+	$(MAKE) check-slvt SLVT_INPUT=$(FINAL_DIR)/$(TOP).def || failed=1; \
+	$(MAKE) check-withdrawn || failed=1; \
+	tail -1 $(BUILD)/signoff/$(TOP).log; \
+	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$(TOP).log || failed=1; \
+	exit $$failed
 
 # build/ may be a link to a cache folder: its contents go, the link stays.
 clean:
