@@ -316,15 +316,87 @@ placement and routing blockages.
 - Lanes 0 to 63 take the western part and the upper arm, lanes 64 to 127 the lower arm east of the
   hub, with equal placeable area.
 - The four low FIFO and record SRAMs line the western half: two on the north edge of the upper arm
-  (pins south) and two upright on the west edge (pins east). The four high ones: two upright on the
-  east edge of the lower arm (pins west) and two on the south edge east of the decoded pins (pins
-  north).
+  and two on the west edge, all with pins east. The four high ones: two on the east edge of the
+  lower arm and two on the south edge east of the decoded pins, all with pins west.
+- Every SRAM stands upright (R0 or MY). The SRAM's M4 obstruction covers the whole macro, so a
+  macro turned by R90 or R270 has pins that the router reaches only where an M4 track crosses
+  them, and the first route left 1,210 violations there.
 - SRAMs keep 2 um halos, at least 10 um between facing SRAMs, and 10 um from every port group.
 - The LLR stream sits on the notch's east-facing inner wall, the decoded stream on the south edge,
   ``clk`` and ``rst_n`` at the south centre, and the register port, ``reg_clk``, ``reg_rst_n`` and
   the test pins on the west edge.
 
 Signals use M1 to M7. M8 and M9 carry power only.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a8c785a, together with the outline below. A later change to the RTL
+needs a reason from a sign-off report, a design review finding or a failing test, and is recorded
+with that reason in runs/.
+
+Size and outline
+----------------
+
+The outline is derived from the first complete netlist and frozen with the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - cells in the synthesised netlist
+     - 71,762, of which 18,595 flip-flops
+   * - standard-cell area
+     - 10,568 um2, and 11,923 um2 after the scan swap
+   * - SRAM area
+     - 8,427 um2 (twelve of 702 um2)
+   * - die (bounding box)
+     - 222.37 x 185.49 um
+   * - notch (north-east)
+     - 77.8 x 74.2 um (35% of the width, 40% of the height)
+   * - core, L-shaped
+     - 34,757 um2
+   * - SRAMs with 2 um halos, inside the core
+     - 10,875 um2
+   * - free area
+     - 23,882 um2
+   * - starting utilisation
+     - 49.9% of the free area
+
+The plan estimated 50,000 cells and 13,500 flip-flops. The flip-flop count is higher because each
+lane keeps the sign of every edge's old posterior for the flip test, about 173 cycles later, in a
+29-stage delay line (3,712 flip-flops in all), and holds an incoming and an active record head
+(3,328 in all). The planned size is therefore 72,000 cells. The lane count stays at 128.
+
+Clock trees
+-----------
+
+Both trees are rooted at their pins and built from LVT buffers (BUFx12f down to BUFx4f), with
+their wires estimated on M5 and the trunk on a double-spacing rule. Each SRAM clock pin gets a
+buffer of its own next to the nearest leaf buffer, so that the SRAM's pin load does not slow the
+leaf's flip-flops. The figures below are measured on the routed design at SS with extracted
+parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Insertion delay (ps)
+     - Spread (ps)
+   * - ``clk``
+     - 18,505 flip-flops
+     - 218 to 262, mean 226
+     - 44
+   * - ``clk``
+     - 12 SRAMs
+     - 241 to 262, mean 247
+     - 21
+   * - ``reg_clk``
+     - 102 flip-flops
+     - 56 to 59, mean 58
+     - 3
 
 Power
 -----
