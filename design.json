@@ -66,7 +66,8 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=pattern",
-      "+test=noise"
+      "+test=noise",
+      "+test=rows"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,7 +8,7 @@ from pathlib import Path
 import numpy as np
 
 import sv_package
-from citadelle_model import Code
+from citadelle_model import CHANNEL_SCALE, Code, saturate
 
 DEFAULT_SEED = 11
 CASES = sv_package.REPOSITORY / "tests" / "cases"
@@ -104,11 +104,96 @@ class Generator:
         result = self.code.decode(llr, limit, stop_enable)
         return Codeword(name, self.llr_beats(llr), limit, stop_enable, result=result)
 
+    def strong_row_codeword(self, name, set_index, position, row, stuck_bit, limit, stop_enable):
+        """Noisy all-zero codeword around a strong row, kept only if a stuck subtract bit in that row shows."""
+        code = self.code
+        rows_of_bit = [[] for _ in range(code.bits)]
+        for m in range(code.layers):
+            for r in range(code.size):
+                for bit in code.edge_bits[m, r]:
+                    rows_of_bit[bit].append((m, r))
+        for attempt in range(4000):
+            rng = np.random.default_rng([self.seed, set_index, position, attempt])
+            sigma = rng.uniform(0.8, 1.4)
+            llr = np.clip(np.rint((1.0 + sigma * rng.standard_normal(code.bits)) * CHANNEL_SCALE), -8, 7).astype(int)
+            layer = rng.integers(0, code.layers)
+            weak_slot = rng.integers(0, code.slots)
+
+            # The other edges of the row and every bit of their other rows are strong, so the
+            # row's second minimum reaches 8 while the weak edge and the rest stay noisy.
+            edges = code.edge_bits[layer, row]
+            weak = edges[weak_slot]
+            strong = set(edges.tolist()) - {weak}
+            for bit in list(strong):
+                for m, r in rows_of_bit[bit]:
+                    if (m, r) != (layer, row) and weak not in code.edge_bits[m, r]:
+                        strong |= set(code.edge_bits[m, r].tolist())
+            strong.discard(weak)
+            llr[sorted(strong)] = 7
+            llr[weak] = rng.integers(-8, 4)
+
+            result = code.decode(llr, limit, stop_enable)
+            faulty = decode_with_stuck_bit(code, llr, limit, stop_enable, row, stuck_bit)
+            if faulty.layers != result.layers or not np.array_equal(faulty.hard, result.hard):
+                return Codeword(name, self.llr_beats(llr), limit, stop_enable, result=result)
+        raise RuntimeError(f"no strong-row codeword found for row {row}")
+
     def pattern_codeword(self):
         i = np.arange(self.code.bits)
         llr = (i * 7 + i // 16) % 15 - 7
         result = self.code.decode(llr, 1, 1)
         return Codeword("pattern", self.llr_beats(llr), 1, 1, result=result)
+
+
+def decode_with_stuck_bit(code, llr, limit, stop_enable, row, stuck_bit):
+    """The model's decoder with one bit of the subtracted magnitude of one row held at 0."""
+    c = code.const
+    width, top, offset, lanes = c["POSTERIOR_WIDTH"], c["MAGNITUDE_MAX"], c["MESSAGE_OFFSET"], c["LANES"]
+    posterior = saturate(np.asarray(llr, dtype=int), c["LLR_WIDTH"]).copy()
+    minimum1 = np.zeros((code.layers, lanes), dtype=int)
+    minimum2 = np.zeros((code.layers, lanes), dtype=int)
+    index = np.zeros((code.layers, lanes), dtype=int)
+    message_sign = np.zeros((code.layers, lanes, code.slots), dtype=bool)
+    slot = np.arange(code.slots)[None, :]
+    clean = []
+    layer = 0
+    while True:
+        m = layer % code.layers
+        bits = code.edge_bits[m]
+        old = posterior[bits]
+        if layer < code.layers:
+            message_old = np.zeros_like(old)
+        else:
+            magnitude = np.where(slot == index[m][:, None], minimum2[m][:, None], minimum1[m][:, None])
+            magnitude[row] &= ~(1 << stuck_bit)
+            message_old = np.where(message_sign[m], -magnitude, magnitude)
+
+        q = saturate(old - message_old, width)
+        edge_sign = q < 0
+        magnitude = np.minimum(np.abs(q), top)
+        first = np.argmin(magnitude, axis=1)
+        low = magnitude[np.arange(lanes), first]
+        rest = magnitude.copy()
+        rest[np.arange(lanes), first] = top
+        second = rest.min(axis=1)
+        product = np.logical_xor.reduce(edge_sign, axis=1)
+        minimum1[m] = np.maximum(low - offset, 0)
+        minimum2[m] = np.maximum(second - offset, 0)
+        index[m] = first
+        message_sign[m] = product[:, None] ^ edge_sign
+
+        magnitude = np.where(slot == first[:, None], minimum2[m][:, None], minimum1[m][:, None])
+        new = saturate(q + np.where(message_sign[m], -magnitude, magnitude), width)
+        flips = (new < 0) != (old < 0)
+        parity = np.logical_xor.reduce(old < 0, axis=1)
+        posterior[bits] = new
+        clean.append(not parity.any() and not flips.any())
+
+        if layer >= code.layers - 1 and stop_enable and all(clean[-code.layers:]):
+            return code.result(posterior, layer + 1, True, False, clean)
+        if layer + 1 == code.layers * limit:
+            return code.result(posterior, layer + 1, False, True, clean)
+        layer += 1
 
 
 def converged(low, high):
@@ -165,6 +250,14 @@ def sets(generator):
         generator.random_llr_codeword("random LLR", 5, 2, 4, 0),
         generator.random_codeword(Target("noise", 3.5, 4, 1, limit_reached), 5, 3),
     ]
+
+    # Rows 44 and 81 hold the lanes whose message bits 3 and 2 no other set reaches.
+    out["rows"] = [
+        generator.strong_row_codeword("strong row 44", 6, 0, 44, 3, 4, 1),
+        generator.strong_row_codeword("strong row 44", 6, 1, 44, 3, 4, 0),
+        generator.strong_row_codeword("strong row 81", 6, 2, 81, 2, 4, 1),
+        generator.strong_row_codeword("strong row 81", 6, 3, 81, 2, 4, 0),
+    ]
     return out
 
 
@@ -216,6 +309,11 @@ Channel LLRs come from BPSK over AWGN at the Eb/N0 given below, quantised with 8
 of amplitude and clipped to -8 to 7. The ``malformed`` set ends its first codeword on beat 100 and
 its second on beat 600. The ``pattern`` codeword is not encoded: the LLR of bit i is
 ((7 i + i / 16) mod 15) - 7, so a wrong nibble or plane order in the loader changes its output.
+A ``rows`` codeword is an all-zero codeword with Gaussian noise of random strength in which one
+row of one layer is strong but for one edge. The other edges of that row and all bits of their
+other rows carry +7, so the stored second minimum of the row reaches 8. The codeword is kept only
+if a copy of the model's decoder, with one bit of that row's subtracted magnitude held at 0 (bit 3
+for row 44, bit 2 for row 81), gives a different decoded word or layer count.
 
 {table}
 """
@@ -236,7 +334,7 @@ def check_vectors(folder):
     width = const["LLR_WIDTH"]
     per_beat = 64 // width
     faults = 0
-    for name in ("workload", "short", "limits", "malformed", "pattern", "noise"):
+    for name in ("workload", "short", "limits", "malformed", "pattern", "noise", "rows"):
         try:
             stream = read_hex(Path(folder) / f"{name}.llr.hex", 17)
             decoded = read_hex(Path(folder) / f"{name}.out.hex", 17)

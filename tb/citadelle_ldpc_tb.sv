@@ -967,6 +967,13 @@ module citadelle_ldpc_tb;
     run_set("noise", 120000);
   endtask
 
+  task automatic test_rows();
+    control_managed = 1'b1;
+    watch_status = 1'b1;
+    back_to_back = 1'b1;
+    run_set("rows", 120000);
+  endtask
+
   task automatic test_pattern();
     control_managed = 1'b1;
     watch_status = 1'b1;
@@ -1370,6 +1377,7 @@ module citadelle_ldpc_tb;
       "reset_reg": test_reset_reg();
       "pattern": test_pattern();
       "noise": test_noise();
+      "rows": test_rows();
       default: give_up($sformatf("unknown test %s", test_name));
     endcase
 
