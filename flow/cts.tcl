@@ -11,8 +11,9 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer $clock_wire_layer
 
 # PORT BUFFERS
-# Every port that switches meets a buffer first. Ports that reach logic directly get one at their
-# pin, kept from later repairs, so that their drive and load do not depend on the logic behind.
+# Every port that switches meets a buffer of its own at its pin, so that its drive and load do not
+# depend on the logic behind. The port net is then held, because timing repair would otherwise
+# move loads from behind a buffer onto it again.
 set core [$block getCoreArea]
 set clock_ports [list $core_clock_port $register_clock_port]
 set buffered 0
@@ -21,17 +22,11 @@ foreach bterm [$block getBTerms] {
     if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$bterm getSigType] ne "SIGNAL"} {
         continue
     }
-    set input [expr {[$bterm getIoType] eq "INPUT"}]
-    set direct 0
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {![regexp {^BUF} [$master getName]] || (!$input && [llength [$net getITerms]] > 1)} {
-            set direct 1
-        }
-    }
-    if {!$direct || [llength [$net getITerms]] == 0} {
+    if {[llength [$net getITerms]] == 0} {
         continue
     }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+
     # The port keeps its net, which carries the port's name in the netlist. The logic moves to a
     # new net behind the buffer, so that no inner net shares a name with a port.
     set name [string map {[ _ ] _} [$bterm getName]]
@@ -54,6 +49,7 @@ foreach bterm [$block getBTerms] {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set_dont_touch [get_cells [$buffer getName]]
+    $net setDoNotTouch 1
     incr buffered
 }
 puts "port buffers added: $buffered"

@@ -1088,6 +1088,7 @@ module citadelle_ldpc_tb;
   endtask
 
   task automatic test_reset_core();
+    longint bypass_release;
     int short_first;
     int limits_first;
     int plain;
@@ -1158,6 +1159,25 @@ module citadelle_ldpc_tb;
     restart_after_core_reset(plain, "reset in mid-unload");
     wait_status(status_total + 1, budget_of(plain));
     check_status_registers("after the reset in mid-unload");
+
+    // TEST-MODE RESET BYPASS
+    // With test_mode at 1 the synchroniser is bypassed, so the port is ready in the cycle in which
+    // rst_n rises, two cycles before it is in functional mode.
+    core_reset_assert();
+    test_mode = 1'b1;
+    wait_clk(4);
+    core_reset_release();
+    bypass_release = clk_cycle;
+    while (!llr_tready && clk_cycle < bypass_release + 8)
+      @(posedge clk);
+    if (clk_cycle - bypass_release != 0)
+      error($sformatf("test mode: llr_tready rose %0d cycles after rst_n, expected 0 with the synchroniser bypassed",
+                      clk_cycle - bypass_release));
+    test_mode = 1'b0;
+    core_reset_assert();
+    wait_clk(4);
+    restart_after_core_reset(plain, "reset after test mode");
+    wait_status(status_total + 1, budget_of(plain));
   endtask
 
   task automatic test_reset_reg();
