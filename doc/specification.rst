@@ -346,7 +346,8 @@ The outline is derived from the first complete netlist and frozen with the RTL.
    * - Figure
      - Value
    * - cells in the synthesised netlist
-     - 71,762, of which 18,595 flip-flops
+     - 71,762 when the outline was derived (commit a40a06d), 71,349 at the sign-off pass
+       (commit 2324f37), of which 18,595 flip-flops
    * - standard-cell area
      - 10,568 um2, and 11,923 um2 after the scan swap
    * - SRAM area
@@ -375,8 +376,8 @@ Clock trees
 Both trees are rooted at their pins and built from LVT buffers (BUFx12f down to BUFx4f), with
 their wires estimated on M5 and the trunk on a double-spacing rule. Each SRAM clock pin gets a
 buffer of its own next to the nearest leaf buffer, so that the SRAM's pin load does not slow the
-leaf's flip-flops. The figures below are measured on the routed design at SS with extracted
-parasitics.
+leaf's flip-flops. The figures below are measured by scripts/clock_report.tcl on the routed
+design of the sign-off pass (commit 2324f37) at SS with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -387,16 +388,16 @@ parasitics.
      - Spread (ps)
    * - ``clk``
      - 18,505 flip-flops
-     - 218 to 262, mean 226
-     - 44
+     - 219 to 246, mean 228
+     - 27
    * - ``clk``
      - 12 SRAMs
-     - 241 to 262, mean 247
-     - 21
+     - 234 to 246, mean 242
+     - 12
    * - ``reg_clk``
      - 102 flip-flops
-     - 56 to 59, mean 58
-     - 3
+     - 55 to 57, mean 57
+     - 2
 
 Power
 -----

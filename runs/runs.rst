@@ -1,0 +1,86 @@
+Runs
+====
+
+Every run that decided something, with its record. Timing is at SS for setup and FF for hold, in
+ps. Flow figures come from the flow's own timer with both corners loaded, sign-off figures from
+the sign-off command. Area is standard-cell area without fill and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - trial synthesis
+     - abc4804
+     - synthesis
+     - +1 (estimate)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 10,499
+     - 01-trial-synthesis.rst
+   * - first placement
+     - 78d0bde
+     - detailed placement
+     - +119.5 (ideal clocks)
+     - 0
+     - not timed
+     - 0 (trial global route)
+     - n/a
+     - 11,854
+     - 02-first-placement.rst
+   * - first route
+     - f7d5e04 (without the upright SRAMs)
+     - GDS, sign-off timing only
+     - +67.8 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     - 0
+     - 1,210 router markers
+     - 12,731 (flow, taps included)
+     - 03-first-route.rst
+   * - first full sign-off
+     - 130a15b
+     - full sign-off
+     - +41.6 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 0
+     - 0
+     - 12,617
+     - 04-first-full-signoff.rst
+   * - second full sign-off
+     - 894b775
+     - full sign-off
+     - +58.2 (sign-off)
+     - 0
+     - +5.6 (sign-off)
+     - 0
+     - 0
+     - 12,547
+     - 06-second-full-signoff.rst
+   * - sign-off pass
+     - 2324f37
+     - full sign-off, SIGNOFF PASS
+     - +73.1 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0
+     - 12,557
+     - 07-signoff-pass.rst
+
+The mutant survivors and the tests added for them are in 05-mutant-survivors.rst.
+
+The picture citadelle_ldpc.png is the final layout of the sign-off pass, drawn by
+scripts/layout_image.tcl and scaled down to 600 pixels. signoff.csv holds the figures that the
+sign-off command recorded with ``--record`` on that run.

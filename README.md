@@ -1,0 +1,117 @@
+Citadelle-LDPC
+==============
+
+Citadelle-LDPC is the soft-decision LDPC decoder engine of an SSD controller: a bit-serial layered
+offset min-sum decoder with 128 check lanes for our own quasi-cyclic code (9,216 bits, rate 8/9,
+eight layers of 128-bit circulants), with a syndrome-based early stop. It is one flat block,
+`citadelle_ldpc`, on ASAP7 at 1.064 GHz (940 ps) with twelve fakeram_256x64 SRAMs. The
+specification is doc/specification.rst, the ports and registers are in doc/interface.rst, and the
+design review is doc/design_review.rst.
+
+<img src="runs/citadelle_ldpc.png" alt="routed layout" width="360">
+
+The L-shaped block after routing (222.4 x 185.5 um, north-east notch kept for the hard-decision
+decoder). The posterior SRAM hub sits west of centre, the FIFO and record SRAMs line the edges.
+
+**Status: SIGNOFF PASS** at commit 2324f37 (RTL frozen at a8c785a), from `make signoff`, with
+every project check passing. That run reused a build folder whose stages all came from that commit;
+a run of `make signoff` from a clean checkout has not been made yet. The sign-off command's own
+notes on what it could not judge (sampled DRC windows, no device-level LVS, SRAMs as typical-only
+black boxes) are listed under open items below.
+
+Targets and results
+-------------------
+
+Figures come from commit 2324f37. Bench figures are from the sustained workload run
+(`+test=workload`), layout figures from the sign-off run recorded in runs/07-signoff-pass.rst. Timing involving the SRAMs rests on their typical-only
+abstract view (derated by 10%) and is therefore an estimate.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| layer | at most 180 cycles | 168 | bench, workload |
+| iteration | at most 1,440 cycles | 1,344 | bench, workload |
+| codeword at four iterations, load and unload included | at most 6,500 cycles | 6,271 | bench, workload |
+| per-codeword cycles equal the model's | every codeword | 29 of 29 unstalled codewords | bench, all runs |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps | slack at least 0 | +73.1 ps | sign-off, slack |
+| hold at every corner, 8 ps | slack at least 0 | +10.1 ps (FF) | sign-off, slack |
+| register-port clock 200 MHz | met | met | sign-off, slack |
+| shift mode 100 MHz, setup / hold | met | +709.8 ps / met | sign-off, slack |
+| port budgets (330, 470, 2,500 ps; 3.0 ns in shift) | held | held | sign-off, sdc and slack |
+| SLVT share | at most 32% of cells | 0.01% | scripts/check_slvt.py |
+| starting utilisation | 50% of the free area | 49.9% | scripts/check_floorplan.tcl |
+| signal layers | M1 to M7 | M2 to M7 | sign-off, routing |
+| static IR drop, 3 mW per SRAM | at most 3% per rail | 1.52% VDD, 1.09% VSS (estimate) | sign-off, ir |
+| no 256x128 in netlist, DEF or GDS | none | none | scripts/check_withdrawn.py |
+| router and DRC violations | 0 | 0, 0 | sign-off, routing and drc |
+| LVS | clean | clean | sign-off, lvs |
+| line and branch coverage | at least 90% | 100%, 100% | sign-off, coverage |
+| mutants caught (all, control) | 85%, 70% | 90%, 90% | sign-off, mutants |
+| cells | planned 72,000 (locked limit 100,000) | 71,349 synthesised, 78,585 placed | sign-off, size |
+
+What is closed and what is open
+-------------------------------
+
+Closed: every check of the sign-off command (28 passed, the rest not applicable), the project's
+own checks (scan shift through all 17 chains, four-state reset on RTL and netlist, SLVT share,
+withdrawn shape, floorplan), every throughput target, and every design review finding with its
+named test (doc/design_review.rst). There is no pending row.
+
+Open, or judged only in part:
+
+- The DRC deck ran on 88 of 437 windows drawn at random, and 51,140 markers in 15 rules that stock
+  ASAP7 blocks also break were not judged.
+- ASAP7 has no LVS deck, so LVS traced metal and vias to cell pins and extracted no devices. The kit
+  has no layout for fakeram_256x64, so the SRAMs are black boxes in the GDS.
+- SRAM timing, power and IR drop rest on the SRAM's typical-only view and are estimates. Power
+  (107.1 mW at TT on the workload) leaves out glitch power.
+- Hold slack is thin: +10.1 ps at FF, and +12.4 ps of removal on the register reset in shift mode.
+- Five mutants of the current draw survive (three of 30 overall, two of 20 in control logic),
+  within the bars. We argue in runs/05-mutant-survivors.rst that they cannot change an output,
+  but that is reasoning, not a proof.
+- The LEF abstract is a plain rectangle that covers the notch too (doc/integration.rst).
+- `make signoff` from a clean checkout has not been run end to end in this session.
+
+Building and testing
+--------------------
+
+The test command, which CI runs on every landing (about 15 minutes on 8 cores):
+
+    make ci
+
+It runs the schedule check of the code table (and shows it failing on a broken table), the model's
+self-test, the sign-off groups lock, design, bench, coverage and mutants, synthesis with a
+constraint check of every mode, the layout through detailed placement with the floorplan check,
+equivalence of the placed netlist with the RTL, and the early sign-off of the placed DEF.
+
+    make signoff
+
+rebuilds every result from a clean checkout to GDS (ECO stage included), runs the whole sign-off
+and then the project's own checks: the scan shift simulation through all 17 chains, the four-state
+reset simulation on the RTL and on the final netlist, the SLVT share, and the search for the
+withdrawn 256x128 shape. It takes about 45 minutes and up to 30 GB.
+
+Other targets: `make synth`, `make place`, `make layout-gds`, `make layout-views` (LEF, Liberty
+per corner, netlist, SDC, SPEF), `make bench`, `make equiv`, `make early`, `make check`.
+Results go to build/, which is never committed.
+
+Tools needed: the `signoff` command (the project's sign-off), OpenROAD and OpenSTA, Yosys,
+Verilator, KLayout with its Python module, Python 3 with NumPy, and the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`. Synthesis, place and route, simulation and equivalence
+use the team's tools; tools/README.rst names them, their versions and the step each one runs.
+
+Layout of the repository
+------------------------
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file; citadelle_code_pkg.sv is generated by model/construct_code.py |
+| model/ | code construction and schedule check, bit-exact reference model, vector generator |
+| tests/cases/ | generated test vectors and the broken code table that the schedule check must reject |
+| tb/ | top-level testbench, the SRAM and clock-gate models, scan shift and four-state reset benches |
+| constraints/ | SDC by mode (func, shift) and the flow's own |
+| flow/ | layout stages, one Tcl script each, and their make fragment |
+| scripts/ | floorplan check, SLVT and withdrawn-shape checks, clock report, GDS merge, pictures |
+| signoff/ | sign-off configuration and the locked limits |
+| tools/ | everything that names the team's tools |
+| doc/ | specification, interface, design review |
+| runs/ | table of runs, run records and the recorded sign-off figures |
