@@ -74,5 +74,8 @@ What this pass leaves unchecked, as the command's notes say:
 - Power comes from a zero-delay simulation, so glitch power is left out.
 - Equivalence and the RTL comparison hold scan_en and test_mode at 0. Shift mode is covered by the
   project's scan shift simulation, which is zero-delay and does not check hold.
-- The run reused the build folder. ``make signoff`` from a clean checkout was not run in full in
-  this session, although every stage of this run was made from committed files.
+
+The same ``make signoff`` then ran on a clean checkout of commit ec7d81f, which adds only
+documents and runs/signoff.csv, with an empty build folder, in 39 minutes. Its final DEF was
+identical to this run's, it gave ``SIGNOFF PASS citadelle_ldpc: 29 passed`` (the record check
+now comparing with runs/signoff.csv), and every project check passed again.

@@ -78,6 +78,16 @@ the sign-off command. Area is standard-cell area without fill and taps.
      - 0
      - 12,557
      - 07-signoff-pass.rst
+   * - sign-off from a clean checkout
+     - ec7d81f
+     - full sign-off, SIGNOFF PASS
+     - +73.1 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0
+     - 12,557
+     - 07-signoff-pass.rst
 
 The mutant survivors and the tests added for them are in 05-mutant-survivors.rst.
 

@@ -13,11 +13,11 @@ design review is doc/design_review.rst.
 The L-shaped block after routing (222.4 x 185.5 um, north-east notch kept for the hard-decision
 decoder). The posterior SRAM hub sits west of centre, the FIFO and record SRAMs line the edges.
 
-**Status: SIGNOFF PASS** at commit 2324f37 (RTL frozen at a8c785a), from `make signoff`, with
-every project check passing. That run reused a build folder whose stages all came from that commit;
-a run of `make signoff` from a clean checkout has not been made yet. The sign-off command's own
-notes on what it could not judge (sampled DRC windows, no device-level LVS, SRAMs as typical-only
-black boxes) are listed under open items below.
+**Status: SIGNOFF PASS** at commit ec7d81f (RTL frozen at a8c785a), from `make signoff` on a
+clean checkout with an empty build folder (39 minutes on 8 cores), with every project check
+passing and the recorded figures matched. The sign-off command's own notes on what it could not
+judge (sampled DRC windows, no device-level LVS, SRAMs as typical-only black boxes) are listed under
+open items below.
 
 Targets and results
 -------------------
@@ -69,7 +69,6 @@ Open, or judged only in part:
   within the bars. We argue in runs/05-mutant-survivors.rst that they cannot change an output,
   but that is reasoning, not a proof.
 - The LEF abstract is a plain rectangle that covers the notch too (doc/integration.rst).
-- `make signoff` from a clean checkout has not been run end to end in this session.
 
 Building and testing
 --------------------
@@ -88,7 +87,7 @@ equivalence of the placed netlist with the RTL, and the early sign-off of the pl
 rebuilds every result from a clean checkout to GDS (ECO stage included), runs the whole sign-off
 and then the project's own checks: the scan shift simulation through all 17 chains, the four-state
 reset simulation on the RTL and on the final netlist, the SLVT share, and the search for the
-withdrawn 256x128 shape. It takes about 45 minutes and up to 30 GB.
+withdrawn 256x128 shape. From a clean checkout it took 39 minutes on 8 cores.
 
 Other targets: `make synth`, `make place`, `make layout-gds`, `make layout-views` (LEF, Liberty
 per corner, netlist, SDC, SPEF), `make bench`, `make equiv`, `make early`, `make check`.
