@@ -94,11 +94,16 @@ bench: $(BENCH_TARGETS)
 	$(if $(strip $(BENCH_TARGETS)),,$(error no bench run is defined: tb/bench.mk lists them))
 
 # MODEL
-# The code table must pass the schedule check, and the deliberately broken copy must fail it.
+# The code table must pass the schedule check, and the deliberately broken copies must fail it, the
+# second for a read that comes before the layer two back writes the column.
 model-check:
 	python3 model/construct_code.py --check rtl/citadelle_code_pkg.sv
 	if python3 model/construct_code.py --check tests/cases/bad_code_pkg.sv > $(BUILD)/bad_code_pkg.log 2>&1; \
 	    then echo "the broken code table passed the schedule check"; exit 1; fi
+	if python3 model/construct_code.py --check tests/cases/bad_code_two_back_pkg.sv > $(BUILD)/bad_code_two_back_pkg.log 2>&1; \
+	    then echo "the code table with a two-back hazard passed the schedule check"; exit 1; fi
+	grep -q 'FAIL hazard: layer 0 slot 0 reads column 69 before layer 6 writes it' $(BUILD)/bad_code_two_back_pkg.log || \
+	    { echo "the two-back hazard is missing from $(BUILD)/bad_code_two_back_pkg.log"; exit 1; }
 	python3 model/citadelle_model.py --selftest
 	python3 model/gen_vectors.py --check tests/cases
 

@@ -126,9 +126,11 @@ So the read of slot k of layer m + 1 meets the write of slot k - 3 of layer m, a
 layer m + 2 meet slots 25 and 26 of layer m. The construction script makes the following hold in
 every cycle of the cyclic schedule:
 
-1. A column is read no earlier than the cycle in which the previous layer that holds it writes it
-   back. In that same cycle the bypass serves the read from the write register, and the bank only
-   writes. Some shared columns sit at exactly that distance, so the bypass is part of the function.
+1. A column is read no earlier than the cycle in which the most recent earlier layer that holds it
+   writes it back. That layer may be two layers back or in the previous iteration, and the
+   construction script checks both by replaying the schedule over three iterations. In that same
+   cycle the bypass serves the read from the write register, and the bank only writes. Some shared
+   columns sit at exactly that distance, so the bypass is part of the function.
 2. A read and a write in one cycle go to different banks, unless the bypass serves the read.
 3. Check-record and layer FIFO accesses never collide on one SRAM pair.
 4. Loading and decoding never share an SRAM.

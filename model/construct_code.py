@@ -3,6 +3,7 @@ import argparse
 import itertools
 import math
 import sys
+import textwrap
 import time
 from pathlib import Path
 
@@ -230,6 +231,10 @@ def gf2_rank(rows):
 
 # SCHEDULE
 
+def read_hazard(layer, slot, column, source):
+    return f"hazard: layer {layer} slot {slot} reads column {column} before layer {source} writes it"
+
+
 def schedule_check(shape, const, column, bank, iterations=3):
     """Replay the cyclic schedule cycle by cycle and return (faults, statistics)."""
     faults = []
@@ -273,8 +278,7 @@ def schedule_check(shape, const, column, bank, iterations=3):
             seen = [(w, i) for w, i in write_history[(c, p)] if w <= t]
             found = max(seen)[1] if seen else None
             if found != source:
-                fault = (f"hazard: layer {j % layers} slot {k} reads column {c} before layer "
-                         f"{source % layers} writes it" if source is not None else
+                fault = (read_hazard(j % layers, k, c, source % layers) if source is not None else
                          f"hazard: layer {j % layers} slot {k} reads column {c} after a later write")
                 if fault not in faults:
                     faults.append(fault)
@@ -537,11 +541,47 @@ def break_table(shape, column):
     raise RuntimeError("no swap breaks the read order")
 
 
+def break_two_back(shape, const, column, shift, bank):
+    """Swap whole slots so that a column is read before the layer two back, its last holder, writes it."""
+    layers, slots = shape.layers, shape.slots
+    interval, write_delay, slot_cycles = const["LAYER_INTERVAL"], const["WRITE_DELAY"], const["SLOT_CYCLES"]
+    early = [(k, j) for k in range(slots) for j in range(slots)
+             if 2 * interval + slot_cycles * j < write_delay + slot_cycles * k]
+
+    candidates = []
+    for m in range(layers):
+        later = (m + 2) % layers
+        for c in column[m]:
+            if c in column[(m + 1) % layers] or c not in column[later]:
+                continue
+            k_now = column[m].tolist().index(c)
+            j_now = column[later].tolist().index(c)
+            for k, j in early:
+                broken, moved = column.copy(), shift.copy()
+                swaps = [(layer, a, b) for layer, a, b in ((m, k_now, k), (later, j_now, j)) if a != b]
+                for layer, a, b in swaps:
+                    broken[layer, [a, b]] = broken[layer, [b, a]]
+                    moved[layer, [a, b]] = moved[layer, [b, a]]
+                faults, _ = schedule_check(shape, const, broken, bank)
+                target = read_hazard(later, j, int(c), m)
+                others = [f for f in faults if f.startswith("hazard:") and f != target]
+                if target not in faults or any(f" column {c} " in f for f in others):
+                    continue
+                key = (later > m, len(others), len(swaps), len(faults), m, int(c))
+                candidates.append((key, broken, moved, m, int(c), k, swaps, target))
+    if not candidates:
+        raise RuntimeError("no slot swap reads a column before the layer two back writes it")
+    _, broken, moved, m, c, k, swaps, target = min(candidates, key=lambda item: item[0])
+    return broken, moved, m, c, k, swaps, target
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=DEFAULT_SEED)
     parser.add_argument("--output", default=str(sv_package.CODE_PACKAGE))
     parser.add_argument("--bad", help="also write a copy with one slot swap that breaks the read order")
+    parser.add_argument("--bad-two-back", metavar="FILE",
+                        help="also write a copy whose slot swaps read a column before the layer two back writes it")
     parser.add_argument("--check", metavar="FILE", help="check a table package instead of building one")
     parser.add_argument("--constants", default=str(sv_package.CONSTANTS_PACKAGE), help="constants package")
     args = parser.parse_args()
@@ -587,6 +627,20 @@ def main():
                             "a shared column is read before the previous layer writes it.", 1)
         bad.write_text(text)
         print(f"wrote {bad} (layer {m}, slots {j} and {k} swapped)")
+    if args.bad_two_back:
+        broken, moved, m, c, k, swaps, target = break_two_back(shape, const, column, shift, bank)
+        later = (m + 2) % shape.layers
+        reader = f"layer {later} of the next iteration" if later < m else f"layer {later}"
+        swapped = " and ".join(f"slots {min(a, b)} and {max(a, b)} of layer {layer}" for layer, a, b in swaps)
+        bad = Path(args.bad_two_back)
+        text = package_text(shape, broken, moved, bank, index, command + f" --bad-two-back {args.bad_two_back}")
+        reason = (f"{swapped[0].upper() + swapped[1:]} are swapped with their shifts so that {reader} reads "
+                  f"column {c} before layer {m} writes it back from slot {k}. Layer {(m + 1) % shape.layers} "
+                  "does not hold that column, and the code itself is unchanged.")
+        comment = "\n".join(textwrap.wrap(reason, 100, initial_indent="// ", subsequent_indent="// "))
+        text = text.replace("do not edit by hand.", f"do not edit by hand.\n{comment}", 1)
+        bad.write_text(text)
+        print(f"wrote {bad} ({swapped} swapped, expected fault: {target})")
     return 0
 
 
