@@ -81,7 +81,7 @@ constraints: $(foreach mode,$(CONSTRAINT_MODES),$(CONSTRAINT_DIR)/$(mode).log)
 
 place: layout-place
 
-check: check-floorplan
+check: check-floorplan check-floorplan-bad
 
 # Constraints and taps of the placed layout, judged before routing.
 PLACED_DEF ?= $(LAYOUT_DIR)/09_detail_place/$(TOP).def

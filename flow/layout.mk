@@ -14,7 +14,7 @@ export LAYOUT_DIR LAYOUT_PLATFORM LAYOUT_NETLIST LAYOUT_SDC LAYOUT_DIE_SIZE
 
 LAYOUT_SCRIPTS := flow/common.tcl flow/settings.tcl
 
-.PHONY: layout-platform layout-floorplan layout-place check-floorplan layout-cts layout-global-route layout-route layout-eco layout-final layout-gds layout-views clock-report
+.PHONY: layout-platform layout-floorplan layout-place check-floorplan check-floorplan-bad layout-cts layout-global-route layout-route layout-eco layout-final layout-gds layout-views clock-report
 
 # TECHNOLOGY
 $(LAYOUT_PLATFORM)/.ready: flow/platform.tcl
@@ -68,6 +68,11 @@ layout-place: $(LAYOUT_DIR)/09_detail_place/$(LAYOUT_TOP).odb
 # FLOORPLAN CHECK
 check-floorplan: $(LAYOUT_DIR)/09_detail_place/$(LAYOUT_TOP).odb
 	$(LAYOUT_VIEWER) -no_splash -exit -threads 4 scripts/check_floorplan.tcl
+
+# TURNED SRAMS
+# The floorplan check must refuse a copy of the placed design with one SRAM turned R90 and another R270.
+check-floorplan-bad: check-floorplan
+	LAYOUT_VIEWER=$(LAYOUT_VIEWER) $(LAYOUT_VIEWER) -no_splash -exit -threads 4 scripts/check_floorplan_bad.tcl
 
 # CLOCK TREE AND ROUTING
 # These stages time SS for setup and FF for hold together, and restart from the stage before.

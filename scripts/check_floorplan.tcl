@@ -260,6 +260,8 @@ verdict "twelve macros, one a role" [expr {[llength $macros] == 12 && [llength $
 
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set macro_boxes [dict create]
+set upright {R0 R180 MX MY}
+set turned {}
 set orientation_problems {}
 set placement_problems {}
 set halo_problems {}
@@ -272,6 +274,12 @@ foreach inst $macros {
     lassign $box x0 y0 x1 y1
     set orient [$inst getOrient]
     set side [pin_side $inst]
+
+    # Every macro is checked, whatever its expected orientation, because a FinFET SRAM turned by
+    # 90 degrees cannot be made.
+    if {$orient ni $upright} {
+        lappend turned "$name turned $orient"
+    }
     if {![dict exists $expected $role]} {
         continue
     }
@@ -328,6 +336,7 @@ foreach inst $macros {
     }
 
 }
+verdict "SRAMs upright ([join $upright {, }])" [expr {[llength $turned] == 0}] [lrange $turned 0 3]
 verdict "macro orientations and edges" [expr {[llength $orientation_problems] == 0}] [lrange $orientation_problems 0 3]
 verdict "macros on grid, placed, inside" [expr {[llength $placement_problems] == 0}] [lrange $placement_problems 0 3]
 verdict "macro halos of $macro_halo um" [expr {[llength $halo_problems] == 0}] [lrange $halo_problems 0 3]
