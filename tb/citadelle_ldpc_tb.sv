@@ -13,6 +13,11 @@ module citadelle_ldpc_tb;
   localparam int CONTROL_CLK_MARGIN = 12;          // a CONTROL write reaches a first beat this late
   localparam int CONTROL_REG_MARGIN = 3;
   localparam int STATUS_REG_WAIT = 6;              // STATUS and COUNT settle within 3 reg_clk plus 6 clk
+  localparam int RESET_ASSERT_EDGES = 2;           // a port may still transfer on the edges before these
+  localparam int RESET_RELEASE_EDGES = 4;
+  localparam int SETTINGS_REG_CYCLES = 6;          // llr_tready rises within 6 reg_clk plus 6 clk after rst_n
+  localparam int SETTINGS_CLK_CYCLES = 6;
+  localparam int TEST_MODE_REG_CYCLES = 2;         // with the synchronisers bypassed, 2 reg_clk plus 6 clk
 
   // BENCH SETTINGS
   localparam real REG_PERIOD_NS = 5.0;
@@ -149,6 +154,9 @@ module citadelle_ldpc_tb;
   int pattern_matched;
   int back_to_back_pairs;
   int after_reset_matched;
+  int register_settings_after_reset;
+  int short_resets;
+  int reg_resets;
   int resets_mid_load;
   int resets_mid_decode;
   int resets_mid_unload;
@@ -178,8 +186,17 @@ module citadelle_ldpc_tb;
   logic [31:0] reg_random;
   bit core_reset_assert_request;
   bit core_reset_release_request;
+  bit core_reset_clear;
+  longint core_reset_cycle;
   longint core_release_cycle;
+  longint reg_reset_cycle;
   longint reg_release_cycle;
+  bit ready_wait;
+  int ready_bound;
+  realtime clk_rise_time;
+  realtime reg_rise_time;
+  longint core_reset_reg_cycle;
+  longint core_release_reg_cycle;
 
   // CONTROL AND STATUS FOLLOWERS
   bit control_managed;
@@ -365,6 +382,25 @@ module citadelle_ldpc_tb;
   always @(posedge reg_clk)
     reg_cycle <= reg_cycle + 1;
 
+  // PORT TIMING
+  // Handshake outputs may change only with a rising edge of their own clock, also when a reset
+  // starts, so that a neighbour never samples one that moves inside its setup window. Test mode
+  // bypasses the reset synchronisers and is exempt.
+  always @(posedge clk)
+    clk_rise_time = $realtime;
+
+  always @(posedge reg_clk)
+    reg_rise_time = $realtime;
+
+  always @(llr_tready or dec_tvalid)
+    if (judge_clk && !test_mode && $realtime != clk_rise_time)
+      error($sformatf("llr_tready %b, dec_tvalid %b changed at %0.3f ns, between clk edges", llr_tready, dec_tvalid,
+                      $realtime));
+
+  always @(reg_ack)
+    if (judge_reg && !test_mode && $realtime != reg_rise_time)
+      error($sformatf("reg_ack %b changed at %0.3f ns, between reg_clk edges", reg_ack, $realtime));
+
   always @(posedge clk)
     if (clk_cycle > WATCHDOG_CYCLES)
       give_up($sformatf("watchdog: test %s has no verdict after %0d clk cycles", test_name, clk_cycle));
@@ -491,6 +527,8 @@ module citadelle_ldpc_tb;
           pattern_matched++;
         if (core_resets > 0)
           after_reset_matched++;
+        if (core_resets > 0 && received[20:16] != CONTROL_RESET)
+          register_settings_after_reset++;
       end
     end
     result_codeword.push_back(codeword);
@@ -499,14 +537,34 @@ module citadelle_ldpc_tb;
     result_timed.push_back(timed && !received[2]);
   endfunction
 
+  // The logic and the port gating take a reset on the second rising edge after the pin falls. The
+  // transfers of the edges before still count, so the scoreboard is cleared only after them.
   function automatic void apply_core_reset();
     if (core_reset_assert_request) begin
       core_reset_assert_request = 1'b0;
       rst_n = 1'b0;
+      core_reset_cycle = clk_cycle;
+      core_reset_reg_cycle = reg_cycle;
+      core_reset_clear = 1'b1;
       core_resets++;
       source_queue.delete();
       source_codeword = -1;
       loading = 1'b0;
+      ready_from_cycle = NEVER;
+      ready_wait = 1'b0;
+      llr_tvalid = 1'b0;
+    end else if (core_reset_release_request) begin
+      core_reset_release_request = 1'b0;
+      rst_n = 1'b1;
+      core_release_cycle = clk_cycle;
+      core_release_reg_cycle = reg_cycle;
+      ready_from_cycle = NEVER;
+      ready_wait = 1'b1;
+      ready_bound = test_mode ? settings_bound(TEST_MODE_REG_CYCLES) : settings_bound(SETTINGS_REG_CYCLES);
+      source_start_cycle = clk_cycle;
+    end
+    if (core_reset_clear && (test_mode || clk_cycle >= core_reset_cycle + RESET_ASSERT_EDGES)) begin
+      core_reset_clear = 1'b0;
       busy = 1'b0;
       expect_codeword.delete();
       expect_start.delete();
@@ -515,15 +573,20 @@ module citadelle_ldpc_tb;
       status_count = '0;
       last_status = '0;
       last_status_valid = 1'b0;
-      ready_from_cycle = NEVER;
-      llr_tvalid = 1'b0;
-    end else if (core_reset_release_request) begin
-      core_reset_release_request = 1'b0;
-      rst_n = 1'b1;
-      core_release_cycle = clk_cycle;
-      ready_from_cycle = clk_cycle + 2;
-      source_start_cycle = clk_cycle + 2;
     end
+  endfunction
+
+  // After a core reset the port waits for the register file's settings, which cross on reg_clk.
+  function automatic int settings_bound(input int reg_cycles);
+    return int'($ceil(reg_cycles * REG_PERIOD_NS / clk_period_ns)) + SETTINGS_CLK_CYCLES;
+  endfunction
+
+  function automatic bit core_reset_acting();
+    return !rst_n && (test_mode || clk_cycle >= core_reset_cycle + RESET_ASSERT_EDGES);
+  endfunction
+
+  function automatic bit reg_reset_acting();
+    return !reg_rst_n && (test_mode || reg_cycle >= reg_reset_cycle + RESET_ASSERT_EDGES);
   endfunction
 
   function automatic bit control_ready(input int codeword);
@@ -593,11 +656,27 @@ module citadelle_ldpc_tb;
 
   function automatic void sample_clk();
     if (judge_clk) begin
-      if (!rst_n) begin
+      if (core_reset_acting()) begin
         if (llr_tready)
-          error("llr_tready high while rst_n is asserted");
+          error("llr_tready high while the core reset acts");
         if (dec_tvalid)
-          error("dec_tvalid high while rst_n is asserted");
+          error("dec_tvalid high while the core reset acts");
+      end else if (!rst_n) begin
+        // the logic is not in reset yet
+      end else if (ready_wait) begin
+        if (llr_tready) begin
+          ready_wait = 1'b0;
+          ready_from_cycle = clk_cycle;
+          $display("llr_tready rose %0d clk cycles after rst_n%s", clk_cycle - core_release_cycle,
+                   test_mode ? " in test mode" : "");
+          if (clk_cycle - core_release_cycle > ready_bound)
+            error($sformatf("llr_tready rose %0d cycles after rst_n, expected at most %0d", clk_cycle - core_release_cycle,
+                            ready_bound));
+        end else if (clk_cycle - core_release_cycle > ready_bound) begin
+          ready_wait = 1'b0;
+          ready_from_cycle = clk_cycle;
+          error($sformatf("llr_tready still low %0d cycles after rst_n", clk_cycle - core_release_cycle));
+        end
       end else begin
         if (clk_cycle >= ready_from_cycle && llr_tready != !busy)
           error(busy ? "llr_tready high between a codeword's tlast beat and its status beat"
@@ -625,9 +704,11 @@ module citadelle_ldpc_tb;
 
   function automatic void sample_reg();
     if (judge_reg) begin
-      if (!reg_rst_n) begin
+      if (reg_reset_acting()) begin
         if (reg_ack)
-          error("reg_ack high while reg_rst_n is asserted");
+          error("reg_ack high while the register reset acts");
+      end else if (!reg_rst_n) begin
+        // the register file is not in reset yet
       end else begin
         if (reg_ack && seen_reg_ack)
           error("reg_ack high in two cycles running");
@@ -826,16 +907,15 @@ module citadelle_ldpc_tb;
     wait (rst_n);
   endtask
 
-  // The first beat waits on the port from the first cycle after the reset ends and must be accepted there.
+  // The first beat waits on the port from the cycle in which rst_n rises and must be accepted on the
+  // first edge with llr_tready high. The settings it samples are the register file's.
   task automatic restart_after_core_reset(input int codeword, input string what);
-    longint release_cycle;
     source_queue.push_back(codeword);
     core_reset_release();
-    release_cycle = core_release_cycle;
-    wait_accepted(1, 64);
-    if (first_beat_cycle != release_cycle + 3)
-      error($sformatf("%s: first beat accepted %0d cycles after rst_n rose, expected 3 (offered from the first cycle after the reset ended)",
-                      what, first_beat_cycle - release_cycle));
+    wait_accepted(1, 128);
+    if (ready_wait || first_beat_cycle != ready_from_cycle + 1)
+      error($sformatf("%s: first beat accepted %0d cycles after rst_n rose, llr_tready rose after %0d", what,
+                      first_beat_cycle - core_release_cycle, ready_from_cycle - core_release_cycle));
   endtask
 
   function automatic int codeword_with(input int first, input logic [4:0] settings, input bit same);
@@ -1100,7 +1180,9 @@ module citadelle_ldpc_tb;
 
     // ORDINARY CODEWORDS
     // The codeword after each reset runs more than one iteration, so that state left over from the
-    // cut codeword in the check records would be read.
+    // cut codeword in the check records would be read. CONTROL holds settings other than the reset
+    // value from here on, so every codeword after a core reset shows that it sampled the register
+    // file's settings and not the core's reset copy.
     source_queue.push_back(plain);
     wait_status(1, budget_of(plain));
     check_status_registers("after the first codeword");
@@ -1110,7 +1192,6 @@ module citadelle_ldpc_tb;
     check_status_registers("after the second codeword");
 
     // RESET IN MID-LOAD
-    // Codewords cut by a reset run on the core's current settings, so any output they give is still judged.
     // The register port must answer during the reset, with STATUS and COUNT at 0 and CONTROL kept.
     source_queue.push_back(limited);
     wait_accepted(200, 2000);
@@ -1124,14 +1205,9 @@ module citadelle_ldpc_tb;
     reg_expect(ADDRESS_CONTROL, {27'h0, settings_of(limited)}, "CONTROL during rst_n");
     reg_unlock();
     wait_clk(20);
-    restart_after_core_reset(plain, "reset in mid-load");
-    wait_status(status_total + 1, budget_of(plain));
-    check_status_registers("after the reset in mid-load");
-
-    // CONTROL SENT AGAIN AFTER THE RESET
-    source_queue.push_back(limited);
+    restart_after_core_reset(limited, "reset in mid-load");
     wait_status(status_total + 1, budget_of(limited));
-    check_status_registers("after the codeword that needs CONTROL sent again");
+    check_status_registers("after the reset in mid-load");
 
     // RESET IN MID-DECODE
     source_queue.push_back(limited);
@@ -1146,8 +1222,8 @@ module citadelle_ldpc_tb;
     reg_expect(ADDRESS_STATUS, '0, "STATUS during rst_n in mid-decode");
     reg_expect(ADDRESS_COUNT, '0, "COUNT during rst_n in mid-decode");
     reg_unlock();
-    restart_after_core_reset(plain, "reset in mid-decode");
-    wait_status(status_total + 1, budget_of(plain));
+    restart_after_core_reset(limited, "reset in mid-decode");
+    wait_status(status_total + 1, budget_of(limited));
     check_status_registers("after the reset in mid-decode");
 
     // RESET IN MID-UNLOAD
@@ -1155,29 +1231,42 @@ module citadelle_ldpc_tb;
     wait_received(40, budget_of(limited));
     core_reset_assert();
     resets_mid_unload++;
-    wait_clk(30);
-    restart_after_core_reset(plain, "reset in mid-unload");
+    write_control(CONTROL_RESET);
+    restart_after_core_reset(plain, "reset in mid-unload, CONTROL written during the reset");
     wait_status(status_total + 1, budget_of(plain));
     check_status_registers("after the reset in mid-unload");
 
-    // TEST-MODE RESET BYPASS
-    // With test_mode at 1 the synchroniser is bypassed, so the port is ready in the cycle in which
-    // rst_n rises, two cycles before it is in functional mode.
+    // SHORT RESET BETWEEN REG_CLK EDGES
+    // A pulse of three clk cycles that no rising reg_clk edge sees must still have the settings sent
+    // again before the next codeword is accepted.
+    write_control(settings_of(limited));
+    @(posedge reg_clk);
     core_reset_assert();
+    wait_clk(2);
+    restart_after_core_reset(limited, "short reset between reg_clk edges");
+    if (core_release_reg_cycle != core_reset_reg_cycle)
+      give_up("the short reset pulse spans a reg_clk edge");
+    short_resets++;
+    wait_status(status_total + 1, budget_of(limited));
+    check_status_registers("after the short reset");
+
+    // TEST-MODE RESET BYPASS
+    // With test_mode at 1 the synchronisers are bypassed, so the ports close in the cycle in which
+    // rst_n falls, and the settings follow within two reg_clk cycles of its release.
     test_mode = 1'b1;
+    wait_clk(4);
+    core_reset_assert();
     wait_clk(4);
     core_reset_release();
     bypass_release = clk_cycle;
-    while (!llr_tready && clk_cycle < bypass_release + 8)
+    while (ready_wait && clk_cycle < bypass_release + 64)
       @(posedge clk);
-    if (clk_cycle - bypass_release != 0)
-      error($sformatf("test mode: llr_tready rose %0d cycles after rst_n, expected 0 with the synchroniser bypassed",
-                      clk_cycle - bypass_release));
     test_mode = 1'b0;
+    wait_clk(4);
     core_reset_assert();
     wait_clk(4);
-    restart_after_core_reset(plain, "reset after test mode");
-    wait_status(status_total + 1, budget_of(plain));
+    restart_after_core_reset(limited, "reset after test mode");
+    wait_status(status_total + 1, budget_of(limited));
   endtask
 
   task automatic test_reset_reg();
@@ -1207,6 +1296,8 @@ module citadelle_ldpc_tb;
     reg_addr = ADDRESS_ID;
     @(negedge reg_clk);
     reg_rst_n = 1'b0;
+    reg_reset_cycle = reg_cycle;
+    reg_resets++;
     reg_ready_from = NEVER;
     reg_resets_mid_decode++;
     repeat (3) @(negedge reg_clk);
@@ -1214,13 +1305,13 @@ module citadelle_ldpc_tb;
     repeat (6) @(negedge reg_clk);
     reg_rst_n = 1'b1;
     reg_release_cycle = reg_cycle;
-    reg_ready_from = reg_cycle + 2;
-    reg_access(1'b0, ADDRESS_CONTROL, '0, value, transfer_edge, 1'b0, reg_release_cycle + 2);
+    reg_ready_from = reg_cycle + RESET_RELEASE_EDGES;
+    reg_access(1'b0, ADDRESS_CONTROL, '0, value, transfer_edge, 1'b0, reg_release_cycle + RESET_RELEASE_EDGES);
     if (value != {27'h0, CONTROL_RESET})
       error($sformatf("CONTROL reads %h after reg_rst_n, expected %h", value, CONTROL_RESET));
-    if (transfer_edge != reg_release_cycle + 4)
+    if (transfer_edge != reg_release_cycle + RESET_RELEASE_EDGES + 2)
       error($sformatf("the request made in the first cycle after reg_rst_n ended was acknowledged at transfer_edge %0d, expected %0d",
-                      transfer_edge, reg_release_cycle + 4));
+                      transfer_edge, reg_release_cycle + RESET_RELEASE_EDGES + 2));
     if (status_total != total)
       give_up("the codeword ended before the register reset was over");
     reg_expect(ADDRESS_STATUS, '0, "STATUS after reg_rst_n");
@@ -1249,6 +1340,8 @@ module citadelle_ldpc_tb;
   //   L3  CONTROL written during decoding, limit 0, reg_rst_n alone (registers, reset_reg)
   //   L4  back-to-back codewords on the project's SRAM model (workload)
   //   L5  decoding start after the last plane, by cycle counts (workload)
+  //   R1  codewords after core resets, a short one included, on the register file's settings (reset_core)
+  //   R2  handshake outputs change only on clock edges through resets in mid-traffic (reset_core, reset_reg)
   function automatic void report_cover();
     if (multi_iteration_matched > 0)
       $display("COVER O1 %0d multi-iteration codewords matched the model bit for bit", multi_iteration_matched);
@@ -1272,6 +1365,12 @@ module citadelle_ldpc_tb;
       $display("COVER L4 %0d codewords followed the one before back to back", back_to_back_pairs);
     if (back_to_back_pairs > 0 && cycle_checks > 0)
       $display("COVER L5 decoding started on time in %0d timed codewords", cycle_checks);
+    if (register_settings_after_reset > 0 && short_resets > 0)
+      $display("COVER R1 %0d codewords after core resets used the register file's settings, %0d after a short pulse",
+               register_settings_after_reset, short_resets);
+    if (resets_mid_load + resets_mid_decode + resets_mid_unload + reg_resets > 0)
+      $display("COVER R2 handshake outputs judged for changes between clock edges through %0d resets in mid-traffic",
+               resets_mid_load + resets_mid_decode + resets_mid_unload + reg_resets);
   endfunction
 
   // MAIN SEQUENCE
@@ -1316,6 +1415,9 @@ module citadelle_ldpc_tb;
     pattern_matched = 0;
     back_to_back_pairs = 0;
     after_reset_matched = 0;
+    register_settings_after_reset = 0;
+    short_resets = 0;
+    reg_resets = 0;
     resets_mid_load = 0;
     resets_mid_decode = 0;
     resets_mid_unload = 0;
@@ -1340,8 +1442,17 @@ module citadelle_ldpc_tb;
     reg_ready_from = NEVER;
     core_reset_assert_request = 1'b0;
     core_reset_release_request = 1'b0;
+    core_reset_clear = 1'b0;
+    core_reset_cycle = 0;
     core_release_cycle = 0;
+    core_reset_reg_cycle = 0;
+    core_release_reg_cycle = 0;
+    reg_reset_cycle = 0;
     reg_release_cycle = 0;
+    ready_wait = 1'b0;
+    ready_bound = 0;
+    clk_rise_time = 0;
+    reg_rise_time = 0;
     control_managed = 1'b0;
     control_wanted = CONTROL_RESET;
     control_written = CONTROL_RESET;
@@ -1377,7 +1488,7 @@ module citadelle_ldpc_tb;
     @(negedge reg_clk);
     reg_rst_n = 1'b1;
     reg_release_cycle = reg_cycle;
-    reg_ready_from = reg_cycle + 2;
+    reg_ready_from = reg_cycle + RESET_RELEASE_EDGES;
     reg_idle();
     core_reset_release();
     wait_clk(40);
