@@ -236,10 +236,12 @@ the skipped status words are not shown.
 Resets
 ------
 
-Each clock domain has its own reset. A reset is asserted asynchronously and released in step with
-its clock, two cycles after the pin rises. ``llr_tready``, ``dec_tvalid`` and ``reg_ack`` fall in
-the cycle in which their domain's reset pin falls, so no transfer is accepted while the logic
-behind the port is in reset.
+Each clock domain has its own reset. The pin is captured asynchronously, so a pulse of any length
+takes effect, but the reset acts only on rising edges of its clock. It acts from the second rising
+edge after the pin falls and ends on the fourth after the pin rises. ``llr_tready``, ``dec_tvalid``
+and ``reg_ack`` are low from the edge on which the reset acts and change only on rising edges of
+their clock, so no transfer is accepted while the logic behind the port is in reset. A transfer on
+one of the two edges before is taken normally, and is then lost with the rest of the state.
 
 .. list-table::
    :header-rows: 1
@@ -251,13 +253,16 @@ behind the port is in reset.
        The core's copy of ``CONTROL`` returns to limit 4 and stop enable 1. The register port
        still answers. ``STATUS`` and ``COUNT`` read 0 while ``rst_n`` is asserted.
    * - ``rst_n`` released
-     - The register port sends ``CONTROL`` to the core again. ``llr_tready`` rises and the first
-       beat may be accepted in the first cycle after the reset ends. A codeword cut by the reset
-       is not resumed, so the sender starts again with a new first beat.
+     - The register port sends ``CONTROL`` to the core again, including a value written during
+       the reset. ``llr_tready`` stays low until the core holds it, at most 6 ``reg_clk`` cycles
+       plus 6 ``clk`` cycles after ``rst_n`` rises, so the first codeword after the reset uses
+       the register file's settings. A first beat may wait on the port from the cycle in which
+       ``rst_n`` rises and is accepted on the first edge with ``llr_tready`` high. A codeword cut
+       by the reset is not resumed, so the sender starts again with a new first beat.
    * - ``reg_rst_n`` asserted
      - ``CONTROL`` returns to 0x14, ``STATUS`` and ``COUNT`` read 0, and ``reg_ack`` is low.
        The core goes on with the codeword in progress, with the settings that it sampled,
-       and its copy of ``CONTROL`` keeps its value.
+       and its copy of ``CONTROL`` keeps its value. ``llr_tready`` is not held low.
    * - ``reg_rst_n`` released
      - ``CONTROL`` (0x14) is sent to the core again. A request may be made in the first cycle
        after the reset ends. ``STATUS`` and ``COUNT`` show the next status beat after it.

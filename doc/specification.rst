@@ -290,14 +290,28 @@ Uncertainty is 28 ps for setup and 8 ps for hold in both modes. Setup is timed a
 100 C) and hold at every corner, with 5% on-chip variation. In ``func`` both ``scan_en`` and
 ``test_mode`` are 0, and in ``shift`` both are 1.
 
-Each domain has its own active-low reset, asserted asynchronously and released through
-``citadelle_reset_sync``. All other flip-flops use the synchronised reset synchronously, because
-ASAP7 scan flip-flops have no reset pin. In ``test_mode`` the synchroniser is bypassed. Every
-clock-gate enable is ORed with its domain's reset, so the synchronous reset reaches gated
-flip-flops. Flip-flops behind port handshakes are on the ungated clock. ``llr_tready``,
-``dec_tvalid`` and ``reg_ack`` are ANDed with the synchroniser's output, which falls with the reset
-pin. Register values cross between the domains by request and acknowledge handshakes through
-``citadelle_sync``.
+Each domain has its own active-low reset, which ``citadelle_reset_sync`` turns into the domain's
+logic reset. Its first two flip-flops are cleared by the pin, so a pulse shorter than a clock
+period is caught, and release it in two cycles. Two further flip-flops without reset retime both
+edges, so the logic reset asserts on the second rising edge after the pin falls and releases on
+the fourth after it rises. All other flip-flops use this reset synchronously, because ASAP7 scan
+flip-flops have no reset pin. In ``test_mode`` the synchroniser is bypassed and the pin acts
+directly.
+
+``llr_tready``, ``dec_tvalid`` and ``reg_ack`` are ANDed with the same retimed reset. They then
+change only on their clock's rising edge, also when a reset starts, so a neighbour that keeps
+running never samples a handshake that moves inside its setup window. A transfer on one of the two
+edges before the reset acts is taken by logic that is not yet in reset. Every clock-gate enable is
+ORed with its domain's reset, so the synchronous reset reaches gated flip-flops. Flip-flops behind
+port handshakes are on the ungated clock.
+
+Register values cross between the domains by request and acknowledge handshakes through
+``citadelle_sync``. The register side sees every core reset through a synchroniser of its own,
+whose first stages the pin clears, so even a short core reset makes it send ``CONTROL`` again
+once both resets have ended. The core's copy of ``CONTROL`` carries a valid flag that a core reset
+clears and the first transfer sets, and ``llr_tready`` stays low until it is set. The first
+codeword after a core reset therefore always samples the register file's settings, and not the
+reset value of the core's copy.
 
 Scan has 16 chains on ``clk`` and one on ``reg_clk``, built from SDFH flip-flops (QN only, so the
 chains invert). Flip-flops are swapped and chains stitched by location after placement. The

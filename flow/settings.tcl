@@ -70,7 +70,7 @@ set resistance_m9 8.9e-3
 # SCAN
 set scan_flop_pattern {^DFFHQNx([0-9])_ASAP7_75t_(L|R|SL)$}
 set scan_master_format SDFHx%s_ASAP7_75t_%s
-set scan_excluded_flops {*first_stage* *second_stage*}
+set scan_excluded_flops {*first_stage* *second_stage* *third_stage* *fourth_stage*}
 set core_clock_port clk
 set register_clock_port reg_clk
 set core_chains 16

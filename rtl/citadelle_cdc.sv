@@ -17,6 +17,7 @@ module citadelle_cdc
   // CONTROL, CORE COPY
   output logic [LIMIT_WIDTH-1:0] limit_setting,
   output logic                   stop_enable_setting,
+  output logic                   settings_valid,
 
   // STATUS, CORE SIDE
   input  logic                   status_valid,
@@ -111,6 +112,16 @@ module citadelle_cdc
     end else if (control_request_core && !control_acknowledge) begin
       limit_setting <= control_sent[LIMIT_WIDTH-1:0];
       stop_enable_setting <= control_sent[LIMIT_WIDTH];
+    end
+  end
+
+  // The copy is valid from the first transfer after a core reset. The register side sees every
+  // core reset through its own synchroniser and sends CONTROL again when it ends.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      settings_valid <= 1'b0;
+    end else if (control_request_core && !control_acknowledge) begin
+      settings_valid <= 1'b1;
     end
   end
 

@@ -62,6 +62,7 @@ module citadelle_ldpc
   logic                   control_stop_enable;
   logic [LIMIT_WIDTH-1:0] limit_setting;
   logic                   stop_enable_setting;
+  logic                   settings_valid;
   logic [31:0]            status_register;
   logic [COUNT_WIDTH-1:0] count_register;
   logic                   status_valid;
@@ -96,6 +97,7 @@ module citadelle_ldpc
     .control_stop_enable (control_stop_enable),
     .limit_setting       (limit_setting),
     .stop_enable_setting (stop_enable_setting),
+    .settings_valid      (settings_valid),
     .status_valid        (status_valid),
     .status_word         (status_word[31:0]),
     .status_register     (status_register),
@@ -128,6 +130,7 @@ module citadelle_ldpc
     .accept              (unload_done),
     .limit_setting       (limit_setting),
     .stop_enable_setting (stop_enable_setting),
+    .settings_valid      (settings_valid),
     .load_lo_valid       (load_lo_valid),
     .load_lo_bank        (load_lo_bank),
     .load_lo_address     (load_lo_address),

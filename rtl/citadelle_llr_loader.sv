@@ -16,6 +16,7 @@ module citadelle_llr_loader
   input  logic                   accept,
   input  logic [LIMIT_WIDTH-1:0] limit_setting,
   input  logic                   stop_enable_setting,
+  input  logic                   settings_valid,
 
   // POSTERIOR WRITE CHANNELS
   output logic                   load_lo_valid,
@@ -48,7 +49,8 @@ module citadelle_llr_loader
   logic       last_beat;
   logic       first_beat;
 
-  assign llr_tready = ready && reset_n;
+  // The first beat after a core reset waits for the register file's settings.
+  assign llr_tready = ready && settings_valid && reset_n;
   assign beat_accepted = llr_tvalid && llr_tready;
   assign last_beat = beat_index == 10'(LLR_BEATS - 1);
   assign first_beat = beat_index == '0;

@@ -1,4 +1,4 @@
-// Reset synchroniser with asynchronous assertion and two-flop release.
+// Reset synchroniser with asynchronous capture and assertion and release on clock edges.
 module citadelle_reset_sync (
   input  logic clk,
   input  logic reset_in_n,
@@ -8,7 +8,12 @@ module citadelle_reset_sync (
 
   logic first_stage;
   logic second_stage;
+  logic third_stage;
+  logic fourth_stage;
 
+  // CAPTURE
+  // The first two stages are cleared by the pin, so a pulse shorter than a clock period is still
+  // caught, and they release it through two flip-flops.
   always_ff @(posedge clk or negedge reset_in_n) begin
     if (!reset_in_n) begin
       first_stage <= 1'b0;
@@ -19,10 +24,19 @@ module citadelle_reset_sync (
     end
   end
 
-  // The test controller drives the reset pin directly during scan. The bypass is an OR with an AND
-  // rather than a multiplexer, because a glitch-free multiplexer keeps a path from the pin to the
-  // output with test_mode at 0, and the raw reset would then reach every flip-flop. While the pin
-  // is low, second_stage is cleared, so the output follows the pin in both modes.
-  assign reset_out_n = second_stage || (test_mode && reset_in_n);
+  // RETIMING
+  // The clear reaches the second stage between clock edges. Two more flip-flops without reset put
+  // the assertion on a clock edge too, so that the logic reset and the port gating that follow it
+  // never change inside a neighbour's setup window. The third may go metastable, the fourth
+  // resolves it.
+  always_ff @(posedge clk) begin
+    third_stage <= second_stage;
+    fourth_stage <= third_stage || test_mode;
+  end
+
+  // TEST BYPASS
+  // In test mode the fourth stage is held at 1 and the pin acts directly. The pin enters through an
+  // OR with the inverted test_mode, so that with test_mode at 0 no path is left from the pin.
+  assign reset_out_n = fourth_stage && (reset_in_n || !test_mode);
 
 endmodule

@@ -32,13 +32,13 @@ reason = "flip-flops are swapped to scan cells and stitched into chains after pl
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "core reset pin, released through a two-stage reset synchroniser on clk and another on reg_clk for the register side's copy"
+reason = "core reset pin, captured by the two asynchronously cleared stages of a reset synchroniser on clk and of another on reg_clk for the register side's copy, and retimed by two more stages so that assertion and release both take effect on a clock edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 modes = ["func"]
-reason = "register-port reset pin, released through a two-stage reset synchroniser on reg_clk and another on clk for the handshakes"
+reason = "register-port reset pin, captured by the two asynchronously cleared stages of a reset synchroniser on reg_clk and of another on clk for the handshakes, and retimed by two more stages so that assertion and release both take effect on a clock edge"
 
 [[crossing]]
 scheme = "other"
