@@ -1,10 +1,11 @@
 Citadelle-LDPC design review
 ============================
 
-The plan was reviewed once before design work, against the requirements alone, by working
-concrete cases through it. Each fault below was shown with a failing case and fixed in the plan,
-and the specification carries the fix. The last column names the test or run that covers it.
-Bench runs are named by their plusargs.
+The plan was reviewed before design work, against the requirements alone, by working concrete
+cases through it. Each fault below was shown with a failing case and fixed in the plan, and the
+specification carries the fix. The last column names the test or run that covers it. Bench runs
+are named by their plusargs. A second reading of the plan, after the first sign-off, gave the
+cases under Second review.
 
 .. list-table::
    :header-rows: 1
@@ -54,9 +55,10 @@ Bench runs are named by their plusargs.
      - ``rst_n`` fell during a beat with ``tvalid`` and ``tready`` high. The neighbour counted the
        beat as accepted and the loader dropped it, so counting 576 beats joined two codewords.
      - high
-     - ``llr_tready``, ``dec_tvalid`` and ``reg_ack`` are ANDed with the asynchronously asserted
-       synchronised reset. Framing is by ``llr_tlast``, and a wrong length gives a status beat
-       with the length error.
+     - ``llr_tready``, ``dec_tvalid`` and ``reg_ack`` are ANDed with the synchronised reset that
+       also resets the logic behind them, so the port closes on the edge on which that logic is
+       reset (since R2, an edge after the pin falls). Framing is by ``llr_tlast``, and a wrong
+       length gives a status beat with the length error.
      - ``test=reset_core``, ``test=malformed``
    * - L3
      - Rewriting the limit during decoding made the stop point depend on when the handshake
@@ -103,3 +105,62 @@ Bench runs are named by their plusargs.
 One more point was noted without a fault. A flow constraint file that holds ``scan_en`` at 1 on
 the clock gates leaves the registers behind them untimed in the flow, while sign-off times them.
 The flow's own constraints leave ``scan_en`` free, and the sign-off modes hold it by case analysis.
+
+Second review
+-------------
+
+Every case below held for the plan. R3 and R4 had already been changed in the design before this
+reading, and R1 and R2 were fixed after it. Each test named was first run on the design as it
+stood, and the R1 and R2 tests failed there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With the limit set to 1, a pulse on ``rst_n`` alone returned the core's copy to limit 4.
+       Nothing held ``llr_tready`` low until the register file was sent again, so the first
+       codeword after the reset ran at limit 4 (2,743 cycles where the model gives 2,239). A
+       pulse of three ``clk`` cycles between ``reg_clk`` edges had the same result.
+     - high
+     - A core reset clears a valid flag on the core's copy of ``CONTROL``, the first transfer
+       after the reset sets it, and ``llr_tready`` waits for it (27 to 28 cycles after
+       ``rst_n`` rises). The register side's synchroniser of the core reset is cleared by the
+       pin, so it sees a short pulse too and sends ``CONTROL`` again.
+     - ``test=reset_core``: restarts after resets in mid-load, mid-decode and mid-unload, a
+       ``CONTROL`` write during the reset, and a three-cycle pulse, each checked against the
+       model with the register file's settings
+   * - R2
+     - The port gates took the synchroniser's output, which the pin clears at once, so a reset
+       could move ``llr_tready``, ``dec_tvalid`` or ``reg_ack`` just before an edge of a
+       neighbour that was still running. Timing sign-off starts paths only at clock edges and
+       did not see it.
+     - high
+     - Two flip-flops without reset follow each synchroniser, and both the logic reset and the
+       port gates take the last one, so a reset asserts on the second rising edge after the pin
+       falls and every handshake output changes only on its clock's edge.
+     - bench assertion in every run: a handshake output that changes between edges of its clock
+       is an error (the bench failed on it in ``test=reset_core`` and ``test=reset_reg``)
+   * - R3
+     - The plan turned four SRAMs by R90 and R270. A FinFET SRAM cannot be made turned by 90
+       degrees, and its M4 pins then run along the M4 tracks.
+     - high
+     - Every SRAM stands R0 or MY with its pins facing logic, decided before the outline froze
+       (the first route had also left 1,210 violations at the turned pins).
+     - floorplan check verdict for upright SRAMs (R0, R180, MX, MY), and a CI test that copies of
+       the placed design with one SRAM turned R90 or R270 fail it
+   * - R4
+     - The plan's read rule named only the previous layer. A column in slot 26 of layer m, absent
+       from layer m + 1 and in slot 0 of layer m + 2, is read at cycles 336 to 341 and written by
+       layer m only at 342 to 347, so layer m + 2 would use a stale posterior.
+     - high
+     - The rule names the most recent earlier layer that holds the column. The construction
+       script replays three iterations cycle by cycle, so it checks m + 2 and the wrap between
+       iterations. The code table had no such column.
+     - a broken table with this case across the iteration wrap (layer 6 slot 26, layer 0 slot 0)
+       must fail the schedule check in CI
