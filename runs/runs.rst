@@ -88,9 +88,30 @@ the sign-off command. Area is standard-cell area without fill and taps.
      - 0
      - 12,557
      - 07-signoff-pass.rst
+   * - second review: retimed resets, settings flag
+     - 26c8f37
+     - full sign-off, record figures moved
+     - +17.2 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0
+     - 12,529
+     - 08-second-review.rst
+   * - second review, clean checkout
+     - 63a3ba7
+     - full sign-off, SIGNOFF PASS
+     - +17.2 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0
+     - 12,529
+     - 08-second-review.rst
 
 The mutant survivors and the tests added for them are in 05-mutant-survivors.rst.
 
-The picture citadelle_ldpc.png is the final layout of the sign-off pass, drawn by
-scripts/layout_image.tcl and scaled down to 600 pixels. signoff.csv holds the figures that the
-sign-off command recorded with ``--record`` on that run.
+The picture citadelle_ldpc.png is the final layout of the clean-checkout sign-off of commit
+63a3ba7, drawn by scripts/layout_image.tcl and scaled down to 600 pixels. signoff.csv holds the
+figures that the sign-off command recorded with ``--record``, for the slack and exceptions checks
+from the run of 08-second-review.rst and for the rest from the sign-off pass.

@@ -13,17 +13,19 @@ design review is doc/design_review.rst.
 The L-shaped block after routing (222.4 x 185.5 um, north-east notch kept for the hard-decision
 decoder). The posterior SRAM hub sits west of centre, the FIFO and record SRAMs line the edges.
 
-**Status: SIGNOFF PASS** at commit ec7d81f (RTL frozen at a8c785a), from `make signoff` on a
-clean checkout with an empty build folder (39 minutes on 8 cores), with every project check
-passing and the recorded figures matched. The sign-off command's own notes on what it could not
+**Status: SIGNOFF PASS** at commit 63a3ba7 (RTL frozen at a8c785a, changed since only for the
+second design review's reset cases), from `make signoff` on a clean checkout with an empty build
+folder (37 minutes on 8 cores), with every project check passing and the recorded
+figures matched. The sign-off command's own notes on what it could not
 judge (sampled DRC windows, no device-level LVS, SRAMs as typical-only black boxes) are listed under
 open items below.
 
 Targets and results
 -------------------
 
-Figures come from commit 2324f37. Bench figures are from the sustained workload run
-(`+test=workload`), layout figures from the sign-off run recorded in runs/07-signoff-pass.rst. Timing involving the SRAMs rests on their typical-only
+Figures come from commit 63a3ba7. Bench figures are from the sustained workload run
+(`+test=workload`), layout figures from the clean-checkout sign-off run recorded in
+runs/08-second-review.rst. Timing involving the SRAMs rests on their typical-only
 abstract view (derated by 10%) and is therefore an estimate.
 
 | Target | Limit | Measured | Source |
@@ -31,41 +33,46 @@ abstract view (derated by 10%) and is therefore an estimate.
 | layer | at most 180 cycles | 168 | bench, workload |
 | iteration | at most 1,440 cycles | 1,344 | bench, workload |
 | codeword at four iterations, load and unload included | at most 6,500 cycles | 6,271 | bench, workload |
-| per-codeword cycles equal the model's | every codeword | 29 of 29 unstalled codewords | bench, all runs |
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps | slack at least 0 | +73.1 ps | sign-off, slack |
+| per-codeword cycles equal the model's | every codeword | 34 of 34 unstalled codewords | bench, all runs |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps | slack at least 0 | +17.2 ps | sign-off, slack |
 | hold at every corner, 8 ps | slack at least 0 | +10.1 ps (FF) | sign-off, slack |
 | register-port clock 200 MHz | met | met | sign-off, slack |
-| shift mode 100 MHz, setup / hold | met | +709.8 ps / met | sign-off, slack |
+| shift mode 100 MHz, setup / hold | met | +708.4 ps / met | sign-off, slack |
 | port budgets (330, 470, 2,500 ps; 3.0 ns in shift) | held | held | sign-off, sdc and slack |
 | SLVT share | at most 32% of cells | 0.01% | scripts/check_slvt.py |
 | starting utilisation | 50% of the free area | 49.9% | scripts/check_floorplan.tcl |
 | signal layers | M1 to M7 | M2 to M7 | sign-off, routing |
-| static IR drop, 3 mW per SRAM | at most 3% per rail | 1.52% VDD, 1.09% VSS (estimate) | sign-off, ir |
+| static IR drop, 3 mW per SRAM | at most 3% per rail | 1.52% VDD, 0.89% VSS (estimate) | sign-off, ir |
 | no 256x128 in netlist, DEF or GDS | none | none | scripts/check_withdrawn.py |
 | router and DRC violations | 0 | 0, 0 | sign-off, routing and drc |
 | LVS | clean | clean | sign-off, lvs |
 | line and branch coverage | at least 90% | 100%, 100% | sign-off, coverage |
-| mutants caught (all, control) | 85%, 70% | 90%, 90% | sign-off, mutants |
-| cells | planned 72,000 (locked limit 100,000) | 71,349 synthesised, 78,585 placed | sign-off, size |
+| mutants caught (all, control) | 85%, 70% | 93%, 90% | sign-off, mutants |
+| cells | planned 72,000 (locked limit 100,000) | 71,645 synthesised, 77,959 placed | sign-off, size |
+| first codeword after a core reset uses the register file's settings | always | `llr_tready` 27 to 28 cycles after `rst_n`, bound 38 | bench, reset_core |
+| handshake outputs change only on their clock's edge | always | no change between edges in any run | bench, all runs |
 
 What is closed and what is open
 -------------------------------
 
-Closed: every check of the sign-off command (28 passed, the rest not applicable), the project's
-own checks (scan shift through all 17 chains, four-state reset on RTL and netlist, SLVT share,
-withdrawn shape, floorplan), every throughput target, and every design review finding with its
-named test (doc/design_review.rst). There is no pending row.
+Closed: every check of the sign-off command (29 passed, the rest not applicable), the
+project's own checks (scan shift through all 17 chains, four-state reset on RTL and netlist, SLVT
+share, withdrawn shape, floorplan), every throughput target, and every design review finding of
+both reviews with its named test (doc/design_review.rst). There is no pending row.
 
 Open, or judged only in part:
 
-- The DRC deck ran on 88 of 437 windows drawn at random, and 51,140 markers in 15 rules that stock
+- The DRC deck ran on 88 of 437 windows drawn at random, and 50,005 markers in 14 rules that stock
   ASAP7 blocks also break were not judged.
 - ASAP7 has no LVS deck, so LVS traced metal and vias to cell pins and extracted no devices. The kit
   has no layout for fakeram_256x64, so the SRAMs are black boxes in the GDS.
 - SRAM timing, power and IR drop rest on the SRAM's typical-only view and are estimates. Power
   (107.1 mW at TT on the workload) leaves out glitch power.
-- Hold slack is thin: +10.1 ps at FF, and +12.4 ps of removal on the register reset in shift mode.
-- Five mutants of the current draw survive (three of 30 overall, two of 20 in control logic),
+- Timing margins are thin: setup +17.2 ps at SS on the `dec_tready` input path (it was +73.1 ps
+  before the reset change moved the layout), hold +10.1 ps at FF, and +12.9 ps of removal on the
+  register reset in shift mode. The clock skew that sign-off reports rose from 17.3 to 31.5 ps in the
+  same rebuild, and we have not traced why.
+- Four mutants of the current draw survive (two of 30 overall, two of 20 in control logic),
   within the bars. We argue in runs/05-mutant-survivors.rst that they cannot change an output,
   but that is reasoning, not a proof.
 - The LEF abstract is a plain rectangle that covers the notch too (doc/integration.rst).
@@ -73,21 +80,22 @@ Open, or judged only in part:
 Building and testing
 --------------------
 
-The test command, which CI runs on every landing (about 15 minutes on 8 cores):
+The test command, which CI runs on every landing (about 14 minutes on 8 cores):
 
     make ci
 
-It runs the schedule check of the code table (and shows it failing on a broken table), the model's
-self-test, the sign-off groups lock, design, bench, coverage and mutants, synthesis with a
-constraint check of every mode, the layout through detailed placement with the floorplan check,
-equivalence of the placed netlist with the RTL, and the early sign-off of the placed DEF.
+It runs the schedule check of the code table (and shows it failing on two broken tables), the
+model's self-test, the sign-off groups lock, design, bench, coverage and mutants, synthesis with a
+constraint check of every mode, the layout through detailed placement with the floorplan check
+(and shows it refusing copies with an SRAM turned R90 or R270), equivalence of the placed netlist
+with the RTL, and the early sign-off of the placed DEF.
 
     make signoff
 
 rebuilds every result from a clean checkout to GDS (ECO stage included), runs the whole sign-off
 and then the project's own checks: the scan shift simulation through all 17 chains, the four-state
 reset simulation on the RTL and on the final netlist, the SLVT share, and the search for the
-withdrawn 256x128 shape. From a clean checkout it took 39 minutes on 8 cores.
+withdrawn 256x128 shape. From a clean checkout it took 37 minutes on 8 cores.
 
 Other targets: `make synth`, `make place`, `make layout-gds`, `make layout-views` (LEF, Liberty
 per corner, netlist, SDC, SPEF), `make bench`, `make equiv`, `make early`, `make check`.
@@ -105,7 +113,7 @@ Layout of the repository
 |---|---|
 | rtl/ | SystemVerilog, one module per file; citadelle_code_pkg.sv is generated by model/construct_code.py |
 | model/ | code construction and schedule check, bit-exact reference model, vector generator |
-| tests/cases/ | generated test vectors and the broken code table that the schedule check must reject |
+| tests/cases/ | generated test vectors and the broken code tables that the schedule check must reject |
 | tb/ | top-level testbench, the SRAM and clock-gate models, scan shift and four-state reset benches |
 | constraints/ | SDC by mode (func, shift) and the flow's own |
 | flow/ | layout stages, one Tcl script each, and their make fragment |
