@@ -40,7 +40,7 @@ abstract view (derated by 10%) and is therefore an estimate.
 | shift mode 100 MHz, setup / hold | met | +708.4 ps / met | sign-off, slack |
 | port budgets (330, 470, 2,500 ps; 3.0 ns in shift) | held | held | sign-off, sdc and slack |
 | SLVT share | at most 32% of cells | 0.01% | scripts/check_slvt.py |
-| starting utilisation | 50% of the free area | 49.9% | scripts/check_floorplan.tcl |
+| starting utilisation | 50% of the free area | 50.0% | scripts/check_floorplan.tcl |
 | signal layers | M1 to M7 | M2 to M7 | sign-off, routing |
 | static IR drop, 3 mW per SRAM | at most 3% per rail | 1.52% VDD, 0.89% VSS (estimate) | sign-off, ir |
 | no 256x128 in netlist, DEF or GDS | none | none | scripts/check_withdrawn.py |
