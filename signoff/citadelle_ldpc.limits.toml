@@ -73,3 +73,10 @@ max = 180
 [[goal]]
 figure = "bench_iteration_cycles"
 max = 1440
+
+# OUTLINE
+# Frozen with the RTL: a 222.37 x 185.49 um bounding box with the north-east notch, from 50%
+# starting utilisation of the free area.
+[[goal]]
+figure = "die_area_um2"
+max = 41248
