@@ -70,3 +70,34 @@ input_ns = [0.0, 3.0]
 what = "unread_input"
 names = ["reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "CONTROL holds bits 4 to 0 and every other register is read only, so the upper write-data bits have no destination; the interface specification says that they are ignored"
+
+# OWN CHECKS ON BAD INPUTS
+# Sign-off also runs each command in a clean copy, where nothing is planted, so the commands fall back
+# to the built file when build/faults/ holds no planted copy. The -o stops make from remaking the final
+# netlist through the layout and synthesis stages, which a check must never start.
+[[fault]]
+name = "scan_input_tied"
+build = "python3 tests/cases/faults/tie_scan_input.py"
+command = "make scan-shift -o build/layout/final/citadelle_ldpc.v SCAN_NETLIST=$(ls build/faults/scan_input_tied/citadelle_ldpc.v 2>/dev/null || echo build/layout/final/citadelle_ldpc.v)"
+says = "SCAN FAIL"
+needs = ["build/layout/final/citadelle_ldpc.v", "build/layout/08_scan_stitch/scan_chains.tsv"]
+
+[[fault]]
+name = "loader_ready_reset"
+patch = "tests/cases/faults/loader_ready_reset.patch"
+command = "make reset-x RESET_X_NETLIST="
+says = "RESET X FAIL"
+
+[[fault]]
+name = "withdrawn_sram"
+build = "python3 tests/cases/faults/rename_sram.py"
+command = "make check-withdrawn WITHDRAWN_FILES=$(ls build/faults/withdrawn_sram/citadelle_ldpc.def 2>/dev/null || echo build/layout/final/citadelle_ldpc.def)"
+says = "withdrawn shape"
+needs = ["build/layout/final/citadelle_ldpc.def"]
+
+[[fault]]
+name = "slvt_share"
+build = "python3 tests/cases/faults/swap_to_slvt.py"
+command = "make check-slvt SLVT_INPUT=$(ls build/faults/slvt_share/citadelle_ldpc.def 2>/dev/null || echo build/layout/final/citadelle_ldpc.def)"
+says = "over the limit of 32%"
+needs = ["build/layout/final/citadelle_ldpc.def"]
