@@ -1,18 +1,35 @@
 source flow/common.tcl
 source flow/corners.tcl
 
-set timing_corners {slow SS}
+set timing_corners {slow SS fast FF}
 read_corner_libraries
-read_db [database_of final]
+# The routed design by default, with its extracted parasitics. An earlier stage, for judging a
+# tree before routing, is read with estimated ones.
+set stage final
+if {[info exists ::env(CLOCK_REPORT_STAGE)]} {
+    set stage $::env(CLOCK_REPORT_STAGE)
+}
+read_db [database_of $stage]
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
-read_spef [file join [stage_dir final] $top_module.spef]
+if {$stage eq "final"} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner [file join [stage_dir final] $top_module.spef]
+    }
+} else {
+    set_wire_values
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -[expr {$stage eq "11_global_route" ? "global_routing" : "placement"}]
+}
+
+set block [ord::get_db_block]
+set geometry [block_geometry]
 
 # Latency of the rising edge at a clock pin, midway between early and late, in ps.
-proc latency {clock pin} {
+proc latency {clock pin corner} {
     set head "([get_name $clock] ^) r "
-    with_output_to_variable text {report_arrival -digits 3 $pin}
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
     set at [string first $head $text]
     if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
         error "no arrival of [get_name $clock] at [get_full_name $pin]"
@@ -20,41 +37,250 @@ proc latency {clock pin} {
     return [expr {($early + $late) / 2.0}]
 }
 
-# TABLE
-# Flops and SRAMs are counted apart, since the SRAMs hang on the leaves of the flops' tree.
-set rows {}
+# REGIONS
+# The upper arm lies north of the notch's floor. The lower arm is cut at the split of the lanes,
+# and the hub channel is the strip between the posterior SRAMs on either side of the split.
+lassign [dict get $geometry notch] notch_x notch_y
+lassign [dict get $geometry macro_size] macro_width macro_height
+set split [dict get $geometry split]
+set slots [dict get $geometry slots]
+set channel_west [expr {[lindex [dict get $slots hub_south_west] 0] + $macro_width}]
+set channel_east [lindex [dict get $slots hub_south_east] 0]
+set channel_south [lindex [dict get $slots hub_south_west] 1]
+set channel_north [expr {[lindex [dict get $slots hub_north_west] 1] + $macro_height}]
+
+proc region {x y} {
+    if {$x > $::channel_west && $x < $::channel_east && $y > $::channel_south && $y < $::channel_north} {
+        return hub_channel
+    }
+    if {$y >= $::notch_y} {
+        return upper_arm
+    }
+    if {$x < $::split} {
+        return lower_west
+    }
+    return lower_east
+}
+
+# PORT REGISTERS
+# The registers that launch to or capture from each interface's ports, through the port buffers,
+# found as the ends of their worst paths.
+set interfaces {
+    llr_in   {in  {llr_tdata[*] llr_tvalid llr_tlast}}
+    llr_out  {out {llr_tready}}
+    dec_in   {in  {dec_tready}}
+    dec_out  {out {dec_tdata[*] dec_tvalid dec_tlast}}
+    reg_in   {in  {reg_req reg_write reg_addr[*] reg_wdata[*]}}
+    reg_out  {out {reg_ack reg_rdata[*]}}
+}
+set port_group [dict create]
+dict for {interface entry} $interfaces {
+    lassign $entry direction patterns
+    set ports [get_ports $patterns]
+    if {$direction eq "in"} {
+        set ends [find_timing_paths -from $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+        set side endpoint
+    } else {
+        set ends [find_timing_paths -to $ports -path_delay max -group_path_count 100000 -endpoint_path_count 100]
+        set side startpoint
+    }
+    foreach end $ends {
+        set pin [get_property $end $side]
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+        if {$interface ni [dict get [dict merge [dict create $name {}] $port_group] $name]} {
+            dict lappend port_group $name $interface
+        }
+    }
+}
+
+# The clock gate that a clock net hangs behind, through tree buffers, or "ungated".
+proc clock_gate_above {net} {
+    set name [$net getName]
+    if {[dict exists $::gate_of_net $name]} {
+        return [dict get $::gate_of_net $name]
+    }
+    set gate ungated
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set gate [$inst getName]
+        } elseif {[string match BUF* $master] || [string match INV* $master]} {
+            set gate [clock_gate_above [[$inst findITerm A] getNet]]
+        }
+    }
+    dict set ::gate_of_net $name $gate
+    return $gate
+}
+set gate_of_net [dict create]
+
+# Most tree buffers between a net and the sinks below it.
+proc buffer_levels {net} {
+    set most 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            set most [expr {max($most, 1 + [buffer_levels [[$inst findITerm Y] getNet]])}]
+        }
+    }
+    return $most
+}
+
+# SINKS
+# Every register clock pin and SRAM clock pin, with its place, its region, the tree cell that
+# drives it and its latency. Clock gates count as tree cells and are left out.
+set sinks {}
 foreach clock [all_clocks] {
-    set groups [dict create flops {} srams {}]
+    set pins {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-        dict lappend groups flops [latency $clock $pin]
+        if {![[[sta::sta_to_db_pin $pin] getInst] isBlock]} {
+            lappend pins $pin
+        }
     }
     foreach inst [find_macros] {
         set pin [get_pins -quiet [$inst getName]/clk]
         if {[llength $pin] == 1 && $clock in [get_property $pin clocks]} {
-            dict lappend groups srams [latency $clock $pin]
+            lappend pins $pin
         }
     }
-    dict for {group values} $groups {
-        if {[llength $values] == 0} {
-            continue
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
+        set cell_name [$inst getName]
+        set box [$inst getBBox]
+        set x [microns [$box xCenter]]
+        set y [microns [$box yCenter]]
+        set kind [expr {[[$inst getMaster] isBlock] ? "sram" : "flop"}]
+        set driver NULL
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [[$other getInst] getName]
+            }
         }
-        set minimum [tcl::mathfunc::min {*}$values]
-        set maximum [tcl::mathfunc::max {*}$values]
-        set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-        lappend rows [format "%-8s %-6s %6d %8.1f %8.1f %8.1f %8.1f" [get_name $clock] $group \
-            [llength $values] $minimum $mean $maximum [expr {$maximum - $minimum}]]
+        set gate [clock_gate_above [$iterm getNet]]
+        set ports -
+        if {[dict exists $port_group $cell_name]} {
+            set ports [join [lsort -unique [dict get $port_group $cell_name]] ,]
+        }
+        lappend sinks [list [get_name $clock] $kind $cell_name $x $y [region $x $y] $driver $gate $ports \
+            [latency $clock $pin slow] [latency $clock $pin fast]]
     }
 }
-if {[llength $rows] == 0} {
+if {[llength $sinks] == 0} {
     error "no clock reaches a register"
 }
 
-set report [file join [stage_dir final] clock_report.txt]
-set channel [open $report w]
-foreach line [concat \
-        [list "insertion delay at SS on the routed design (ps), extracted parasitics" \
-            [format "%-8s %-6s %6s %8s %8s %8s %8s" clock sinks count min mean max skew]] $rows] {
-    puts $line
-    puts $channel $line
+set sink_table [open [file join [stage_dir $stage] clock_sinks.tsv] w]
+puts $sink_table "clock\tkind\tinstance\tx_um\ty_um\tregion\tdriver\tgate\tports\tss_ps\tff_ps"
+foreach sink $sinks {
+    puts $sink_table [join [lreplace $sink 3 4 [format %.2f [lindex $sink 3]] [format %.2f [lindex $sink 4]]] \t]
 }
-close $channel
+close $sink_table
+
+# GROUPS
+# Count, least, mean, most and spread at SS, then mean and spread at FF.
+proc statistics {values} {
+    set minimum [tcl::mathfunc::min {*}$values]
+    set maximum [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    return [list $minimum $mean $maximum [expr {$maximum - $minimum}]]
+}
+
+proc group_rows {sinks key_of} {
+    set slow [dict create]
+    set fast [dict create]
+    foreach sink $sinks {
+        set key [uplevel 1 [list apply [list sink $key_of] $sink]]
+        if {$key ne ""} {
+            dict lappend slow $key [lindex $sink end-1]
+            dict lappend fast $key [lindex $sink end]
+        }
+    }
+    set rows {}
+    foreach key [lsort [dict keys $slow]] {
+        lassign [statistics [dict get $slow $key]] minimum mean maximum spread
+        lassign [statistics [dict get $fast $key]] - fast_mean - fast_spread
+        lappend rows [format "%-40s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" [string map {\\ {}} $key] \
+            [llength [dict get $slow $key]] $minimum $mean $maximum $spread $fast_mean $fast_spread]
+    }
+    return $rows
+}
+
+set heading [format "%-40s %6s %8s %8s %8s %8s %8s %8s" group count min mean max spread mean_ff spread_ff]
+set lines [list "clock insertion delay at stage $stage (ps), SS unless marked FF" ""]
+
+lappend lines "by clock and sink kind" $heading
+lappend lines {*}[group_rows $sinks {format %s/%s [lindex $sink 0] [lindex $sink 1]}]
+
+lappend lines "" "clk flops by region" $heading
+lappend lines {*}[group_rows $sinks {
+    if {[lindex $sink 0] eq "clk" && [lindex $sink 1] eq "flop"} { lindex $sink 5 }
+}]
+
+lappend lines "" "clk flops by clock gate" $heading
+lappend lines {*}[group_rows $sinks {
+    if {[lindex $sink 0] eq "clk" && [lindex $sink 1] eq "flop"} { lindex $sink 7 }
+}]
+
+lappend lines "" "clk gates: place, latency at the gate's clock pin, and buffer levels below it" \
+    [format "%-40s %8s %8s %8s %8s %6s" gate x_um y_um latency ff levels]
+foreach gate [lsort [dict values $gate_of_net]] {
+    if {$gate eq "ungated" || [info exists listed($gate)]} {
+        continue
+    }
+    set listed($gate) 1
+    set inst [$block findInst $gate]
+    set box [$inst getBBox]
+    set pin [get_pins -of_objects [get_cells [string map {\\ {}} $gate]] -filter "name == CLK"]
+    lappend lines [format "%-40s %8.1f %8.1f %8.1f %8.1f %6d" [string map {\\ {}} $gate] \
+        [microns [$box xCenter]] [microns [$box yCenter]] [latency [get_clocks clk] $pin slow] [latency [get_clocks clk] $pin fast] \
+        [buffer_levels [[$inst findITerm GCLK] getNet]]]
+}
+
+lappend lines "" "clk port registers by interface" $heading
+foreach interface {llr_in llr_out dec_in dec_out} {
+    lappend lines {*}[group_rows $sinks [format {
+        if {"%s" in [split [lindex $sink 8] ,]} { return %s }
+    } $interface $interface]]
+}
+lappend lines "" "reg_clk port registers by interface" $heading
+foreach interface {reg_in reg_out} {
+    lappend lines {*}[group_rows $sinks [format {
+        if {"%s" in [split [lindex $sink 8] ,]} { return %s }
+    } $interface $interface]]
+}
+
+lappend lines "" "SRAM clock pins with their buffers" \
+    [format "%-44s %-18s %-12s %8s %8s" sram buffer region latency ff]
+foreach sink $sinks {
+    if {[lindex $sink 1] eq "sram"} {
+        lappend lines [format "%-44s %-18s %-12s %8.1f %8.1f" [string map {\\ {}} [lindex $sink 2]] \
+            [lindex $sink 6] [lindex $sink 5] [lindex $sink end-1] [lindex $sink end]]
+    }
+}
+
+# LEAF BUFFERS
+# Each tree cell that drives clk flops, with the spread of its own sinks and its mean against the
+# whole tree's. The ten earliest and ten latest leaves are listed.
+set leaves [group_rows $sinks {
+    if {[lindex $sink 0] eq "clk" && [lindex $sink 1] eq "flop"} { lindex $sink 6 }
+}]
+set by_mean [lsort -real -index 3 $leaves]
+lappend lines "" "clk leaf cells: [llength $leaves], the ten earliest and the ten latest by mean" $heading
+lappend lines {*}[lrange $by_mean 0 9] "..." {*}[lrange $by_mean end-9 end]
+
+set report [open [file join [stage_dir $stage] clock_report.txt] w]
+foreach line $lines {
+    puts $line
+    puts $report $line
+}
+close $report
