@@ -278,6 +278,14 @@ set by_mean [lsort -real -index 3 $leaves]
 lappend lines "" "clk leaf cells: [llength $leaves], the ten earliest and the ten latest by mean" $heading
 lappend lines {*}[lrange $by_mean 0 9] "..." {*}[lrange $by_mean end-9 end]
 
+# CLOCK POWER
+# The tree's own cells and nets at SS, which the data activity does not change.
+with_output_to_variable text {report_power -corner slow}
+if {![regexp -line {^Clock\s+\S+\s+\S+\s+\S+\s+(\S+)} $text -> clock_power]} {
+    error "no clock group in the power report"
+}
+lappend lines "" [format "clock tree power at SS: %.2f mW" [expr {$clock_power * 1e3}]]
+
 set report [open [file join [stage_dir $stage] clock_report.txt] w]
 foreach line $lines {
     puts $line
