@@ -32,6 +32,15 @@ proc load_corner_stage {previous {tree_built 1}} {
     set_dont_use [concat $::dont_use_cells $::repair_dont_use]
 }
 
+# PORT BUDGETS ON WIRES
+# Port budgets count from the register whose clock arrival lies nearest the mean when the SDC is
+# read. Read before any wire was estimated, that register was clocked 13 ps early at SS and 8 ps
+# early at FF, so a stage reads the SDC again once its parasitics are in place.
+proc read_constraints {} {
+    read_sdc $::env(LAYOUT_SDC)
+    set_propagated_clock [all_clocks]
+}
+
 # STAGE SUMMARY
 # Setup at the slow corner, hold at the fast one, cells, SLVT share and utilisation, in the log and in
 # summary.txt beside the stage's database.

@@ -203,12 +203,13 @@ foreach entry $macro_clocks {
 detailed_placement
 
 # TIMING BEHIND THE TREE
-# The SDC is read again, so that port budgets count from the tree's mean arrival.
+# The SDC is read again on the estimated wires, so that port budgets count from the tree's mean
+# arrival.
 set ::clock_tree_built 1
-read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
+read_constraints
 report_clock_skew -setup
 report_clock_latency
 
@@ -222,6 +223,7 @@ connect_supplies
 
 # REPORTS
 estimate_parasitics -placement
+read_constraints
 report_stage 10_cts
 report_cts -out_file [file join [stage_dir 10_cts] cts.rpt]
 check_constrained

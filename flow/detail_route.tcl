@@ -34,6 +34,7 @@ finish_stage 12_detail_route
 
 # REPORTS
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+read_constraints
 report_stage 12_detail_route
 set channel [open $reports/summary.txt a]
 puts $channel "router_violations $violations"

@@ -9,9 +9,12 @@ file mkdir $reports
 
 proc extract_routed {} {
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -for_timing
+    read_constraints
 }
 
 # Setup at SS, hold at FF and the electrical limits on extracted wires decide whether a round runs.
+# Hold counts as missed below the repair margin, because routing takes 2 to 3 ps of it away after
+# the repair at global route.
 proc misses {} {
     set setup [sta::worst_slack_scene [sta::find_scene slow] max]
     set hold [sta::worst_slack_scene [sta::find_scene fast] min]

@@ -15,7 +15,6 @@ connect_supplies
 # FINAL VIEWS
 finish_stage final
 write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $final/$top_module.v
-write_sdc $final/$top_module.sdc
 
 # PARASITICS
 # Shorts that the router left would stop a full extraction; they are counted in the route's own
@@ -23,5 +22,7 @@ write_sdc $final/$top_module.sdc
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
 write_spef $final/$top_module.spef
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+read_constraints
+write_sdc $final/$top_module.sdc
 report_stage final
 check_constrained

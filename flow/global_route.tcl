@@ -13,6 +13,7 @@ set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
 global_route -verbose -congestion_report_file $reports/congestion.rpt
 
 estimate_parasitics -global_routing
+read_constraints
 puts "before repair on global routes:"
 report_worst_slack -max
 report_worst_slack -min
@@ -43,6 +44,7 @@ if {$antennas > 0} {
 }
 
 # REPORTS
+read_constraints
 report_stage 11_global_route
 check_constrained
 

@@ -14,9 +14,9 @@ read_db [database_of final]
 # The constraints are a run-time copy without set_driving_cell, which the model would otherwise
 # count into every input arc.
 set ::clock_tree_built 1
+read_spef [file join [stage_dir final] $top_module.spef]
 read_sdc $constraints
 set_propagated_clock [all_clocks]
-read_spef [file join [stage_dir final] $top_module.spef]
 
 write_timing_model -library_name ${top_module}_$corner -cell_name $top_module \
     $views/${top_module}_$corner.lib
