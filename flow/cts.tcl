@@ -155,7 +155,8 @@ puts "clock trunk nets with $clock_trunk_rule: $trunks"
 # MACROS ON THE TREE
 # Each macro gets a buffer of its own beside the leaf buffer, behind its former driver, that stands
 # nearest its pin. Fed from the same net, it gives the macro the flops' latency without loading
-# their leaf, whose slew the macro's clock pin would spoil.
+# their leaf, whose slew the macro's clock pin would spoil. The buffer is sized for the macro's
+# clock pin, because a copy of a small leaf's cell clocked some SRAMs 20 ps late at SS.
 set index 0
 foreach entry $macro_clocks {
     lassign $entry inst driver net_name
@@ -188,7 +189,7 @@ foreach entry $macro_clocks {
     if {$best eq ""} {
         error "no clock leaf found for [$inst getName] behind $net_name"
     }
-    set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$index]
+    set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] clkbuf_macro_$index]
     set net [odb::dbNet_create $block clknet_macro_$index]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$best findITerm A] getNet]

@@ -22,7 +22,7 @@ proc misses {} {
         + [sta::max_fanout_violation_count]}]
     puts [format "extracted: setup %s ps at SS, hold %s ps at FF, %d limit violations" \
         [sta::format_time $setup 1] [sta::format_time $hold 1] $limits]
-    return [expr {$setup < 0 || $hold < 0 || $limits > 0}]
+    return [expr {$setup < 0 || $hold < [sta::time_ui_sta $::hold_margin] || $limits > 0}]
 }
 
 # Cells as {master x y}, to find what a round changed.
