@@ -63,9 +63,9 @@ Phase 1, for edge k of row r:
 
 - Q = sat6(P - R_old), where R_old is the message that the row sent to this edge in the previous
   iteration. In the first iteration R_old is zero and no record is read.
-- The edge sign is Q < 0. The magnitude |Q| is saturated to 15 for the search.
-- The search runs in slot order from min1 = min2 = 15 and index 0. If |Q| < min1, min2 takes min1,
-  min1 takes |Q| and the index takes k. Else if |Q| < min2, min2 takes |Q|.
+- The edge sign is Q < 0. The magnitude ``|Q|`` is saturated to 15 for the search.
+- The search runs in slot order from min1 = min2 = 15 and index 0. If ``|Q|`` < min1, min2 takes min1,
+  min1 takes ``|Q|`` and the index takes k. Else if ``|Q|`` < min2, min2 takes ``|Q|``.
 - The row parity collects the sign of P.
 
 At the end of phase 1 the row's record is formed. It holds the offset magnitudes
@@ -362,8 +362,8 @@ The outline is derived from the first complete netlist and frozen with the RTL.
    * - Figure
      - Value
    * - cells in the synthesised netlist
-     - 71,762 when the outline was derived (commit a40a06d), 71,349 at the sign-off pass
-       (commit 2324f37), of which 18,595 flip-flops
+     - 71,762 when the outline was derived (commit a40a06d), 71,645 at the sign-off of commit
+       f27994c, of which 18,604 flip-flops
    * - standard-cell area
      - 10,568 um2, and 11,923 um2 after the scan swap
    * - SRAM area
@@ -391,9 +391,29 @@ Clock trees
 
 Both trees are rooted at their pins and built from LVT buffers (BUFx12f down to BUFx4f), with
 their wires estimated on M5 and the trunk on a double-spacing rule. Each SRAM clock pin gets a
-buffer of its own next to the nearest leaf buffer, so that the SRAM's pin load does not slow the
-leaf's flip-flops. The figures below are measured by scripts/clock_report.tcl on the routed
-design of the sign-off pass (commit 2324f37) at SS with extracted parasitics.
+BUFx8 of its own next to the nearest leaf buffer, fed from the same net, so that the SRAM's 25 fF
+pin load does not slow the leaf's flip-flops.
+
+The tree builder is given a skew target of 20 ps at SS, which follows from the floorplan:
+
+- A leaf drives up to 64 flip-flops within a few microns, and its own sinks spread by 0.6 to 4 ps.
+- Between leaves, the builder balances with 5 to 6 levels of buffers. The ``clk`` pin sits at the
+  south centre, so the upper arm's registers lie up to 300 um of trunk away from it, and the 19
+  clock gates hang on nets that span up to 160 um. The RC delay of such nets is a good part of the
+  latency, and the builder's own estimate of the spread fell 8 to 13 ps short of the routed tree
+  (16.9 ps estimated became 29.8 ps routed, and 7.8 ps became 16.5 ps).
+- A tree that the builder balances fully, to under 10 ps in its estimate, therefore routes to
+  about 15 ps here. A target of 20 ps asks for that, with room for the estimate's error. A target
+  of 40 ps does not, because the builder stops once its estimate is under the target. We have not
+  tried a target below 20 ps.
+
+With a target of 40 ps the builder stopped at its own estimate of 16.9 ps, and after routing the
+lane-group gates were 23 ps apart (the four in the upper arm shared one 157 um net). The tighter
+target costs about 25 ps of insertion delay and 0.9 mW of tree power, because the near branches
+are delayed to match the far ones.
+
+The figures below are measured by scripts/clock_report.tcl on the routed design of the sign-off
+run at commit f27994c, at SS with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -401,19 +421,47 @@ design of the sign-off pass (commit 2324f37) at SS with extracted parasitics.
    * - Clock
      - Sinks
      - Insertion delay (ps)
-     - Spread (ps)
+     - Spread at SS (ps)
+     - Spread at FF (ps)
    * - ``clk``
-     - 18,505 flip-flops
-     - 219 to 246, mean 228
-     - 27
+     - 18,498 flip-flops
+     - 241 to 257, mean 250
+     - 16.5
+     - 17.1
    * - ``clk``
      - 12 SRAMs
-     - 234 to 246, mean 242
-     - 12
+     - 253 to 266, mean 260
+     - 13.3
+     - 7.1
    * - ``reg_clk``
-     - 102 flip-flops
-     - 55 to 57, mean 57
-     - 2
+     - 106 flip-flops
+     - 64 to 66, mean 65
+     - 1.6
+     - 2.1
+
+The SRAMs are clocked 10 ps after the flip-flops' mean at SS and 5 ps after it at FF. The tree's
+own cells and nets take 7.45 mW at SS.
+
+Timing repair margins
+---------------------
+
+Every stage from the clock tree on repairs setup at SS to 0 ps and hold at FF to 10 ps, and the
+ECO stage runs a round on the extracted design whenever setup is negative or hold is under 10 ps.
+The port budgets count from the register nearest the mean clock arrival, which each stage picks
+again once its wires are estimated. The margins follow from how the flow's figures moved to
+sign-off in the runs of the closure work (run record "Closure margins"):
+
+- Setup needs no margin. On the paths that sign-off times, the flow's extracted figures lay within
+  2 ps of sign-off's and on the pessimistic side (51.6 against 53.2 ps on ``dec_tready``). Global
+  route was within 2 ps of the routed figure, and the clock tree stage, on placement estimates,
+  2 to 43 ps pessimistic.
+- Hold loses 1.3 to 3.2 ps between global route and the routed design, and up to 1.8 ps more
+  between the flow's extraction and sign-off. The 10 ps margin is twice the largest loss seen from
+  a repair stage to sign-off (5.0 ps), and the ECO round restores it after routing, so sign-off
+  reads about 8 ps or more.
+
+The flow also times ``rst_n`` to the handshake outputs, because it leaves ``test_mode`` free. That
+path reads −1.4 ps at global route and +27 ps once routed, and no sign-off mode has it.
 
 Power
 -----
