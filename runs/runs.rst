@@ -108,10 +108,49 @@ the sign-off command. Area is standard-cell area without fill and taps.
      - 0
      - 12,529
      - 08-second-review.rst
+   * - closure margins: clock report on the signed-off layout
+     - 63a3ba7
+     - routed, sign-off timing and clocks
+     - +17.2 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - not run
+     - 12,529
+     - 09-closure-margins.rst
+   * - trial: tree buffers at most 50 um apart
+     - d625235 with the trial setting
+     - routed, flow only
+     - −5.9 (flow)
+     - not read
+     - +13.0 (flow)
+     - not read
+     - not run
+     - not measured
+     - 09-closure-margins.rst
+   * - trial: port reference on the wires, 20 ps tree target
+     - f528aa6 with a 20 ps target
+     - routed, sign-off timing and clocks
+     - +31.9 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 0
+     - not run
+     - not measured
+     - 09-closure-margins.rst
+   * - closure margins, clean checkout
+     - f27994c
+     - full sign-off, SIGNOFF PASS
+     - +53.2 (sign-off)
+     - 0
+     - +13.4 (sign-off)
+     - 0
+     - 0
+     - 12,664
+     - 09-closure-margins.rst
 
 The mutant survivors and the tests added for them are in 05-mutant-survivors.rst.
 
 The picture citadelle_ldpc.png is the final layout of the clean-checkout sign-off of commit
-63a3ba7, drawn by scripts/layout_image.tcl and scaled down to 600 pixels. signoff.csv holds the
-figures that the sign-off command recorded with ``--record``, for the slack and exceptions checks
-from the run of 08-second-review.rst and for the rest from the sign-off pass.
+f27994c, drawn by scripts/layout_image.tcl and scaled down to 600 pixels. signoff.csv holds the
+figures that the sign-off command recorded with ``--record`` in that run.
