@@ -74,11 +74,14 @@ foreach inst [find_macros] {
 }
 
 # TREE
+# Sink clusters span at most clock_cluster_diameter. Left free, the builder hung four lane-group
+# clock gates on one 157 um net, whose RC its own estimate missed by 13 ps.
 clock_tree_synthesis \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \
     -max_skew $clock_max_skew \
     -max_slew $clock_max_slew \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
     -apply_ndr none
 
 # Clock nets that feed only tree cells and gates form the trunk.
@@ -217,7 +220,11 @@ report_clock_latency
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+
+# Placement estimates read setup on the dec_tready input up to 29 ps better than the routed design,
+# so hold repair keeps a reserve of setup here. It then pads the short branches behind that input
+# and not the stretch shared with the 64 data enables.
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_reserve
 detailed_placement
 check_placement -verbose
 connect_supplies
