@@ -2,16 +2,16 @@ name,figure,value
 citadelle_ldpc,bench_codeword_cycles,6271
 citadelle_ldpc,bench_iteration_cycles,1344
 citadelle_ldpc,bench_layer_cycles,168
-citadelle_ldpc,cell_area_um2,12664.5
+citadelle_ldpc,cell_area_um2,12732.9
 citadelle_ldpc,core_area_um2,40371.5
 citadelle_ldpc,die_area_um2,41247.8
 citadelle_ldpc,excepted_endpoints,286
 citadelle_ldpc,exceptions,17
-citadelle_ldpc,hold_slack_ns,0.013419
+citadelle_ldpc,hold_slack_ns,0.012813
 citadelle_ldpc,max_delays_ns,8.44
 citadelle_ldpc,period_ns,0.94
-citadelle_ldpc,power_mw,108.364
-citadelle_ldpc,setup_slack_ns,0.053172
+citadelle_ldpc,power_mw,108.67
+citadelle_ldpc,setup_slack_ns,0.080482
 citadelle_ldpc,synth_cells,71645
 citadelle_ldpc,timed_endpoints,76382
-citadelle_ldpc,wire_length_um,425881
+citadelle_ldpc,wire_length_um,426615
