@@ -363,7 +363,7 @@ The outline is derived from the first complete netlist and frozen with the RTL.
      - Value
    * - cells in the synthesised netlist
      - 71,762 when the outline was derived (commit a40a06d), 71,645 at the sign-off of commit
-       f27994c, of which 18,604 flip-flops
+       35728dc, of which 18,604 flip-flops
    * - standard-cell area
      - 10,568 um2, and 11,923 um2 after the scan swap
    * - SRAM area
@@ -394,74 +394,77 @@ their wires estimated on M5 and the trunk on a double-spacing rule. Each SRAM cl
 BUFx8 of its own next to the nearest leaf buffer, fed from the same net, so that the SRAM's 25 fF
 pin load does not slow the leaf's flip-flops.
 
-The tree builder is given a skew target of 20 ps at SS, which follows from the floorplan:
+The tree builder is given a skew target of 20 ps at SS and sink clusters of at most 50 um across.
+Both follow from the floorplan:
 
-- A leaf drives up to 64 flip-flops within a few microns, and its own sinks spread by 0.6 to 4 ps.
-- Between leaves, the builder balances with 5 to 6 levels of buffers. The ``clk`` pin sits at the
-  south centre, so the upper arm's registers lie up to 300 um of trunk away from it, and the 19
-  clock gates hang on nets that span up to 160 um. The RC delay of such nets is a good part of the
-  latency, and the builder's own estimate of the spread fell 8 to 13 ps short of the routed tree
-  (16.9 ps estimated became 29.8 ps routed, and 7.8 ps became 16.5 ps).
-- A tree that the builder balances fully, to under 10 ps in its estimate, therefore routes to
-  about 15 ps here. A target of 20 ps asks for that, with room for the estimate's error. A target
-  of 40 ps does not, because the builder stops once its estimate is under the target. We have not
-  tried a target below 20 ps.
+- A leaf drives up to 64 flip-flops within a few microns, and its own sinks spread by up to 4 ps.
+- The 19 clock gates are sinks of the upper levels, spread over the whole L. Left free, the
+  builder hung four of them on one net of 157 um. On M5 (19 ohm/um, 0.17 fF/um) such a net has
+  about 40 ps of RC delay at SS, and the builder's own estimate of the spread fell 13 ps short of
+  the routed tree (16.9 ps estimated, 29.8 ps routed). A cluster of 50 um keeps that delay near
+  4 ps.
+- With clusters capped, a tree that the builder balances fully routes to about 12 ps (its estimate
+  6.5 ps). A target of 20 ps asks for that balance with room for the estimate's error. With a
+  target of 40 ps the builder stops once its estimate is under the target, and the capped tree
+  routed to 17.9 ps at SS and 22.1 ps at FF. We have not tried a target below 20 ps.
 
-With a target of 40 ps the builder stopped at its own estimate of 16.9 ps, and after routing the
-lane-group gates were 23 ps apart (the four in the upper arm shared one 157 um net). The tighter
-target costs about 25 ps of insertion delay and 0.9 mW of tree power, because the near branches
-are delayed to match the far ones.
-
-The figures below are measured by scripts/clock_report.tcl on the routed design of the sign-off
-run at commit f27994c, at SS with extracted parasitics.
+The balanced tree costs about 25 ps of insertion delay and 1 mW of clock power against the tree of
+commit 63a3ba7, because the near branches are delayed to match the far ones. The figures below are
+measured by scripts/clock_report.tcl on the routed design of the sign-off run at commit 35728dc,
+with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Sinks
-     - Insertion delay (ps)
+     - Insertion delay at SS (ps)
      - Spread at SS (ps)
      - Spread at FF (ps)
    * - ``clk``
      - 18,498 flip-flops
-     - 241 to 257, mean 250
-     - 16.5
-     - 17.1
+     - 242 to 254, mean 250
+     - 12.3
+     - 11.6
    * - ``clk``
      - 12 SRAMs
-     - 253 to 266, mean 260
-     - 13.3
-     - 7.1
+     - 260 to 269, mean 265
+     - 9.3
+     - 6.8
    * - ``reg_clk``
      - 106 flip-flops
-     - 64 to 66, mean 65
-     - 1.6
-     - 2.1
+     - 63 to 64, mean 63
+     - 1.4
+     - 1.2
 
-The SRAMs are clocked 10 ps after the flip-flops' mean at SS and 5 ps after it at FF. The tree's
-own cells and nets take 7.45 mW at SS.
+The SRAMs are clocked 15 ps after the flip-flops' mean at SS and 10 ps after it at FF, which their
+paths absorb (364 ps of setup on the read side, 21 ps of hold on the inputs, in the flow's
+extracted view). The tree's own cells and nets take 7.62 mW at SS.
 
 Timing repair margins
 ---------------------
 
-Every stage from the clock tree on repairs setup at SS to 0 ps and hold at FF to 10 ps, and the
-ECO stage runs a round on the extracted design whenever setup is negative or hold is under 10 ps.
-The port budgets count from the register nearest the mean clock arrival, which each stage picks
-again once its wires are estimated. The margins follow from how the flow's figures moved to
-sign-off in the runs of the closure work (run record "Closure margins"):
+Every stage from the clock tree on repairs setup at SS to 0 ps and hold at FF to 10 ps. At the
+clock tree stage, hold repair also keeps 30 ps of setup in hand. The ECO stage runs a round on the
+extracted design whenever setup is negative or hold is under 10 ps. The port budgets count from
+the register nearest the mean clock arrival, which each stage picks again once its wires are
+estimated. The margins follow from how the flow's figures moved to sign-off in the runs of the
+closure work (run record "Closure margins"):
 
-- Setup needs no margin. On the paths that sign-off times, the flow's extracted figures lay within
-  2 ps of sign-off's and on the pessimistic side (51.6 against 53.2 ps on ``dec_tready``). Global
-  route was within 2 ps of the routed figure, and the clock tree stage, on placement estimates,
-  2 to 43 ps pessimistic.
-- Hold loses 1.3 to 3.2 ps between global route and the routed design, and up to 1.8 ps more
-  between the flow's extraction and sign-off. The 10 ps margin is twice the largest loss seen from
-  a repair stage to sign-off (5.0 ps), and the ECO round restores it after routing, so sign-off
-  reads about 8 ps or more.
+- Setup needs no margin where the wires are routed or globally routed. On the paths that sign-off
+  times, the flow's extracted figures lay within 2 ps of sign-off's and on the pessimistic side,
+  and global route was within 5 ps of the routed figure.
+- Placement estimates are not as close. On ``dec_tready`` they read between 43 ps worse and at
+  least 29 ps better than the routed design. Hold repair on them keeps a reserve of 30 ps of setup,
+  so that its buffers go to the short branches behind that input and not to the stretch that it
+  shares with the 64 data enables.
+- Hold lost 1.3 to 6.4 ps between global route and the routed design, and up to 1.8 ps more
+  between the flow's extraction and sign-off. The 10 ps margin covers the largest loss seen, and
+  the ECO round restores it after routing, so sign-off reads about 10 ps or more.
 
 The flow also times ``rst_n`` to the handshake outputs, because it leaves ``test_mode`` free. That
-path reads −1.4 ps at global route and +27 ps once routed, and no sign-off mode has it.
+path reads -5.6 ps at the clock tree stage and +26.8 ps once routed (commit 35728dc), and no
+sign-off mode has it.
 
 Power
 -----
