@@ -53,18 +53,81 @@ target, so it had no reason to balance further, but the RC delay of the long net
 gates 20 ps after the others once routed. The RTL change of 26c8f37 moved the placement (296 more cells) and with it the gates,
 which explains why the same tree stage gave a different tree.
 
-Two changes went into the tree stage (commit f27994c):
+The tree stage changed in three ways (commits f27994c and 35728dc):
 
-- The skew target is 20 ps instead of 40 (derived in the specification's section on clock
-  trees). The builder then balanced to 7.8 ps in its estimate, and the lane-group gates' clock
-  pins lie within 132.5 to 139.2 ps.
+- Sink clusters span at most 50 um, so that no clock gate shares a long net. Alone, with the
+  40 ps target, this brought the routed spread to 17.9 ps at SS (22.1 ps at FF) without adding
+  insertion delay.
+- The skew target is 20 ps instead of 40. Both are derived in the specification's section on
+  clock trees. With both, the builder balanced to 6.5 ps in its estimate, the lane-group gates'
+  clock pins lie within 135.5 to 143.5 ps, and the routed spread is 12.3 ps at SS and 11.6 ps at
+  FF.
 - Each SRAM clock buffer is a BUFx8 sized for the 25 fF pin, instead of a copy of the nearest
   leaf's cell. Four SRAMs had sat behind BUFx4f copies and were clocked about 20 ps late at SS
   (263 to 273 ps against a mean of 251).
 
-A trial that only bounded the distance between tree buffers to 50 um, to cut the long nets, made
-the tree worse (routed spread 23.2 ps, mean insertion delay 272 ps), and with the 20 ps target as
-well it gave 22.3 ps. It was dropped.
+Other changes to the tree stage were tried first, each as a full layout from the same netlist,
+and dropped. Bounding the distance between tree buffers made the tree longer and worse, and a
+root buffer placed by script at the registers' centroid gave the same tree wherever it stood,
+because the builder moves it (figures from the clock report at SS, ps and mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - Target
+     - Builder's estimate
+     - Flip-flop spread, SS and FF
+     - Mean insertion delay
+     - Tree power
+   * - as signed off at 63a3ba7
+     - 40
+     - 16.9
+     - 29.8, 29.3
+     - 224.8
+     - 6.51
+   * - tree buffers at most 50 um apart
+     - 40
+     - 22.0
+     - 23.2, 17.1
+     - 272.3
+     - not measured
+   * - tree buffers at most 50 um apart
+     - 20
+     - 11.2
+     - 22.3, 13.1
+     - 260.5
+     - not measured
+   * - root buffer at a centroid
+     - 40
+     - 18.4
+     - 19.1, 14.7
+     - 237.7
+     - 6.59
+   * - root buffer at a centroid
+     - 20
+     - 12.9
+     - 14.3, 15.0
+     - 261.2
+     - 7.35
+   * - target alone (f27994c)
+     - 20
+     - 7.8
+     - 16.5, 17.1
+     - 249.5
+     - 7.45
+   * - sink clusters at most 50 um
+     - 40
+     - 15.2
+     - 17.9, 22.1
+     - 221.4
+     - 6.70
+   * - sink clusters at most 50 um (35728dc)
+     - 20
+     - 6.5
+     - 12.3, 11.6
+     - 249.9
+     - 7.62
 
 Decoded-stream input
 --------------------
@@ -90,11 +153,21 @@ stands at the pin; neither set the hold buffers. Over all inputs, 113 hold buffe
 cells of the LLR, decoded-stream and register-port inputs, and 38 do now.
 
 Every stage now reads the SDC again once its parasitics are estimated or extracted, and the
-timing views and the final SDC are written from the extracted design (commit f528aa6). One hold
-buffer remains on ``dec_tready`` (15 ps at FF, 37 ps at SS). It comes from the repair at the clock
-tree stage, where the placement estimate read 6 ps of hold on ``output_unit.read_index`` against
-the 10 ps margin. Routed, that path has 28 ps of hold with the buffer, so the buffer is the
-margin's doing, and the setup path keeps +53 ps.
+timing views and the final SDC are written from the extracted design (commit f528aa6). That left
+one hold buffer on ``dec_tready`` at f27994c (15 ps at FF, 37 ps at SS), from the repair at the
+clock tree stage, where the placement estimate read 6 ps of hold on ``output_unit.read_index``
+against the 10 ps margin.
+
+The second cause is where hold repair puts its buffers. The short paths from ``dec_tready`` to
+``read_index``, ``stream_valid`` and ``dec_tlast`` (about 40 ps at FF) and the long ones to the 64
+``dec_tdata`` enables (about 330 ps at SS) share the port buffer and the first gate. A buffer on
+that stretch delays both, and hold repair may place it there as long as setup stays positive on
+placement estimates, which read this input up to 29 ps better than the routed design. In the
+trials with capped clusters, two such buffers left 5.3 ps of setup in the flow. Hold repair at the
+clock tree stage now keeps 30 ps of setup in hand (commit 35728dc), and puts its buffers on the
+short branches (``hold7617`` in front of ``stream_valid``). The setup path from ``dec_tready``
+holds no hold buffer and reads +79.4 ps in the flow, and the short paths keep 29.5 ps of hold at
+FF.
 
 Thinnest hold and removal
 -------------------------
@@ -102,14 +175,14 @@ Thinnest hold and removal
 The hold of ``llr_tdata[3]`` into ``loader.planes[1][3][16]`` (+10.1 ps at FF) had the same
 cause as ``dec_tready``: the hold buffers that the flow put on the LLR inputs for a reference 8 ps
 early, repaired to the 10 ps margin: two hold buffers sat behind ``llr_tdata[3]``. The loader's
-gated clock was 6 ps after the mean at FF. Now none does, and the input's worst hold is 34.6 ps in
+gated clock was 6 ps after the mean at FF. Now none does, and the input's worst hold is 38.3 ps in
 the flow's extracted view, set by the port buffer and the AO32 in front of each plane register.
 
 The removal of ``reg_rst_n`` at ``register_reset.first_stage`` in shift mode is by design. Shift
 mode bypasses the synchroniser, so the pin releases the flop directly, with a budget of 0 ps after
 the mean ``reg_clk`` arrival, while the flop needs 21 ps of removal time and 8 ps of uncertainty.
-Two hold buffers (32 ps at FF, 35 ps now) lift it past the repair margin, and sign-off reads
-+16.9 ps (+12.9 ps before). In ``func`` the release is resolved by the synchroniser and has no
+Two hold buffers (32 ps at FF) lifted it to the repair margin, and sign-off read +12.9 ps. At
+35728dc the ECO round added a third, and sign-off reads +27.2 ps. In ``func`` the release is resolved by the synchroniser and has no
 removal check.
 
 Repair margins
@@ -142,13 +215,20 @@ sign-off also times, ``dec_tready`` in every case):
      - setup 52.8, hold 11.0
      - setup 51.6, hold 13.8 (9.7 before the ECO round)
      - setup 53.2, hold 13.4
+   * - 35728dc
+     - setup 49.0, hold 9.9
+     - setup 83.7, hold 12.3
+     - setup 79.4, hold 12.7 (5.9 before the ECO round)
+     - setup 80.5, hold 12.8
 
 Once the reference was picked on the wires, the flow's extracted setup lay within 2 ps of
-sign-off's on the pessimistic side, so setup keeps a margin of 0 ps. Hold lost 1.3 to 3.2 ps from
-global route to the routed design and up to 1.8 ps more to sign-off, 5.0 ps in all in the trial.
-The margin stays 10 ps, twice that loss, and the ECO stage now runs a round whenever the extracted
-hold is under the margin, not only under 0. That round added 976 hold buffers and took hold from
-9.7 to 13.8 ps.
+sign-off's on the pessimistic side, and global route within 5 ps of the routed figure, so setup
+keeps a margin of 0 ps there. Placement estimates read the same path between 43 ps worse and at
+least 29 ps better than the routed design, which is why hold repair at the clock tree stage keeps
+a reserve of 30 ps of setup. Hold lost 1.3 to 6.4 ps from global route to the routed design and
+up to 1.8 ps more to sign-off. The hold margin stays 10 ps, above the largest loss seen, and the
+ECO stage now runs a round whenever the extracted hold is under the margin, not only under 0. At
+35728dc that round added 805 hold buffers and took hold from 5.9 to 12.7 ps.
 
 Own checks seen to fail
 -----------------------
@@ -181,21 +261,23 @@ where it must pass.
 Sign-off
 --------
 
-``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of commit f27994c with an empty
-build folder, in 29.5 minutes on 8 cores. Its final DEF is identical to the one built in the
-working tree. Every own check passed, and the record was written to runs/signoff.csv:
+``make signoff SIGNOFF_FLAGS=--record`` ran on clean checkouts with empty build folders, first of
+commit f27994c (29.5 minutes on 8 cores) and then of commit 35728dc (32.8 minutes). Each final DEF
+is identical to the one built in the working tree, and each run passed with every own check. The
+second run wrote the record in runs/signoff.csv. A third clean run, of commit 1be991e (the design
+of f27994c with the records of its run), passed with the record compared (30 checks).
 
 .. code-block:: text
 
    PASS  goals        4 of 4 items passed, 0 s
-   PASS  faults       4 of 4 items passed, 42 s
-   PASS  clocks       16 of 16 items passed, 715 s
-   PASS  mutants      2 of 2 items passed, 1407 s   (28 of 30, control 18 of 20)
+   PASS  clocks       16 of 16 items passed, 657 s
+   PASS  mutants      2 of 2 items passed, 1555 s   (28 of 30, control 18 of 20)
+   PASS  faults       4 of 4 items passed, 39 s
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS citadelle_ldpc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
    SCAN PASS: 17 chains, longest 1156 flops, 2320 cycles
    RESET X PASS: 2287 cycles checked (RTL and final netlist)
-   slvt_share_pct 0.00
+   slvt_share_pct 0.01
    withdrawn_references 0
 
 .. list-table::
@@ -204,59 +286,77 @@ working tree. Every own check passed, and the record was written to runs/signoff
    * - Figure
      - 63a3ba7
      - f27994c
+     - 35728dc
    * - clock skew, port skew (sign-off)
      - 31.5 ps, 15.6 ps
      - 17.5 ps, 9.5 ps
+     - 12.8 ps, 6.3 ps
    * - mean clock arrival at SS, TT, FF (sign-off)
      - 226.0, 166.9, 134.2 ps
      - 257.1, 187.6, 149.7 ps
+     - 255.2, 187.2, 149.9 ps
    * - flip-flops at SS, least to most (clock report)
      - 211.0 to 240.7 ps (29.8), FF spread 29.3
      - 240.8 to 257.3 ps (16.5), FF spread 17.1
+     - 241.9 to 254.2 ps (12.3), FF spread 11.6
    * - upper arm, lower arm west, lower arm east, hub channel (means at SS)
      - 234.0, 221.1, 220.7, 226.6 ps
      - 250.7, 249.0, 248.9, 250.2 ps
+     - 250.7, 250.9, 249.0, 250.7 ps
    * - flip-flops behind each clock gate (means at SS)
      - 214.9 to 237.9 ps
      - 247.3 to 251.9 ps
+     - 246.5 to 252.9 ps
    * - SRAMs at SS
      - 220.1 to 243.6 ps (23.4)
      - 252.8 to 266.1 ps (13.3)
+     - 260.1 to 269.4 ps (9.3)
    * - port registers: LLR in, ``llr_tready``, ``dec_tready``, decoded out (means at SS)
      - 230.9, 218.0, 218.0, 219.7 ps
      - 251.7, 247.9, 248.0, 248.3 ps
+     - 250.1, 248.2, 248.5, 249.1 ps
    * - ``reg_clk`` flip-flops at SS
      - 57.5 to 59.1 ps
      - 64.0 to 65.6 ps
+     - 62.6 to 64.0 ps
    * - clock-pin slew at TT (sign-off)
      - 47.6 ps
      - 47.4 ps
+     - 38.5 ps
    * - clock power at TT on the workload (sign-off)
      - 7.43 mW
      - 8.49 mW
+     - 8.69 mW
    * - tree cells and nets at SS (clock report)
      - 6.51 mW
      - 7.45 mW
-   * - setup, func, SS
-     - +17.2 ps (``dec_tready``)
-     - +53.2 ps (``dec_tready``)
+     - 7.62 mW
+   * - setup, func, SS (``dec_tready`` in each)
+     - +17.2 ps
+     - +53.2 ps
+     - +80.5 ps
    * - hold, FF
      - +10.1 ps
-     - +13.4 ps (``groups[9]`` plane register to a lane's old sign)
+     - +13.4 ps
+     - +12.8 ps (``reg_req`` to ``registers.acknowledge``)
    * - removal, shift, FF (``reg_rst_n``)
      - +12.9 ps
      - +16.9 ps
+     - +27.2 ps
    * - placed cells, cell area
      - 77,959, 12,529 um2
      - 79,356, 12,664 um2
+     - 79,904, 12,733 um2
    * - power at TT on the workload
      - 107.1 mW
      - 108.4 mW
+     - 108.7 mW
    * - static IR drop, VDD and VSS
      - 1.52%, 0.89%
      - 1.52%, 1.22%
+     - 1.52%, 0.91%
 
-The tighter tree costs 31 ps of insertion delay at SS and about 1 mW of clock power, and the ECO
-round 976 hold buffers. The VSS drop now peaks at the root clock buffer (8.5 mV), still well under
-the limit of 3%. The DRC deck ran on 88 of 437 windows and did not judge 49,831 markers in 14
-rules that stock blocks also break, as before.
+The balanced tree costs 29 ps of insertion delay at SS and 1.3 mW of clock power at TT, and the
+ECO round 805 hold buffers. The removal of ``reg_rst_n`` grew to +27.2 ps because the ECO round
+added a third buffer on it. The DRC deck ran on 88 of 437 windows and did not judge 49,882
+markers in 14 rules that stock blocks also break, as before.

@@ -3,7 +3,8 @@ Runs
 
 Every run that decided something, with its record. Timing is at SS for setup and FF for hold, in
 ps. Flow figures come from the flow's own timer with both corners loaded, sign-off figures from
-the sign-off command. Area is standard-cell area without fill and taps.
+the sign-off command. A flow figure leaves out the path from ``rst_n`` to the handshake outputs,
+which only the flow times. Area is standard-cell area without fill and taps.
 
 .. list-table::
    :header-rows: 1
@@ -148,9 +149,69 @@ the sign-off command. Area is standard-cell area without fill and taps.
      - 0
      - 12,664
      - 09-closure-margins.rst
+   * - trial: root buffer at a centroid, 40 ps target
+     - 1be991e with the trial script
+     - routed, flow only
+     - +24.4 (flow)
+     - not read
+     - +13.1 (flow)
+     - not read
+     - not run
+     - not measured
+     - 09-closure-margins.rst
+   * - trial: root buffer at a centroid, 20 ps target
+     - 1be991e with the trial script
+     - routed, sign-off timing
+     - +25.1 (sign-off)
+     - 0
+     - +12.9 (sign-off)
+     - 0
+     - not run
+     - not measured
+     - 09-closure-margins.rst
+   * - trial: sink clusters at most 50 um, 40 ps target
+     - 1be991e with the trial settings
+     - routed, flow only
+     - +24.0 (flow)
+     - not read
+     - +12.8 (flow)
+     - not read
+     - not run
+     - not measured
+     - 09-closure-margins.rst
+   * - trial: sink clusters at most 50 um, 20 ps target
+     - 1be991e with the trial settings
+     - routed, flow only
+     - +5.3 (flow)
+     - not read
+     - +12.4 (flow)
+     - not read
+     - not run
+     - not measured
+     - 09-closure-margins.rst
+   * - trial: the same, with a 30 ps setup reserve in all repair at the clock tree stage
+     - 1be991e with the trial settings
+     - routed, flow only
+     - +55.1 (flow)
+     - not read
+     - +12.8 (flow)
+     - not read
+     - not run
+     - not measured
+     - 09-closure-margins.rst
+   * - closure margins, clean checkout
+     - 35728dc
+     - full sign-off, SIGNOFF PASS
+     - +80.5 (sign-off)
+     - 0
+     - +12.8 (sign-off)
+     - 0
+     - 0
+     - 12,733
+     - 09-closure-margins.rst
 
 The mutant survivors and the tests added for them are in 05-mutant-survivors.rst.
 
 The picture citadelle_ldpc.png is the final layout of the clean-checkout sign-off of commit
-f27994c, drawn by scripts/layout_image.tcl and scaled down to 600 pixels. signoff.csv holds the
+35728dc, drawn by scripts/layout_image.tcl and scaled down to 600 pixels. signoff.csv holds the
 figures that the sign-off command recorded with ``--record`` in that run.
