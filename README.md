@@ -13,9 +13,9 @@ design review is doc/design_review.rst.
 The L-shaped block after routing (222.4 x 185.5 um, north-east notch kept for the hard-decision
 decoder). The posterior SRAM hub sits west of centre, the FIFO and record SRAMs line the edges.
 
-**Status: SIGNOFF PASS** at commit f27994c (RTL frozen at a8c785a, changed since only for the
+**Status: SIGNOFF PASS** at commit 35728dc (RTL frozen at a8c785a, changed since only for the
 second design review's reset cases), from `make signoff` on a clean checkout with an empty build
-folder (30 minutes on 8 cores), against the limits with the frozen outline as a goal, with the
+folder (33 minutes on 8 cores), against the limits with the frozen outline as a goal, with the
 project's own checks passing and each of them shown to fail on a planted fault inside the run.
 The sign-off command's own notes on what it could not judge (sampled DRC windows, no device-level
 LVS, SRAMs as typical-only black boxes) are listed under open items below.
@@ -23,7 +23,7 @@ LVS, SRAMs as typical-only black boxes) are listed under open items below.
 Targets and results
 -------------------
 
-Figures come from commit f27994c. Bench figures are from the sustained workload run
+Figures come from commit 35728dc. Bench figures are from the sustained workload run
 (`+test=workload`), layout figures from the clean-checkout sign-off run of the run record
 "Closure margins". Timing involving the SRAMs rests on their typical-only abstract view (derated
 by 10%) and is therefore an estimate.
@@ -34,23 +34,23 @@ by 10%) and is therefore an estimate.
 | iteration | at most 1,440 cycles | 1,344 | bench, workload |
 | codeword at four iterations, load and unload included | at most 6,500 cycles | 6,271 | bench, workload |
 | per-codeword cycles equal the model's | every codeword | 34 of 34 unstalled codewords | bench, all runs |
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps | slack at least 0 | +53.2 ps | sign-off, slack |
-| hold at every corner, 8 ps | slack at least 0 | +13.4 ps (FF) | sign-off, slack |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps | slack at least 0 | +80.5 ps | sign-off, slack |
+| hold at every corner, 8 ps | slack at least 0 | +12.8 ps (FF) | sign-off, slack |
 | register-port clock 200 MHz | met | met | sign-off, slack |
-| shift mode 100 MHz, setup / hold | met | +700.0 ps / +13.4 ps | sign-off, slack |
-| clock skew, port skew | port registers within 47 ps (5% of the period) of the mean | 17.5 ps, 9.5 ps | sign-off, clocks |
-| clock tree skew target | 20 ps at SS | 16.5 ps flip-flop spread at SS | scripts/clock_report.tcl |
+| shift mode 100 MHz, setup / hold | met | +701.6 ps / +12.8 ps | sign-off, slack |
+| clock skew, port skew | port registers within 47 ps (5% of the period) of the mean | 12.8 ps, 6.3 ps | sign-off, clocks |
+| clock tree skew target | 20 ps at SS | 12.3 ps flip-flop spread at SS, 11.6 ps at FF | scripts/clock_report.tcl |
 | port budgets (330, 470, 2,500 ps; 3.0 ns in shift) | held | held | sign-off, sdc and slack |
-| SLVT share | at most 32% of cells | 0.00% | scripts/check_slvt.py |
+| SLVT share | at most 32% of cells | 0.01% | scripts/check_slvt.py |
 | starting utilisation | 50% of the free area | 50.0% | scripts/check_floorplan.tcl |
 | signal layers | M1 to M7 | M2 to M7 | sign-off, routing |
-| static IR drop, 3 mW per SRAM | at most 3% per rail | 1.52% VDD, 1.22% VSS (estimate) | sign-off, ir |
+| static IR drop, 3 mW per SRAM | at most 3% per rail | 1.52% VDD, 0.91% VSS (estimate) | sign-off, ir |
 | no 256x128 in netlist, DEF or GDS | none | none | scripts/check_withdrawn.py |
 | router and DRC violations | 0 | 0, 0 | sign-off, routing and drc |
 | LVS | clean | clean | sign-off, lvs |
 | line and branch coverage | at least 90% | 100%, 100% | sign-off, coverage |
 | mutants caught (all, control) | 85%, 70% | 93%, 90% | sign-off, mutants |
-| cells | planned 72,000 (locked limit 100,000) | 71,645 synthesised, 79,356 placed | sign-off, size |
+| cells | planned 72,000 (locked limit 100,000) | 71,645 synthesised, 79,904 placed | sign-off, size |
 | die area | at most 41,248 um2 (frozen outline) | 41,248 um2 | sign-off, goals |
 | first codeword after a core reset uses the register file's settings | always | `llr_tready` 27 to 28 cycles after `rst_n`, bound 38 | bench, reset_core |
 | handshake outputs change only on their clock's edge | always | no change between edges in any run | bench, all runs |
@@ -65,28 +65,30 @@ every throughput target, and every design review finding of both reviews with it
 (design review, both tables). There is no pending row.
 
 The margins that the earlier sign-off left unexplained are traced in the run record "Closure
-margins". The clock skew had risen to 31.5 ps because the tree builder, given 40 ps, stopped once
-its own estimate was under it, and the long nets to four lane-group clock gates put them 20 ps late
-once routed. The tree is now built to 20 ps (derived in the specification's section on clock
-trees) and reads 17.5 ps. The hold buffers on `dec_tready` came from port budgets that the flow
-referenced to a register picked before any wire existed, 8 ps early at FF and 13 ps at SS. Each
-stage now picks it on its own wires, and setup on that input is +53.2 ps with one hold buffer left.
-The repair margins are derived from the flow-to-sign-off correlation in the specification's
-section on timing repair margins.
+margins". The clock skew had risen to 31.5 ps because the tree builder hung four lane-group clock
+gates on one 157 um net, whose RC its own estimate missed by 13 ps, and, given 40 ps, stopped once
+that estimate was under the target. Its sink clusters are now capped at 50 um and its target is
+20 ps, both derived in the specification's section on clock trees, and the skew reads 12.8 ps.
+The hold buffers on `dec_tready` had two causes. The flow referenced the port budgets to a
+register picked before any wire existed, 8 ps early at FF and 13 ps at SS, and hold repair padded
+the stretch that the short paths share with the 64 data enables. Each stage now picks the register
+on its own wires, and hold repair on placement estimates keeps 30 ps of setup, so its buffers sit
+on the short branches and setup on that input is +80.5 ps. The repair margins are derived from the
+flow-to-sign-off correlation in the specification's section on timing repair margins.
 
 Open, or judged only in part:
 
-- The DRC deck ran on 88 of 437 windows drawn at random, and 49,831 markers in 14 rules that stock
+- The DRC deck ran on 88 of 437 windows drawn at random, and 49,882 markers in 14 rules that stock
   ASAP7 blocks also break were not judged.
 - ASAP7 has no LVS deck, so LVS traced metal and vias to cell pins and extracted no devices. The kit
   has no layout for fakeram_256x64, so the SRAMs are black boxes in the GDS.
 - SRAM timing, power and IR drop rest on the SRAM's typical-only view and are estimates. Power
-  (108.4 mW at TT on the workload) leaves out glitch power.
-- The balanced tree costs 31 ps of insertion delay (257 ps mean at SS) and about 1 mW of clock
-  power, and the ECO stage's hold round adds 976 hold buffers. Removal of `reg_rst_n` in shift
-  mode is +16.9 ps, set by the hold repair margin by design.
+  (108.7 mW at TT on the workload) leaves out glitch power.
+- The balanced tree costs 29 ps of insertion delay (255 ps mean at SS) and 1.3 mW of clock power,
+  and the ECO stage's hold round adds 805 hold buffers. Removal of `reg_rst_n` in shift mode
+  (+27.2 ps) and the thinnest hold (+12.8 ps) are set by the hold repair margin, by design.
 - The flow, which leaves `test_mode` free, times `rst_n` to the handshake outputs, a path that no
-  sign-off mode has. It reads -1.4 ps at global route and +27 ps once routed.
+  sign-off mode has. It reads -5.6 ps at the clock tree stage and +26.8 ps once routed.
 - Four mutants of the current draw survive (two of 30 overall, two of 20 in control logic),
   within the bars. We argue in the run record "Mutant survivors" that they cannot change an
   output, but that is reasoning, not a proof.
@@ -112,7 +114,7 @@ and then the project's own checks: the scan shift simulation through all 17 chai
 reset simulation on the RTL and on the final netlist, the SLVT share, and the search for the
 withdrawn 256x128 shape. Inside the sign-off run, each of these four checks is also run on a copy
 with a planted fault (a tied scan input, a loader flag off the reset, a 256x128 SRAM, a 40% SLVT
-share) and must fail there (tests/cases/faults). From a clean checkout it took 30 minutes on 8
+share) and must fail there (tests/cases/faults). From a clean checkout it took 33 minutes on 8
 cores. `make clock-report` breaks the routed tree's insertion delay down by region, clock gate,
 port interface, SRAM buffer and leaf.
 
