@@ -264,8 +264,10 @@ Sign-off
 ``make signoff SIGNOFF_FLAGS=--record`` ran on clean checkouts with empty build folders, first of
 commit f27994c (29.5 minutes on 8 cores) and then of commit 35728dc (32.8 minutes). Each final DEF
 is identical to the one built in the working tree, and each run passed with every own check. The
-second run wrote the record in runs/signoff.csv. A third clean run, of commit 1be991e (the design
-of f27994c with the records of its run), passed with the record compared (30 checks).
+second run wrote the record in runs/signoff.csv. Clean runs without ``--record`` then passed with
+the record compared (30 checks): of commit 1be991e (the design of f27994c with the records of its
+run) and of commit e06785d (the design of 35728dc with its records, 31 minutes, the same final
+DEF). ``.ci/run`` passed on a clean clone of e06785d with an empty HOME in 10.6 minutes.
 
 .. code-block:: text
 

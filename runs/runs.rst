@@ -209,6 +209,16 @@ which only the flow times. Area is standard-cell area without fill and taps.
      - 0
      - 12,733
      - 09-closure-margins.rst
+   * - closure margins, clean checkout with the record compared
+     - e06785d
+     - full sign-off, SIGNOFF PASS
+     - +80.5 (sign-off)
+     - 0
+     - +12.8 (sign-off)
+     - 0
+     - 0
+     - 12,733
+     - 09-closure-margins.rst
 
 The mutant survivors and the tests added for them are in 05-mutant-survivors.rst.
 

@@ -17,6 +17,8 @@ decoder). The posterior SRAM hub sits west of centre, the FIFO and record SRAMs 
 second design review's reset cases), from `make signoff` on a clean checkout with an empty build
 folder (33 minutes on 8 cores), against the limits with the frozen outline as a goal, with the
 project's own checks passing and each of them shown to fail on a planted fault inside the run.
+A second clean run, of commit e06785d (the same design with its records), passed with the recorded
+figures compared and rebuilt the same final DEF.
 The sign-off command's own notes on what it could not judge (sampled DRC windows, no device-level
 LVS, SRAMs as typical-only black boxes) are listed under open items below.
 
