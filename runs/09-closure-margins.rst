@@ -50,8 +50,8 @@ groups 2, 3, 6 and 7 on one BUFx12f whose net spans 157 um (fanout 5), and they 
 to 127 ps, while the lower arm's gates sat on nets of 41 to 101 um and were clocked at 103 to
 108 ps. The builder's own estimate of the tree was 16.9 ps (15.3 ps at 2324f37), within its 40 ps
 target, so it had no reason to balance further, but the RC delay of the long nets put those four
-gates 20 ps after the others once routed. The RTL change of 26c8f37 moved the placement (296 more cells) and with it the gates,
-which explains why the same tree stage gave a different tree.
+gates 20 ps after the others once routed. The RTL change of 26c8f37 moved the placement (296
+more cells) and with it the gates, which explains why the same tree stage gave a different tree.
 
 The tree stage changed in three ways (commits f27994c and 35728dc):
 
@@ -66,10 +66,11 @@ The tree stage changed in three ways (commits f27994c and 35728dc):
   leaf's cell. Four SRAMs had sat behind BUFx4f copies and were clocked about 20 ps late at SS
   (263 to 273 ps against a mean of 251).
 
-Other changes to the tree stage were tried first, each as a full layout from the same netlist,
-and dropped. Bounding the distance between tree buffers made the tree longer and worse, and a
-root buffer placed by script at the registers' centroid gave the same tree wherever it stood,
-because the builder moves it (figures from the clock report at SS, ps and mW):
+Other changes to the tree stage were tried, each as a full layout from the same netlist, and
+dropped. Bounding the distance between tree buffers made the tree longer and worse. A root buffer
+placed by script at a centroid gave the same tree at two different places, because the builder
+moves it, and its tree came out 11 ps later than the clustered one with +25.1 ps of setup on
+``dec_tready`` at sign-off (figures from the clock report at SS, ps and mW):
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +151,7 @@ to the 64 data enables. At SS the same pick made the flow's setup on this path o
 +26.2 ps, sign-off +17.2 ps), so no repair step saw the loss. The capture flip-flops were clocked
 7 ps before the mean at both corners, which cost setup 7 ps and helped hold, and the port buffer
 stands at the pin; neither set the hold buffers. Over all inputs, 113 hold buffers lay within six
-cells of the LLR, decoded-stream and register-port inputs, and 38 do now.
+cells of the LLR, decoded-stream and register-port inputs, 38 at f27994c and 41 at 35728dc.
 
 Every stage now reads the SDC again once its parasitics are estimated or extracted, and the
 timing views and the final SDC are written from the extracted design (commit f528aa6). That left
@@ -173,17 +174,17 @@ Thinnest hold and removal
 -------------------------
 
 The hold of ``llr_tdata[3]`` into ``loader.planes[1][3][16]`` (+10.1 ps at FF) had the same
-cause as ``dec_tready``: the hold buffers that the flow put on the LLR inputs for a reference 8 ps
-early, repaired to the 10 ps margin: two hold buffers sat behind ``llr_tdata[3]``. The loader's
-gated clock was 6 ps after the mean at FF. Now none does, and the input's worst hold is 38.3 ps in
-the flow's extracted view, set by the port buffer and the AO32 in front of each plane register.
+cause as ``dec_tready``. The flow put two hold buffers behind ``llr_tdata[3]`` against a reference
+8 ps early, repaired to the 10 ps margin, and the loader's gated clock was 6 ps after the mean at
+FF. Now no hold buffer sits there, and the input's worst hold is 38.3 ps in the flow's extracted
+view, set by the port buffer and the AO32 in front of each plane register.
 
 The removal of ``reg_rst_n`` at ``register_reset.first_stage`` in shift mode is by design. Shift
 mode bypasses the synchroniser, so the pin releases the flop directly, with a budget of 0 ps after
 the mean ``reg_clk`` arrival, while the flop needs 21 ps of removal time and 8 ps of uncertainty.
 Two hold buffers (32 ps at FF) lifted it to the repair margin, and sign-off read +12.9 ps. At
-35728dc the ECO round added a third, and sign-off reads +27.2 ps. In ``func`` the release is resolved by the synchroniser and has no
-removal check.
+35728dc the ECO round added a third, and sign-off reads +27.2 ps. In ``func`` the release is
+resolved by the synchroniser and has no removal check.
 
 Repair margins
 --------------
