@@ -13,7 +13,7 @@ proc extract_routed {} {
 }
 
 # Setup at SS, hold at FF and the electrical limits on extracted wires decide whether a round runs.
-# Hold counts as missed below the repair margin, because routing takes 2 to 3 ps of it away after
+# Hold counts as missed below the repair margin, because routing takes up to 6 ps of it away after
 # the repair at global route.
 proc misses {} {
     set setup [sta::worst_slack_scene [sta::find_scene slow] max]
