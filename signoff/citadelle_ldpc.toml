@@ -71,6 +71,17 @@ what = "unread_input"
 names = ["reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "CONTROL holds bits 4 to 0 and every other register is read only, so the upper write-data bits have no destination; the interface specification says that they are ignored"
 
+# HAND-OFF TABLES
+# The pin order and the SRAM map in doc/ are copies of the tables that the pin and macro stages
+# write, and must equal those of every build.
+[[rebuilt]]
+committed = "doc/pin_order.tsv"
+built = "build/layout/03_pins/pin_order.tsv"
+
+[[rebuilt]]
+committed = "doc/sram_map.tsv"
+built = "build/layout/04_macros/sram_map.tsv"
+
 # OWN CHECKS ON BAD INPUTS
 # Sign-off also runs each command in a clean copy, where nothing is planted, so the commands fall back
 # to the built file when build/faults/ holds no planted copy. The -o stops make from remaking the final
@@ -101,3 +112,4 @@ build = "python3 tests/cases/faults/swap_to_slvt.py"
 command = "make check-slvt SLVT_INPUT=$(ls build/faults/slvt_share/citadelle_ldpc.def 2>/dev/null || echo build/layout/final/citadelle_ldpc.def)"
 says = "over the limit of 32%"
 needs = ["build/layout/final/citadelle_ldpc.def"]
+
