@@ -141,6 +141,7 @@ signoff:
 	$(MAKE) reset-x RESET_X_NETLIST=$(FINAL_DIR)/$(TOP).v || failed=1; \
 	$(MAKE) check-slvt SLVT_INPUT=$(FINAL_DIR)/$(TOP).def || failed=1; \
 	$(MAKE) check-withdrawn || failed=1; \
+	$(MAKE) check-abstract || failed=1; \
 	tail -1 $(BUILD)/signoff/$(TOP).log; \
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$(TOP).log || failed=1; \
 	exit $$failed

@@ -14,7 +14,7 @@ export LAYOUT_DIR LAYOUT_PLATFORM LAYOUT_NETLIST LAYOUT_SDC LAYOUT_DIE_SIZE
 
 LAYOUT_SCRIPTS := flow/common.tcl flow/settings.tcl
 
-.PHONY: layout-platform layout-floorplan layout-place check-floorplan check-floorplan-bad layout-cts layout-global-route layout-route layout-eco layout-final layout-gds layout-views clock-report
+.PHONY: layout-platform layout-floorplan layout-place check-floorplan check-floorplan-bad layout-cts layout-global-route layout-route layout-eco layout-final layout-gds layout-views hand-off-tables check-abstract clock-report
 
 # TECHNOLOGY
 $(LAYOUT_PLATFORM)/.ready: flow/platform.tcl
@@ -113,10 +113,15 @@ layout-final: $(LAYOUT_DIR)/final/$(LAYOUT_TOP).odb
 layout-gds: $(LAYOUT_DIR)/final/$(LAYOUT_TOP).gds
 
 # HAND-OFF VIEWS
-# The timing views read a copy of the functional constraints without set_driving_cell, and each
-# corner is written in a session of its own.
+# build/views holds what the top takes: the routed database, DEF and GDS, the netlist, the LEF
+# abstract, Liberty at SS and FF, SPEF at both extraction corners and the SDC of each mode. The
+# timing views read a copy of the functional constraints without set_driving_cell, and each corner
+# is written in a session of its own. The kit's extraction rules hold one RC corner, so the SS and
+# FF SPEF carry the same parasitics, as they do in sign-off.
 LAYOUT_VIEWS ?= build/views
 LAYOUT_VIEW_SDC_DIR := $(LAYOUT_VIEWS)/constraints
+LAYOUT_VIEW_CORNERS := SS FF
+LAYOUT_VIEW_MODES := func shift
 export LAYOUT_VIEWS
 
 $(LAYOUT_VIEW_SDC_DIR)/%.sdc: constraints/%.sdc
@@ -134,11 +139,41 @@ $(LAYOUT_VIEWS)/$(LAYOUT_TOP)_%.lib: $(LAYOUT_DIR)/final/$(LAYOUT_TOP).odb flow/
 	    $(PNR_RUN) flow/timing_model.tcl > $(LAYOUT_VIEWS)/timing_model_$*.log 2>&1 \
 	    || { tail -20 $(LAYOUT_VIEWS)/timing_model_$*.log; exit 1; }
 
-$(LAYOUT_VIEWS)/$(LAYOUT_TOP).sdc $(LAYOUT_VIEWS)/$(LAYOUT_TOP).spef: $(LAYOUT_VIEWS)/%: $(LAYOUT_DIR)/final/%
+# Each mode's constraints as the timer reads them on the extracted design, with every name and the
+# port budgets' reference pins written out.
+$(LAYOUT_VIEWS)/$(LAYOUT_TOP)_%.sdc: $(LAYOUT_DIR)/final/$(LAYOUT_TOP).odb flow/mode_sdc.tcl $(LATE_SCRIPTS) \
+		constraints/%.sdc $(wildcard constraints/*.sdc)
+	mkdir -p $(@D)
+	LAYOUT_VIEW_MODE=$* $(PNR_RUN) flow/mode_sdc.tcl > $(LAYOUT_VIEWS)/mode_sdc_$*.log 2>&1 \
+	    || { tail -20 $(LAYOUT_VIEWS)/mode_sdc_$*.log; exit 1; }
+
+$(LAYOUT_VIEWS)/$(LAYOUT_TOP)_%.spef: $(LAYOUT_DIR)/final/$(LAYOUT_TOP).spef
 	mkdir -p $(@D)
 	cp $< $@
 
-layout-views: $(addprefix $(LAYOUT_VIEWS)/$(LAYOUT_TOP),.lef _slow.lib _fast.lib .sdc .spef)
+$(addprefix $(LAYOUT_VIEWS)/$(LAYOUT_TOP),.odb .def .gds .v): $(LAYOUT_VIEWS)/%: $(LAYOUT_DIR)/final/%
+	mkdir -p $(@D)
+	cp $< $@
+
+LAYOUT_VIEW_FILES := $(addprefix $(LAYOUT_VIEWS)/$(LAYOUT_TOP),.odb .def .gds .v .lef \
+    $(foreach corner,$(LAYOUT_VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(LAYOUT_VIEW_MODES),_$(mode).sdc))
+
+layout-views: $(LAYOUT_VIEW_FILES)
+	cd $(LAYOUT_VIEWS) && sha256sum $(notdir $(LAYOUT_VIEW_FILES)) > SHA256SUMS
+
+# HAND-OFF TABLES
+# The pin order and the SRAM map in doc/ are copies of the tables that the pin and macro stages
+# write; sign-off holds them equal. This target renews the copies after a change to those stages.
+hand-off-tables: $(LAYOUT_DIR)/04_macros/$(LAYOUT_TOP).odb
+	cp $(LAYOUT_DIR)/03_pins/pin_order.tsv doc/pin_order.tsv
+	cp $(LAYOUT_DIR)/04_macros/sram_map.tsv doc/sram_map.tsv
+
+# ABSTRACT CHECK
+# Holds the LEF abstract to the final DEF and the pin order. It has no prerequisites, so that it
+# never starts the layout; a missing file fails it.
+ABSTRACT_LEF ?= $(LAYOUT_VIEWS)/$(LAYOUT_TOP).lef
+check-abstract:
+	python3 scripts/check_abstract.py $(ABSTRACT_LEF) $(LAYOUT_DIR)/final/$(LAYOUT_TOP).def $(LAYOUT_DIR)/03_pins/pin_order.tsv
 
 $(addprefix $(LAYOUT_DIR)/final/$(LAYOUT_TOP),.v .sdc .spef .def): $(LAYOUT_DIR)/final/$(LAYOUT_TOP).odb ;
 

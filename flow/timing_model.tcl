@@ -2,12 +2,21 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
 # One corner a session: with both loaded, the fast view would take the slow clock-to-output.
-set corner $::env(LAYOUT_VIEW_CORNER)
+set suffix $::env(LAYOUT_VIEW_CORNER)
 set views $::env(LAYOUT_VIEWS)
 set constraints $::env(LAYOUT_VIEW_SDC)
 file mkdir $views
 
-set timing_corners [dict create $corner [dict get $timing_corners $corner]]
+set corner ""
+dict for {name corner_suffix} $timing_corners {
+    if {$corner_suffix eq $suffix} {
+        set corner $name
+    }
+}
+if {$corner eq ""} {
+    error "no timing corner has the libraries $suffix"
+}
+set timing_corners [dict create $corner $suffix]
 read_corner_libraries
 read_db [database_of final]
 
@@ -18,5 +27,5 @@ read_spef [file join [stage_dir final] $top_module.spef]
 read_sdc $constraints
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name ${top_module}_$corner -cell_name $top_module \
-    $views/${top_module}_$corner.lib
+write_timing_model -library_name ${top_module}_$suffix -cell_name $top_module \
+    $views/${top_module}_$suffix.lib

@@ -113,3 +113,9 @@ command = "make check-slvt SLVT_INPUT=$(ls build/faults/slvt_share/citadelle_ldp
 says = "over the limit of 32%"
 needs = ["build/layout/final/citadelle_ldpc.def"]
 
+[[fault]]
+name = "abstract_notch_covered"
+build = "python3 tests/cases/faults/cover_notch.py"
+command = "make check-abstract ABSTRACT_LEF=$(ls build/faults/abstract_notch/citadelle_ldpc.lef 2>/dev/null || echo build/views/citadelle_ldpc.lef)"
+says = "covers part of the notch"
+needs = ["build/views/citadelle_ldpc.lef", "build/layout/final/citadelle_ldpc.def", "build/layout/03_pins/pin_order.tsv"]
