@@ -102,23 +102,6 @@ foreach layer [[ord::get_db_tech] getLayers] {
     }
 }
 
-# The die itself is the L: its outline runs round the notch, so that the top reads the block's own
-# boundary from the DEF, while the abstract can only give the bounding box. The outline is read from
-# a DEF that holds nothing else, which leaves rows, tracks and the netlist as they are.
-set outline_def [file join [stage_dir 02_floorplan] outline.def]
-set outline [open $outline_def w]
-puts $outline "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN $top_module ;"
-puts $outline "UNITS DISTANCE MICRONS [[ord::get_db_tech] getDbUnitsPerMicron] ;"
-set corners {}
-lassign $die die_x0 die_y0 die_x1 die_y1
-foreach {x y} [list $die_x0 $die_y0 $die_x1 $die_y0 $die_x1 $notch_y $notch_x $notch_y $notch_x $die_y1 $die_x0 $die_y1] {
-    append corners " ( [database_units $x] [database_units $y] )"
-}
-puts $outline "DIEAREA$corners ;\nEND DESIGN"
-close $outline
-read_def -floorplan_initialize $outline_def
-set block [ord::get_db_block]
-
 set notch_left [database_units $notch_x]
 set notch_bottom [database_units $notch_y]
 foreach row [$block getRows] {
