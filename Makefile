@@ -14,7 +14,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-.PHONY: all synth equiv constraints place bench early check clean model-check function-signoff ci signoff FORCE
+.PHONY: all synth equiv constraints place bench early check clean model-check function-signoff ci signoff release FORCE
 all: synth
 
 # SOURCES
@@ -145,6 +145,11 @@ signoff:
 	tail -1 $(BUILD)/signoff/$(TOP).log; \
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$(TOP).log || failed=1; \
 	exit $$failed
+
+# RELEASE
+# The full sign-off with the release bars, under which nothing may be open.
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # build/ may be a link to a cache folder: its contents go, the link stays.
 clean:
