@@ -1,20 +1,131 @@
 Citadelle-LDPC integration notes
 ================================
 
-The block is delivered as a routed database, GDS, netlist, SPEF, a LEF abstract, Liberty views
-for SS and FF, and the functional SDC. ``make layout-gds layout-views`` builds them under
-build/layout/final and build/views. The controller places four copies.
+These notes are for the team that places ``citadelle_ldpc`` in the controller, four copies in all.
+They list the views of release 1.0, how the L-shaped outline and its notch are meant to be used,
+and what the top must give the block at its pins. Figures come from the release run (run record
+"Release 1.0"; the README names its commit) unless a figure names another run.
 
-Outline and pins
-----------------
+Views
+-----
 
-The die is 222.37 x 185.49 um with the north-east corner (77.8 x 74.2 um) left for the
-hard-decision decoder. The notch carries placement and routing blockages on every layer, but the
-LEF abstract is a plain rectangle whose obstruction also covers the notch, so the top must cut
-the notch out of the abstract before it places anything there.
+``make layout-views`` builds every view from a clean checkout, through synthesis and the whole
+layout, and writes them to build/views with their checksums in build/views/SHA256SUMS. Views are
+built files and are not kept in the repository.
 
-Signal pins sit on M4 and M6 (vertical edges) or M5 and M7 (south edge), alternating layers
-along each group. The order inside each group is the port order of the table, from bit 0 up.
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File under build/views
+     - Notes
+   * - routed database
+     - ``citadelle_ldpc.odb``
+     - OpenDB, after fill, with the notched die area
+   * - DEF
+     - ``citadelle_ldpc.def``
+     - the block's own boundary: ``DIEAREA`` is the six-point L
+   * - GDS
+     - ``citadelle_ldpc.gds``
+     - cell layouts merged; the SRAMs stay empty cells, since the kit has no layout for them
+   * - netlist
+     - ``citadelle_ldpc.v``
+     - final netlist with scan, clock tree and repair cells, without taps and fill
+   * - LEF abstract
+     - ``citadelle_ldpc.lef``
+     - SIZE is the bounding box; the obstructions cover the L only (see below)
+   * - Liberty
+     - ``citadelle_ldpc_SS.lib``, ``citadelle_ldpc_FF.lib``
+     - timing models of the functional mode, each written in a session with only its own corner
+       loaded
+   * - parasitics
+     - ``citadelle_ldpc_SS.spef``, ``citadelle_ldpc_FF.spef``
+     - the kit's extraction rules hold one RC corner, so both files carry the same parasitics, as
+       they do in sign-off
+   * - constraints
+     - ``citadelle_ldpc_func.sdc``, ``citadelle_ldpc_shift.sdc``
+     - each mode's constraints as the timer reads them on the extracted design, with the port
+       budgets' reference pins written out
+
+The make targets that build the views one by one are ``layout-gds`` (routed database, DEF, GDS and
+netlist under build/layout/final) and ``layout-views`` (everything above). Two hand-off tables are
+kept in the repository and are held equal to every build by sign-off:
+
+- doc/pin_order.tsv: every port with its group, edge, layer and pin centre, in placement order;
+- doc/sram_map.tsv: every SRAM with its role, contents, instance, orientation and origin.
+
+Corners
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Libraries
+     - Supply, temperature
+     - Used for
+   * - SS
+     - ASAP7 SS, RVT, LVT and SLVT
+     - 0.63 V, 100 C
+     - setup, and hold
+   * - TT
+     - ASAP7 TT
+     - 0.70 V, 25 C
+     - hold, power and IR drop (sign-off only; no view is written)
+   * - FF
+     - ASAP7 FF
+     - 0.77 V, 0 C
+     - hold
+
+The SRAM has only a typical view. Every corner uses it, derated by 10% for its cell delays, so
+every figure on a path that starts or ends at an SRAM is an estimate (see the last section).
+
+Outline and the notch
+---------------------
+
+The die is an L: the bounding box of 222.372 x 185.490 um with the north-east corner, from
+x = 144.558 um and y = 111.240 um to the box's corner (77.814 x 74.250 um), left out for the
+hard-decision decoder. The DEF's ``DIEAREA`` is that six-point outline, and it is the block's own
+boundary. The kit's technology LEF defines no OVERLAP layer, so the LEF abstract cannot state the
+L: its SIZE is the bounding box, and its obstructions give the shape.
+
+To place the neighbour in the notch, the top:
+
+1. places ``citadelle_ldpc`` as a fixed block, R0 or MY as the floorplan needs (a mirrored copy
+   puts the notch at the north-west);
+2. places the hard-decision decoder as a fixed block whose outline lies inside the notch, that is
+   inside the block's bounding box but outside its DEF die area, and with its LLR stream pins
+   facing west;
+3. accepts the overlap of the two bounding boxes that a placement check reports, and checks the
+   two blocks against each other with the block's DEF die area instead of its SIZE. Nothing of
+   the block lies in the notch on any layer: no cell, no row, no wire, and no obstruction in the
+   abstract.
+
+The abstract's obstructions, in um from the block's origin:
+
+- On every layer that the abstract lists (M1 to M9, the via-free implant, well, active, gate and
+  pad layers), the lower arm, ``0 0 222.372 111.240``.
+- On every layer but M4 and M6, the upper arm, ``0 111.240 144.558 185.490``.
+- On M4, the upper arm up to the west end of the wall pins, ``0 111.240 144.378 185.490``, and
+  35 rectangles from x = 144.378 to 144.558 that leave a corridor at each of the 34 LLR pins on
+  M4. On M6 the same from x = 144.360, with 34 rectangles round the 33 pins on M6.
+
+Each corridor is as wide as its pin plus the layer's spacing on both sides (72 nm on M4 and
+96 nm on M6) and runs from the pin to the notch wall, so the neighbour's wire reaches the pin from
+the notch on the pin's own layer. The layout has no metal of another net in any corridor; the
+abstract writer stops if it finds any. The abstract itself gives every rectangle.
+scripts/check_abstract.py holds the abstract to the DEF and the pin order on every ``make
+signoff``: the SIZE is the die's bounding box, every routed layer is covered exactly over the L
+less the corridors, nothing covers the notch, and every pin stands where the pin order puts it.
+It is seen to fail on a copy whose obstructions cover the whole box.
+
+Pins
+----
+
+Signal pins sit on M4 and M6 on the west edge and the notch wall, and on M5 and M7 on the south
+edge, alternating layers along each group at a pitch of 0.4 um. The pins of the south and west
+edges touch the die edge. The LLR pins stand two tracks back from the notch wall, at the end of
+their corridors.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +135,7 @@ along each group. The order inside each group is the port order of the table, fr
      - Span (um)
      - Order
    * - LLR stream
-     - notch's east-facing inner wall, x = 144.4
+     - notch wall (east-facing), x = 144.4
      - y = 135.0 to 161.4
      - ``llr_tdata[0]`` to ``[63]``, ``llr_tvalid``, ``llr_tlast``, ``llr_tready``
    * - decoded stream
@@ -45,95 +156,156 @@ along each group. The order inside each group is the port order of the table, fr
      - y = 6.1 to 20.0
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
 
-The stage that places the pins writes the exact order and coordinates to
-build/layout/03_pins/pin_order.tsv.
+doc/pin_order.tsv gives each pin's layer and centre.
 
-Power
------
+Clocks and port budgets
+-----------------------
 
-VDD and VSS come in as M9 straps across the whole block. The block's own drop is reported by
-sign-off at 3 mW per SRAM. The IR-drop limit of the specification is shared with the levels
-above it, so the top must budget its own drop to leave the block's within the total.
-
-SRAM map
---------
+The SDC of each mode holds these clocks and budgets. Port budgets count from the mean clock
+arrival at the block's registers (a register near the mean is the ``-reference_pin`` of every
+port delay), so the top sees the budget as time from its own clock edge at that register.
 
 .. list-table::
    :header-rows: 1
 
-   * - SRAM
-     - Contents
-     - Instance
-     - Orientation
-     - Origin (um)
-   * - posterior bank 0, low
-     - P planes of bank-0 columns, bits 0 to 63
-     - ``posterior.banks[0].halves[0].macro.macro``
-     - MY
-     - 34.8, 83.4
-   * - posterior bank 0, high
-     - bits 64 to 127
-     - ``posterior.banks[0].halves[1].macro.macro``
-     - R0
-     - 75.5, 83.4
-   * - posterior bank 1, low
-     - P planes of bank-1 columns, bits 0 to 63
-     - ``posterior.banks[1].halves[0].macro.macro``
-     - MY
-     - 34.8, 31.3
-   * - posterior bank 1, high
-     - bits 64 to 127
-     - ``posterior.banks[1].halves[1].macro.macro``
-     - R0
-     - 75.5, 31.3
-   * - layer FIFO ping, low
-     - Q planes of even layers, lanes 0 to 63
-     - ``layer_fifo.halves[0].ping.macro``
-     - MY
-     - 27.9, 142.3
-   * - layer FIFO pong, low
-     - Q planes of odd layers, lanes 0 to 63
-     - ``layer_fifo.halves[0].pong.macro``
-     - MY
-     - 54.8, 142.3
-   * - layer FIFO ping, high
-     - Q planes of even layers, lanes 64 to 127
-     - ``layer_fifo.halves[1].ping.macro``
-     - R0
-     - 204.6, 61.3
-   * - layer FIFO pong, high
-     - Q planes of odd layers, lanes 64 to 127
-     - ``layer_fifo.halves[1].pong.macro``
-     - R0
-     - 204.6, 9.2
-   * - check records even, low
-     - records of layers 0, 2, 4, 6, lanes 0 to 63
-     - ``check_records.halves[0].even_record.macro``
-     - MY
-     - 1.1, 142.3
-   * - check records odd, low
-     - records of layers 1, 3, 5, 7, lanes 0 to 63
-     - ``check_records.halves[0].odd_record.macro``
-     - MY
-     - 1.1, 90.2
-   * - check records even, high
-     - records of layers 0, 2, 4, 6, lanes 64 to 127
-     - ``check_records.halves[1].even_record.macro``
-     - R0
-     - 150.9, 1.1
-   * - check records odd, high
-     - records of layers 1, 3, 5, 7, lanes 64 to 127
-     - ``check_records.halves[1].odd_record.macro``
-     - R0
-     - 177.7, 1.1
+   * - Mode
+     - Clock
+     - Period
+     - Uncertainty (setup, hold)
+   * - ``func``
+     - ``clk``
+     - 940 ps (1.064 GHz)
+     - 28 ps, 8 ps
+   * - ``func``
+     - ``reg_clk``, asynchronous to ``clk``
+     - 5.0 ns
+     - 28 ps, 8 ps
+   * - ``shift``
+     - ``clk`` and ``reg_clk``
+     - 10 ns each
+     - 28 ps, 8 ps
 
-Every SRAM is fakeram_256x64 of the current memory release. No 256x128 appears in the netlist,
-DEF or GDS, which scripts/check_withdrawn.py confirms on every build of ``make signoff``.
+.. list-table::
+   :header-rows: 1
 
-Timing views
-------------
+   * - Ports
+     - Mode
+     - Input delay, output delay (max)
+     - Minimum
+   * - ``llr_*``
+     - ``func``
+     - 330 ps
+     - 0
+   * - ``dec_*``
+     - ``func``
+     - 470 ps
+     - 0
+   * - ``reg_*``
+     - ``func``
+     - 2.5 ns
+     - 0
+   * - ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``
+     - ``func`` and ``shift``
+     - 3.0 ns
+     - 0
+   * - every port
+     - ``shift``
+     - 3.0 ns
+     - 0
 
-Each Liberty view was written in a session with only its own corner loaded, from a copy of the
-functional constraints without the driving cells, so the fast view carries fast clock-to-output
-delays. Paths that touch the SRAMs rest on their typical-only view with a 10% derate, so the
-views' figures for those paths are estimates.
+Every input is driven by a BUFx4_ASAP7_75t_L and every output drives 5 fF in the SDC. The Liberty
+views are written from a copy of the functional SDC without the driving cell, which the model
+would otherwise count into every input arc. The handshakes between ``reg_clk`` and ``clk`` are
+bounded by ``set_max_delay -ignore_clock_latency`` inside the block and need nothing from the top.
+
+Clock and reset at the pins
+---------------------------
+
+- ``clk`` and ``reg_clk`` each enter at one pin and drive the block's own tree. Insertion delay
+  from ``clk`` to the flip-flops is 241.9 to 254.2 ps at SS (mean 249.9 ps) and has a mean of
+  146.6 ps at FF; the SRAM clock pins are reached 260.1 to 269.4 ps after the pin at SS. From
+  ``reg_clk`` it is 62.6 to 64.0 ps at SS. These figures come from scripts/clock_report.tcl on the
+  routed design of the release build, with extracted parasitics.
+  The Liberty views carry these delays in their arcs. A top that balances its tree to the block
+  should use the figures of the routed block, not those of an earlier stage.
+- The clock at each pin must meet the SDC's driving cell (a BUFx4 on a short net) or better; the
+  tree inside meets the 70 ps slew bound at SS from that drive.
+- ``rst_n`` and ``reg_rst_n`` are active low and asynchronous. A pulse of any length is caught by
+  the first two stages of each domain's reset synchroniser, the reset acts from the second rising
+  edge of the domain's clock after the pin falls and ends on the fourth after it rises. The top
+  needs no timing relation between a reset pin and either clock in functional mode, and each
+  clock must run while its reset is asserted for the reset to act (Citadelle-LDPC interface,
+  section Resets).
+- In ``shift`` mode (``test_mode`` = 1) the synchronisers are bypassed and both reset pins act on
+  the flip-flops directly. They are then timed as inputs with the 3.0 ns budget, removal included,
+  and must be held inactive while the chains shift.
+
+Scan
+----
+
+``scan_en`` and ``test_mode`` are 0 in functional mode and 1 in shift mode, where both clocks run
+at 100 MHz. Each chain shifts from ``scan_in[i]`` to ``scan_out[i]``, one bit per rising edge of
+its clock, and inverts its data at each flip-flop (SDFH has QN only), so a chain of odd length
+returns the complement of what it was given. Synchroniser flip-flops and the SRAMs are on no chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain (``scan_in[i]`` to ``scan_out[i]``)
+     - Clock
+     - Flip-flops
+   * - 0, 1, 3, 4, 6, 8, 9, 11, 12, 14
+     - ``clk``
+     - 1,155 each
+   * - 2, 5, 7, 10, 13, 15
+     - ``clk``
+     - 1,156 each
+   * - 16
+     - ``reg_clk``
+     - 94
+
+18,580 flip-flops are on chains; a full load of the core chains takes 1,156 shifts, 11.56 us at
+100 MHz.
+
+The lengths are those of the stitch stage's report of the release build
+(build/layout/08_scan_stitch/scan_chains.tsv), which the scan-shift simulation of the final
+netlist holds to: it shifts a pattern through every chain and passes only on the expected count.
+
+Power
+-----
+
+VDD and VSS enter on M9 straps that run north to south over the whole L, 1.6 um wide on a 21.6 um
+pitch, up to 184.42 um in the upper arm and 110.24 um east of the notch. The top joins them from
+above or along M9. The specification's IR-drop limit, 3% of VDD on each rail, is shared with the
+levels above, since their drops add. Sign-off read 1.52% on VDD and 0.90% on VSS inside
+the block with every M9 strap held at the supply, at TT on the workload with 3 mW for each SRAM.
+The top therefore has 1.48% of VDD left for its own drop on VDD and 2.10% on VSS, up to the
+block's M9 pins. The block drew 108.7 mW in that run, 70.3 mW of it in the SRAMs.
+
+SRAM map
+--------
+
+Every SRAM is fakeram_256x64 of the current memory release. No 256x128 appears in the netlist, DEF
+or GDS, which scripts/check_withdrawn.py confirms on every build of ``make signoff``. The map,
+generated by the macro stage and held equal to every build by sign-off:
+
+.. include:: sram_map.tsv
+   :literal:
+
+Instances are given without the escape characters that the DEF puts before brackets. The origin
+is the placed lower-left corner of the macro in um.
+
+Figures that rest on the SRAM's typical-only view
+--------------------------------------------------
+
+The kit gives fakeram_256x64 one typical Liberty view and no layout. These figures rest on it and
+are estimates:
+
+- every setup and hold slack of a path that starts or ends at an SRAM, in sign-off and in both
+  Liberty views (in sign-off the SRAM paths keep at least 484 ps of setup at SS, and their
+  thinnest hold is +20.0 ps at FF, on the write data of posterior bank 0's low SRAM);
+- the SRAM clock pins' insertion delay above;
+- the SRAMs' share of power (3 mW each, fixed by the specification, not computed from activity),
+  and with it the IR-drop figures and the margin left to the top;
+- the GDS, in which the SRAMs are empty cells: density, DRC and connectivity inside an SRAM are not
+  checked.

@@ -324,7 +324,11 @@ Floorplan
 
 The block is an L shape: a bounding box 1.2 wide to 1 tall with the north-east corner notched by
 35% of the width and 40% of the height for the hard-decision decoder. The notch carries full
-placement and routing blockages.
+placement and routing blockages. The die area of the final database and DEF is the L itself, with
+six corners round the notch, so that the block's own boundary leaves the notch to its neighbour.
+The layout stages work in the bounding box, with the notch blocked, and the final stage sets the
+outline on the routed design. The LEF abstract can only give the bounding box as its size, and its
+obstructions cover the L alone (Citadelle-LDPC integration notes, section Outline and the notch).
 
 - The posterior SRAMs form a hub of 2 x 2 whose pins face a central channel at least 22 um wide,
   which holds the column select, the bypass, both rotators and the write register. The sequencer
@@ -371,7 +375,10 @@ The outline is derived from the first complete netlist and frozen with the RTL.
    * - die (bounding box)
      - 222.37 x 185.49 um
    * - notch (north-east)
-     - 77.8 x 74.2 um (35% of the width, 40% of the height)
+     - 77.8 x 74.2 um (35% of the width, 40% of the height); exactly 77.814 x 74.250 um, from
+       x = 144.558 um and y = 111.240 um, on the site and row grid
+   * - die area (the L)
+     - 35,470 um2; sign-off reports the bounding box, 41,248 um2, as the die area
    * - core, L-shaped
      - 34,757 um2
    * - SRAMs with 2 um halos, inside the core
