@@ -277,9 +277,9 @@ Power
 VDD and VSS enter on M9 straps that run north to south over the whole L, 1.6 um wide on a 21.6 um
 pitch, up to 184.42 um in the upper arm and 110.24 um east of the notch. The top joins them from
 above or along M9. The specification's IR-drop limit, 3% of VDD on each rail, is shared with the
-levels above, since their drops add. Sign-off read 1.52% on VDD and 0.90% on VSS inside
+levels above, since their drops add. Sign-off read 1.52% on VDD and 0.91% on VSS inside
 the block with every M9 strap held at the supply, at TT on the workload with 3 mW for each SRAM.
-The top therefore has 1.48% of VDD left for its own drop on VDD and 2.10% on VSS, up to the
+The top therefore has 1.48% of VDD left for its own drop on VDD and 2.09% on VSS, up to the
 block's M9 pins. The block drew 108.7 mW in that run, 70.3 mW of it in the SRAMs.
 
 SRAM map

@@ -219,9 +219,40 @@ which only the flow times. Area is standard-cell area without fill and taps.
      - 0
      - 12,733
      - 09-closure-margins.rst
+   * - trial: the L-shaped outline set at the floorplan, clean checkout
+     - 9df3f25
+     - full sign-off, SIGNOFF PASS (record written, not kept)
+     - +36.0 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0
+     - 12,652
+     - 10-release.rst
+   * - the outline set at the final stage
+     - c1c203f
+     - routed, sign-off timing and clocks
+     - +80.5 (sign-off)
+     - 0
+     - +12.8 (sign-off)
+     - 0
+     - not run
+     - 12,733 (final DEF equal to 35728dc's but for its die area)
+     - 10-release.rst
+   * - release 1.0, clean checkout, release bars
+     - 82fb932
+     - full sign-off, SIGNOFF PASS
+     - +80.5 (sign-off)
+     - 0
+     - +12.8 (sign-off)
+     - 0
+     - 0
+     - 12,733
+     - 10-release.rst
 
 The mutant survivors and the tests added for them are in 05-mutant-survivors.rst.
 
-The picture citadelle_ldpc.png is the final layout of the clean-checkout sign-off of commit
-35728dc, drawn by scripts/layout_image.tcl and scaled down to 600 pixels. signoff.csv holds the
-figures that the sign-off command recorded with ``--record`` in that run.
+The picture citadelle_ldpc.png is the final layout of the release run of commit 82fb932, drawn by
+scripts/layout_image.tcl and scaled down to 600 pixels. signoff.csv holds the figures that the
+sign-off command recorded with ``--record`` in the clean-checkout sign-off of commit 35728dc; the
+release run compared its figures with them.
