@@ -12,14 +12,15 @@ doc/integration.rst.
 <img src="runs/citadelle_ldpc.png" alt="routed layout" width="360">
 
 The L-shaped block of release 1.0 after routing (222.4 x 185.5 um bounding box, north-east notch
-left to the hard-decision decoder). The posterior SRAM hub sits west of centre, the FIFO and record SRAMs line the edges.
+left to the hard-decision decoder). The posterior SRAM hub sits west of centre, the FIFO and
+record SRAMs line the edges.
 
-**Release 1.0 is commit 82fb932.** `make release` on a clean checkout of that commit, with an
-empty build folder and an empty HOME, rebuilt every result from the RTL to GDS and the hand-off
-views, and `signoff run signoff/citadelle_ldpc.toml --release` gave **SIGNOFF PASS** (29 minutes on
-8 cores), with every own check passing (run record "Release 1.0"). The RTL is frozen at a8c785a
-and changed since only for the second design review's reset cases. The routed design is that of
-the closure work (commit 35728dc); release 1.0 changes only the die's outline, which is now the L
+**Release 1.0 is commit 82fb932.** `make release` on a clean checkout of that commit, with an empty
+build folder and an empty HOME, rebuilt every result from the RTL to GDS and the hand-off views, and
+`signoff run signoff/citadelle_ldpc.toml --release` gave **SIGNOFF PASS** (the whole target took 29
+minutes on 8 cores), with every own check passing (run record "Release 1.0"). The RTL is frozen at
+a8c785a and changed since only for the second design review's reset cases. The routed design is that
+of the closure work (commit 35728dc); release 1.0 changes only the die's outline, which is now the L
 itself, and adds the views. The sign-off command's notes on what it could not judge (sampled DRC
 windows, no device-level LVS, SRAMs as typical-only black boxes) are listed under open items below.
 
@@ -81,12 +82,12 @@ typical-only view (derated by 10%) and is therefore an estimate.
 What is closed and what is open
 -------------------------------
 
-Closed: every check of the sign-off command under the release bars (31 passed; frozen, antenna and levels not applicable), the
-project's own checks (scan shift through all 17 chains, four-state reset on RTL and netlist, SLVT
-share, withdrawn shape, abstract against the layout, floorplan), each of which sign-off also sees
-fail on a planted fault, every throughput target, every design review finding of both reviews
-with its named test (design review, both tables), and the hand-off: views, abstract with the
-notch free, pin order and SRAM map. There is no pending row.
+Closed: every check of the sign-off command under the release bars (31 passed; frozen, antenna and
+levels not applicable), the project's own checks (scan shift through all 17 chains, four-state reset
+on RTL and netlist, SLVT share, withdrawn shape, abstract against the layout, floorplan), each of
+which sign-off also sees fail on a planted fault, every throughput target, every design review
+finding of both reviews with its named test (design review, both tables), and the hand-off: views,
+abstract with the notch free, pin order and SRAM map. There is no pending row.
 
 The margins of the closure work are traced in the run record "Closure margins". The clock skew
 had risen to 31.5 ps because the tree builder hung four lane-group clock gates on one 157 um net,
@@ -111,9 +112,13 @@ Open, or judged only in part:
 - The abstract cannot state the L, because the kit's technology LEF has no OVERLAP layer: a top
   that checks placement against SIZE sees the neighbour in the notch as an overlap, and must use
   the DEF's die area (integration notes, "Outline and the notch").
-- The balanced tree costs 29 ps of insertion delay (250 ps mean at SS) and 1.3 mW of clock power,
-  and the ECO stage's hold round adds 805 hold buffers. Removal of `reg_rst_n` in shift mode
-  and the thinnest hold are set by the hold repair margin, by design.
+- The views have not been tried at a top: no placement of the block with a neighbour in the
+  notch, and no top-level timing with the Liberty views, SPEF or mode SDCs. OpenSTA and OpenROAD
+  only read them back without an error.
+- The balanced tree costs 29 ps of insertion delay (250 ps mean at the flip-flops at SS) and
+  1.3 mW of clock power, and the ECO stage's hold round adds 805 hold buffers. Removal of the
+  reset pins in shift mode (+27.1 ps) and the thinnest hold (+12.8 ps) are set by the hold repair
+  margin, by design.
 - The flow, which leaves `test_mode` free, times `rst_n` to the handshake outputs, a path that no
   sign-off mode has. It reads -5.6 ps at the clock tree stage and +26.8 ps once routed.
 - Four mutants of the current draw survive (two of 30 overall, two of 20 in control logic),
@@ -123,7 +128,8 @@ Open, or judged only in part:
 Building and testing
 --------------------
 
-The test command, which CI runs on every landing (about 14 minutes on 8 cores):
+The test command, which CI runs on every landing (`.ci/run` took 8.7 minutes on a clean clone of
+commit f055196 with an empty HOME):
 
     make ci
 
@@ -135,16 +141,16 @@ with the RTL, and the early sign-off of the placed DEF.
 
     make signoff
 
-rebuilds every result from a clean checkout to GDS (ECO stage included) and the hand-off views,
-runs the whole sign-off and then the project's own checks: the scan shift simulation through all
-17 chains, the four-state reset simulation on the RTL and on the final netlist, the SLVT share, the
+rebuilds every result from a clean checkout to GDS (ECO stage included) and the hand-off views, runs
+the whole sign-off and then the project's own checks: the scan shift simulation through all 17
+chains, the four-state reset simulation on the RTL and on the final netlist, the SLVT share, the
 search for the withdrawn 256x128 shape, and the abstract against the final DEF and the pin order.
 Inside the sign-off run, each of these five checks is also run on a copy with a planted fault (a
 tied scan input, a loader flag off the reset, a 256x128 SRAM, a 40% SLVT share, an abstract whose
 obstructions cover the notch) and must fail there (tests/cases/faults). `make release` is the same
-with sign-off's release bars, under which nothing may be open; from a clean checkout it took
-29 minutes on 8 cores. `make clock-report` breaks the routed tree's insertion delay down by region, clock gate,
-port interface, SRAM buffer and leaf.
+with sign-off's release bars, under which nothing may be open; from a clean checkout it took 29
+minutes on 8 cores. `make clock-report` breaks the routed tree's insertion delay down by region,
+clock gate, port interface, SRAM buffer and leaf.
 
 Other targets: `make synth`, `make place`, `make layout-gds`, `make layout-views` (the hand-off
 views above), `make check-abstract`, `make hand-off-tables` (copies the pin order and SRAM map of
