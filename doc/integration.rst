@@ -13,43 +13,53 @@ Views
 layout, and writes them to build/views with their checksums in build/views/SHA256SUMS. Views are
 built files and are not kept in the repository.
 
+Each view is first written by the target in the third column, and ``make layout-views`` copies
+the routed database, DEF, GDS, netlist and SPEF from build/layout/final.
+
 .. list-table::
    :header-rows: 1
 
    * - View
      - File under build/views
+     - First written by
      - Notes
    * - routed database
      - ``citadelle_ldpc.odb``
+     - ``make layout-final``, build/layout/final
      - OpenDB, after fill, with the notched die area
    * - DEF
      - ``citadelle_ldpc.def``
+     - ``make layout-final``, build/layout/final
      - the block's own boundary: ``DIEAREA`` is the six-point L
    * - GDS
      - ``citadelle_ldpc.gds``
+     - ``make layout-gds``, build/layout/final
      - cell layouts merged; the SRAMs stay empty cells, since the kit has no layout for them
    * - netlist
      - ``citadelle_ldpc.v``
+     - ``make layout-final``, build/layout/final
      - final netlist with scan, clock tree and repair cells, without taps and fill
    * - LEF abstract
      - ``citadelle_ldpc.lef``
+     - ``make layout-views``
      - SIZE is the bounding box; the obstructions cover the L only (see below)
    * - Liberty
      - ``citadelle_ldpc_SS.lib``, ``citadelle_ldpc_FF.lib``
+     - ``make layout-views``
      - timing models of the functional mode, each written in a session with only its own corner
        loaded
    * - parasitics
      - ``citadelle_ldpc_SS.spef``, ``citadelle_ldpc_FF.spef``
+     - ``make layout-final`` (one file), build/layout/final
      - the kit's extraction rules hold one RC corner, so both files carry the same parasitics, as
        they do in sign-off
    * - constraints
      - ``citadelle_ldpc_func.sdc``, ``citadelle_ldpc_shift.sdc``
+     - ``make layout-views``
      - each mode's constraints as the timer reads them on the extracted design, with the port
        budgets' reference pins written out
 
-The make targets that build the views one by one are ``layout-gds`` (routed database, DEF, GDS and
-netlist under build/layout/final) and ``layout-views`` (everything above). Two hand-off tables are
-kept in the repository and are held equal to every build by sign-off:
+Two hand-off tables are kept in the repository and are held equal to every build by sign-off:
 
 - doc/pin_order.tsv: every port with its group, edge, layer and pin centre, in placement order;
 - doc/sram_map.tsv: every SRAM with its role, contents, instance, orientation and origin.
