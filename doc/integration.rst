@@ -113,8 +113,8 @@ To place the neighbour in the notch, the top:
 
 The abstract's obstructions, in um from the block's origin:
 
-- On every layer that the abstract lists (M1 to M9, the via-free implant, well, active, gate and
-  pad layers), the lower arm, ``0 0 222.372 111.240``.
+- On every layer that the abstract lists (M1 to M9, Pad, and the implant, well, active and gate
+  layers, 20 in all), the lower arm, ``0 0 222.372 111.240``.
 - On every layer but M4 and M6, the upper arm, ``0 111.240 144.558 185.490``.
 - On M4, the upper arm up to the west end of the wall pins, ``0 111.240 144.378 185.490``, and
   35 rectangles from x = 144.378 to 144.558 that leave a corridor at each of the 34 LLR pins on
