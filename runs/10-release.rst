@@ -202,6 +202,12 @@ After the run, OpenSTA read both Liberty views of the release build (one cell ea
 the buses) and OpenROAD read the abstract with the technology LEF (251 pins, 109 obstruction
 rectangles: two on each of 18 layers, 37 on M4 and 36 on M6), both without an error.
 
+To see more of the die than one draw of DRC windows, ``signoff run --only drc --seed N`` ran on
+the same layout (c1c203f, whose final DEF and GDS equal the release build's) for seeds 2 to 5,
+each on another 88 of the 437 windows. Each passed with no violation; the stock-rule markers that
+they did not judge were 51,149, 50,053, 49,241 and 50,855, in 14 to 16 rules. The command does
+not say which windows it drew, so how far the five draws overlap is not known.
+
 What was not done: no DRC on all 437 windows, no device-level LVS (the kit has no deck), no RC
 corner other than the kit's one, and no trial of the views at a top: no placement of the block and
 a neighbour in the notch, and no timing of a top with the Liberty views, SPEF or mode SDCs.

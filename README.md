@@ -102,7 +102,8 @@ the final stage sets it on the routed design (run record "Release 1.0").
 Open, or judged only in part:
 
 - The DRC deck ran on 88 of 437 windows drawn at random, and 49,882 markers in 14 rules that
-  stock ASAP7 blocks also break were not judged.
+  stock ASAP7 blocks also break were not judged. Four more draws of 88 windows (seeds 2 to 5, run
+  record "Release 1.0") found no violation either; how far the draws overlap is not known.
 - ASAP7 has no LVS deck, so LVS traced metal and vias to cell pins and extracted no devices. The kit
   has no layout for fakeram_256x64, so the SRAMs are black boxes in the GDS.
 - SRAM timing, power and IR drop rest on the SRAM's typical-only view and are estimates. Power
