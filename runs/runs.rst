@@ -249,6 +249,16 @@ which only the flow times. Area is standard-cell area without fill and taps.
      - 0
      - 12,733
      - 10-release.rst
+   * - DRC, four more draws of 88 windows (seeds 2 to 5)
+     - c1c203f (the release layout)
+     - sign-off DRC only
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - 0 in each draw
+     - 12,733
+     - 10-release.rst
 
 The mutant survivors and the tests added for them are in 05-mutant-survivors.rst.
 
