@@ -14,7 +14,8 @@ CHECKS_PLATFORM ?= $(BUILD)/platform/asap7
 CHECKS_PLACED_DEF := $(LAYOUT_DIR)/09_detail_place/$(TOP).def
 CHECKS_PLACED_NETLIST := $(LAYOUT_DIR)/09_detail_place/$(TOP).v
 CHECKS_SYNTH_NETLIST := $(BUILD)/synth/$(TOP).synth.v
-CHECKS_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECKS_DESIGN ?= design.json
+CHECKS_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECKS_DESIGN)"))["files"]))')
 CHECKS_SIM = poppy sim --timescale 1ns/1ps --seed 1 --threads 4
 CHECKS_RAM_MODEL := tb/fakeram_256x64.sv
 
