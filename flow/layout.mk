@@ -172,8 +172,10 @@ hand-off-tables: $(LAYOUT_DIR)/04_macros/$(LAYOUT_TOP).odb
 # Holds the LEF abstract to the final DEF and the pin order. It has no prerequisites, so that it
 # never starts the layout; a missing file fails it.
 ABSTRACT_LEF ?= $(LAYOUT_VIEWS)/$(LAYOUT_TOP).lef
+ABSTRACT_DEF ?= $(LAYOUT_DIR)/final/$(LAYOUT_TOP).def
+ABSTRACT_PIN_ORDER ?= $(LAYOUT_DIR)/03_pins/pin_order.tsv
 check-abstract:
-	python3 scripts/check_abstract.py $(ABSTRACT_LEF) $(LAYOUT_DIR)/final/$(LAYOUT_TOP).def $(LAYOUT_DIR)/03_pins/pin_order.tsv
+	python3 scripts/check_abstract.py $(ABSTRACT_LEF) $(ABSTRACT_DEF) $(ABSTRACT_PIN_ORDER)
 
 $(addprefix $(LAYOUT_DIR)/final/$(LAYOUT_TOP),.v .sdc .spef .def): $(LAYOUT_DIR)/final/$(LAYOUT_TOP).odb ;
 
