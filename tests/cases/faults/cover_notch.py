@@ -5,8 +5,8 @@ import re
 import sys
 from pathlib import Path
 
-LEF = Path("build/views/citadelle_ldpc.lef")
-OUT = Path("build/faults/abstract_notch/citadelle_ldpc.lef")
+LEF, OUT = (Path(arg) for arg in (sys.argv[1:3] if len(sys.argv) == 3 else (
+    "build/views/citadelle_ldpc.lef", "build/faults/abstract_notch/citadelle_ldpc.lef")))
 
 
 def main():

@@ -3,8 +3,8 @@ import re
 import sys
 from pathlib import Path
 
-DEF = Path("build/layout/final/citadelle_ldpc.def")
-OUT = Path("build/faults/withdrawn_sram/citadelle_ldpc.def")
+DEF, OUT = (Path(arg) for arg in (sys.argv[1:3] if len(sys.argv) == 3 else (
+    "build/layout/final/citadelle_ldpc.def", "build/faults/withdrawn_sram/citadelle_ldpc.def")))
 
 
 def main():

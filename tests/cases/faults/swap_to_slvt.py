@@ -4,9 +4,9 @@ import re
 import sys
 from pathlib import Path
 
-DEF = Path("build/layout/final/citadelle_ldpc.def")
+DEF = Path(sys.argv[1] if len(sys.argv) == 3 else "build/layout/final/citadelle_ldpc.def")
 SLVT_LEF = Path("build/platform/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef")
-OUT = Path("build/faults/slvt_share/citadelle_ldpc.def")
+OUT = Path(sys.argv[2] if len(sys.argv) == 3 else "build/faults/slvt_share/citadelle_ldpc.def")
 TARGET_PCT = 40.0
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")

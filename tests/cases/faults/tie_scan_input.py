@@ -3,9 +3,9 @@ import re
 import sys
 from pathlib import Path
 
-NETLIST = Path("build/layout/final/citadelle_ldpc.v")
-REPORT = Path("build/layout/08_scan_stitch/scan_chains.tsv")
-OUT = Path("build/faults/scan_input_tied/citadelle_ldpc.v")
+NETLIST, REPORT, OUT = (Path(arg) for arg in (sys.argv[1:4] if len(sys.argv) == 4 else (
+    "build/layout/final/citadelle_ldpc.v", "build/layout/08_scan_stitch/scan_chains.tsv",
+    "build/faults/scan_input_tied/citadelle_ldpc.v")))
 CHAIN = "0"
 
 
