@@ -21,7 +21,7 @@ ECO1_LIBERTY = $(sort $(wildcard $(foreach flavour,RVT LVT SLVT,\
 
 ECO1_SCRIPTS := flow/eco1_common.tcl $(LAYOUT_SCRIPTS) $(LATE_SCRIPTS)
 ECO1_ODB = $(ECO1_LAYOUT_DIR)/$(1)/$(LAYOUT_TOP).odb
-ECO1_FINAL := $(ECO1_LAYOUT_DIR)/final
+ECO1_LAYOUT_FINAL := $(ECO1_LAYOUT_DIR)/final
 
 .PHONY: eco1-layout eco1-gds eco1-clock-report eco1-image
 
@@ -66,43 +66,43 @@ $(call ECO1_ODB,06_timing): $(call ECO1_ODB,05_route) flow/eco1_timing.tcl
 # FINAL
 # Fill, the final database, DEF, netlist, SPEF and SDC, the picture with the new cells marked, and
 # each mode's slack on the extracted design.
-$(ECO1_FINAL)/$(LAYOUT_TOP).odb: $(call ECO1_ODB,06_timing) flow/eco1_finish.tcl
+$(ECO1_LAYOUT_FINAL)/$(LAYOUT_TOP).odb: $(call ECO1_ODB,06_timing) flow/eco1_finish.tcl
 	$(call eco1_stage,flow/eco1_finish.tcl)
 
-$(addprefix $(ECO1_FINAL)/$(LAYOUT_TOP),.v .sdc .spef .def): $(ECO1_FINAL)/$(LAYOUT_TOP).odb ;
+$(addprefix $(ECO1_LAYOUT_FINAL)/$(LAYOUT_TOP),.v .sdc .spef .def): $(ECO1_LAYOUT_FINAL)/$(LAYOUT_TOP).odb ;
 
-$(ECO1_FINAL)/$(LAYOUT_TOP).png: $(ECO1_FINAL)/$(LAYOUT_TOP).def flow/eco1_image.tcl
+$(ECO1_LAYOUT_FINAL)/$(LAYOUT_TOP).png: $(ECO1_LAYOUT_FINAL)/$(LAYOUT_TOP).def flow/eco1_image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_IMAGE_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_DIR=$(ECO1_LAYOUT_DIR) \
-	    $(LAYOUT_VIEWER) -no_splash -exit -threads 4 flow/eco1_image.tcl > $(ECO1_FINAL)/image.log 2>&1 \
-	    || { tail -20 $(ECO1_FINAL)/image.log; exit 1; }
+	    $(LAYOUT_VIEWER) -no_splash -exit -threads 4 flow/eco1_image.tcl > $(ECO1_LAYOUT_FINAL)/image.log 2>&1 \
+	    || { tail -20 $(ECO1_LAYOUT_FINAL)/image.log; exit 1; }
 
-$(ECO1_FINAL)/modes.txt: $(ECO1_FINAL)/$(LAYOUT_TOP).odb flow/eco1_modes.tcl $(ECO1_SCRIPTS)
+$(ECO1_LAYOUT_FINAL)/modes.txt: $(ECO1_LAYOUT_FINAL)/$(LAYOUT_TOP).odb flow/eco1_modes.tcl $(ECO1_SCRIPTS)
 	LAYOUT_DIR=$(ECO1_LAYOUT_DIR) ECO1_START_DB=$(ECO1_START_DB) \
-	    $(PNR_RUN) flow/eco1_modes.tcl > $(ECO1_FINAL)/modes.log 2>&1 || { tail -20 $(ECO1_FINAL)/modes.log; exit 1; }
+	    $(PNR_RUN) flow/eco1_modes.tcl > $(ECO1_LAYOUT_FINAL)/modes.log 2>&1 || { tail -20 $(ECO1_LAYOUT_FINAL)/modes.log; exit 1; }
 
-eco1-layout: $(ECO1_FINAL)/$(LAYOUT_TOP).def $(ECO1_FINAL)/$(LAYOUT_TOP).png $(ECO1_FINAL)/modes.txt
+eco1-layout: $(ECO1_LAYOUT_FINAL)/$(LAYOUT_TOP).def $(ECO1_LAYOUT_FINAL)/$(LAYOUT_TOP).png $(ECO1_LAYOUT_FINAL)/modes.txt
 
-eco1-image: $(ECO1_FINAL)/$(LAYOUT_TOP).png
+eco1-image: $(ECO1_LAYOUT_FINAL)/$(LAYOUT_TOP).png
 
 # GDS
-$(ECO1_FINAL)/$(LAYOUT_TOP).gds: $(ECO1_FINAL)/$(LAYOUT_TOP).odb scripts/merge_gds.py
+$(ECO1_LAYOUT_FINAL)/$(LAYOUT_TOP).gds: $(ECO1_LAYOUT_FINAL)/$(LAYOUT_TOP).odb scripts/merge_gds.py
 	$(or $(PYTHON_EXE),python3) scripts/merge_gds.py --platform $(LAYOUT_PLATFORM) \
-	    --def $(ECO1_FINAL)/$(LAYOUT_TOP).def --top $(LAYOUT_TOP) --out $@ \
-	    > $(ECO1_FINAL)/gds.log 2>&1 || { tail -20 $(ECO1_FINAL)/gds.log; exit 1; }
+	    --def $(ECO1_LAYOUT_FINAL)/$(LAYOUT_TOP).def --top $(LAYOUT_TOP) --out $@ \
+	    > $(ECO1_LAYOUT_FINAL)/gds.log 2>&1 || { tail -20 $(ECO1_LAYOUT_FINAL)/gds.log; exit 1; }
 
-eco1-gds: $(ECO1_FINAL)/$(LAYOUT_TOP).gds
+eco1-gds: $(ECO1_LAYOUT_FINAL)/$(LAYOUT_TOP).gds
 
 # CLOCK REPORT
 # The flow's report on the ECO's routed design, then each new flop's arrival against the tree.
-$(ECO1_FINAL)/clock_report.txt: $(ECO1_FINAL)/$(LAYOUT_TOP).odb scripts/clock_report.tcl $(LATE_SCRIPTS)
-	LAYOUT_DIR=$(ECO1_LAYOUT_DIR) $(PNR_RUN) scripts/clock_report.tcl > $(ECO1_FINAL)/clock_report.log 2>&1 \
-	    || { tail -20 $(ECO1_FINAL)/clock_report.log; exit 1; }
+$(ECO1_LAYOUT_FINAL)/clock_report.txt: $(ECO1_LAYOUT_FINAL)/$(LAYOUT_TOP).odb scripts/clock_report.tcl $(LATE_SCRIPTS)
+	LAYOUT_DIR=$(ECO1_LAYOUT_DIR) $(PNR_RUN) scripts/clock_report.tcl > $(ECO1_LAYOUT_FINAL)/clock_report.log 2>&1 \
+	    || { tail -20 $(ECO1_LAYOUT_FINAL)/clock_report.log; exit 1; }
 
-$(ECO1_FINAL)/new_flop_clock.txt: $(ECO1_FINAL)/clock_report.txt scripts/eco1_clock_skew.py
-	python3 scripts/eco1_clock_skew.py $(ECO1_FINAL)/clock_sinks.tsv $(ECO1_LAYOUT_DIR)/04_clock/clock_branches.tsv \
+$(ECO1_LAYOUT_FINAL)/new_flop_clock.txt: $(ECO1_LAYOUT_FINAL)/clock_report.txt scripts/eco1_clock_skew.py
+	python3 scripts/eco1_clock_skew.py $(ECO1_LAYOUT_FINAL)/clock_sinks.tsv $(ECO1_LAYOUT_DIR)/04_clock/clock_branches.tsv \
 	    --max-skew $(shell sed -n 's/^set clock_max_skew \([0-9.]*\).*/\1/p' flow/settings.tcl) > $@.part \
 	    || { cat $@.part; exit 1; }
 	mv $@.part $@
 	cat $@
 
-eco1-clock-report: $(ECO1_FINAL)/new_flop_clock.txt
+eco1-clock-report: $(ECO1_LAYOUT_FINAL)/new_flop_clock.txt

@@ -1,0 +1,146 @@
+source [file join [file dirname [info script]] eco1_common.tcl]
+
+read_corner_libraries
+read_db [database_of 03_scan]
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+set_wire_values
+set block [ord::get_db_block]
+set dir [stage_dir 04_clock]
+file mkdir $dir
+
+# BRANCHES
+# The branch of a clock net is the clock gate above it, through tree buffers, or the clock port
+# where no gate is.
+proc branch_of {net} {
+    set name [$net getName]
+    if {[dict exists $::branch_of_net $name]} {
+        return [dict get $::branch_of_net $name]
+    }
+    set branch ""
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            set branch [$bterm getName]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set branch [$inst getName]
+        } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+            set branch [branch_of [[$inst findITerm A] getNet]]
+        }
+    }
+    dict set ::branch_of_net $name $branch
+    return $branch
+}
+set branch_of_net [dict create]
+
+# LEAVES
+# Every cell that drives flop clock pins, with its branch and place.
+set leaves [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set name [$net getName]
+    if {[dict exists $leaves $name]} {
+        continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "NULL"} {
+        set box [[lindex [$net getBTerms] 0] getBBox]
+        set point [list [$box xCenter] [$box yCenter]]
+        set cell [[lindex [$net getBTerms] 0] getName]
+    } else {
+        set point [point_of $driver]
+        set cell [[$driver getInst] getName]
+    }
+    dict set leaves $name [list [branch_of $net] $cell {*}$point]
+}
+puts "clock leaves: [dict size $leaves]"
+
+# CONNECTION
+# Each new flop hangs on the nearest leaf of its own branch, never on another gate's or the ungated
+# tree.
+set report {}
+set touched {}
+foreach entry [read_new_registers] {
+    lassign $entry name master branch
+    set flop [$block findInst $name]
+    set wanted [database_name $branch]
+    set point [point_of [$flop findITerm CLK]]
+    set best ""
+    dict for {net leaf} $leaves {
+        lassign $leaf leaf_branch cell x y
+        if {$leaf_branch ne $wanted && $leaf_branch ne $branch} {
+            continue
+        }
+        set distance [manhattan $point [list $x $y]]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $net $distance $cell]
+        }
+    }
+    if {$best eq ""} {
+        error "no clock leaf on the branch $branch of $name"
+    }
+    lassign $best net distance cell
+    set clock_net [$block findNet $net]
+    set mates [llength [$clock_net getITerms]]
+    [$flop findITerm CLK] connect $clock_net
+    if {[branch_of $clock_net] ni [list $wanted $branch]} {
+        error "$name would hang on [branch_of $clock_net], not on $branch"
+    }
+    lappend touched $net
+    lappend report [list $name $branch $cell $net [format %.1f [microns $distance]] [expr {$mates - 1}]]
+}
+
+# ARRIVAL ESTIMATE
+# Before routing, with placement wires: each new flop's clock arrival at SS against the other flops
+# of its leaf. The routed figures come from the clock report on the final design.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+proc latency {pin} {
+    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+    if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        error "no clock arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+set channel [open $dir/clock_branches.tsv w]
+puts $channel "instance\tbranch\tleaf\tleaf_net\tdistance_um\tleaf_sinks_before\tss_ps\tleaf_mean_ss_ps"
+foreach row $report {
+    lassign $row name branch cell net
+    set flop_pin [sta::db_to_sta_pin [[$block findInst $name] findITerm CLK]]
+    set own [latency $flop_pin]
+    set others {}
+    foreach iterm [[$block findNet $net] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [$inst getName] ne $name && [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+            lappend others [latency [sta::db_to_sta_pin $iterm]]
+        }
+    }
+    set mean [expr {[llength $others] ? [tcl::mathop::+ {*}$others] / double([llength $others]) : $own}]
+    puts $channel [join [concat $row [format %.1f $own] [format %.1f $mean]] \t]
+    puts [format "%s on %s at %s: %.1f ps, leaf mean %.1f ps" $name $branch $cell $own $mean]
+}
+close $channel
+
+write_touched_nets 04_clock $touched
+finish_stage 04_clock
