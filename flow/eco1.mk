@@ -8,6 +8,7 @@
 # the release's own stages for them.
 ECO1_LAYOUT_DIR ?= $(BUILD)/eco1/layout
 ECO1_START_DB ?= $(abspath $(LAYOUT_DIR)/final/$(LAYOUT_TOP).odb)
+ECO1_START_NETLIST ?= $(abspath $(LAYOUT_DIR)/final/$(LAYOUT_TOP).v)
 ECO1_RELEASE_NETLIST ?= $(abspath $(BUILD)/synth/$(TOP).synth.v)
 ECO1_RELEASE_REGISTERS ?= $(abspath $(BUILD)/synth/registers.tsv)
 ECO1_PATCHED_NETLIST ?= $(or $(ECO1_SYNTH_NETLIST),$(BUILD)/eco1/synth/$(TOP).synth.v)
@@ -33,12 +34,12 @@ define eco1_stage
 endef
 
 # NETLIST CHANGE
-$(call ECO1_ODB,01_netlist): $(ECO1_START_DB) $(ECO1_RELEASE_NETLIST) $(ECO1_RELEASE_REGISTERS) \
+$(call ECO1_ODB,01_netlist): $(ECO1_START_DB) $(ECO1_START_NETLIST) $(ECO1_RELEASE_NETLIST) $(ECO1_RELEASE_REGISTERS) \
 		$(ECO1_PATCHED_NETLIST) $(ECO1_PATCHED_REGISTERS) scripts/eco1_netlist.py flow/eco1_netlist.tcl $(ECO1_SCRIPTS)
 	mkdir -p $(@D)
 	python3 scripts/eco1_netlist.py --release $(ECO1_RELEASE_NETLIST) --release-registers $(ECO1_RELEASE_REGISTERS) \
 	    --patched $(ECO1_PATCHED_NETLIST) --patched-registers $(ECO1_PATCHED_REGISTERS) \
-	    --liberty $(ECO1_LIBERTY) --out $(@D) \
+	    --database-netlist $(ECO1_START_NETLIST) --liberty $(ECO1_LIBERTY) --out $(@D) \
 	    $(if $(ECO1_TRIAL_NEW),--trial-new '$(ECO1_TRIAL_NEW)') $(if $(ECO1_TRIAL_CHANGED),--trial-changed '$(ECO1_TRIAL_CHANGED)') \
 	    > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
 	$(call eco1_stage,flow/eco1_netlist.tcl)
@@ -50,6 +51,10 @@ $(call ECO1_ODB,02_place): $(call ECO1_ODB,01_netlist) flow/eco1_place.tcl
 # SCAN
 $(call ECO1_ODB,03_scan): $(call ECO1_ODB,02_place) $(ECO1_RELEASE_CHAINS) flow/eco1_scan.tcl
 	$(call eco1_stage,flow/eco1_scan.tcl)
+
+# The chain report of the ECO, in the release's format, for the scan shift simulation.
+$(ECO1_LAYOUT_DIR)/scan_chains.tsv: $(call ECO1_ODB,03_scan)
+	cp $(ECO1_LAYOUT_DIR)/03_scan/scan_chains.tsv $@
 
 # CLOCK
 $(call ECO1_ODB,04_clock): $(call ECO1_ODB,03_scan) flow/eco1_clock.tcl
@@ -64,8 +69,8 @@ $(call ECO1_ODB,06_timing): $(call ECO1_ODB,05_route) flow/eco1_timing.tcl
 	$(call eco1_stage,flow/eco1_timing.tcl)
 
 # FINAL
-# Fill, the final database, DEF, netlist, SPEF and SDC, the picture with the new cells marked, and
-# each mode's slack on the extracted design.
+# Fill, the final database, DEF, netlist, SPEF and SDC, the pictures with the new cells marked, and
+# each mode's slack on the extracted design. The highlight needs the viewer's GUI, run off screen.
 $(ECO1_LAYOUT_FINAL)/$(LAYOUT_TOP).odb: $(call ECO1_ODB,06_timing) flow/eco1_finish.tcl
 	$(call eco1_stage,flow/eco1_finish.tcl)
 
@@ -73,14 +78,30 @@ $(addprefix $(ECO1_LAYOUT_FINAL)/$(LAYOUT_TOP),.v .sdc .spef .def): $(ECO1_LAYOU
 
 $(ECO1_LAYOUT_FINAL)/$(LAYOUT_TOP).png: $(ECO1_LAYOUT_FINAL)/$(LAYOUT_TOP).def flow/eco1_image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_IMAGE_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_DIR=$(ECO1_LAYOUT_DIR) \
-	    $(LAYOUT_VIEWER) -no_splash -exit -threads 4 flow/eco1_image.tcl > $(ECO1_LAYOUT_FINAL)/image.log 2>&1 \
+	    timeout 600 $(LAYOUT_VIEWER) -gui -no_splash -threads 4 flow/eco1_image.tcl > $(ECO1_LAYOUT_FINAL)/image.log 2>&1 \
 	    || { tail -20 $(ECO1_LAYOUT_FINAL)/image.log; exit 1; }
 
-$(ECO1_LAYOUT_FINAL)/modes.txt: $(ECO1_LAYOUT_FINAL)/$(LAYOUT_TOP).odb flow/eco1_modes.tcl $(ECO1_SCRIPTS)
-	LAYOUT_DIR=$(ECO1_LAYOUT_DIR) ECO1_START_DB=$(ECO1_START_DB) \
-	    $(PNR_RUN) flow/eco1_modes.tcl > $(ECO1_LAYOUT_FINAL)/modes.log 2>&1 || { tail -20 $(ECO1_LAYOUT_FINAL)/modes.log; exit 1; }
+# MODES
+# The clock gate's Liberty drops its clock arc while SE is held at 1, so the modes are timed with
+# copies that keep it, as the constraint check does.
+ECO1_SEQ_LIBERTY := $(notdir $(wildcard $(LAYOUT_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_*_[SF][SF]_nldm_2*.lib))
+ECO1_LIBERTY_COPIES := $(ECO1_LAYOUT_DIR)/liberty
 
-eco1-layout: $(ECO1_LAYOUT_FINAL)/$(LAYOUT_TOP).def $(ECO1_LAYOUT_FINAL)/$(LAYOUT_TOP).png $(ECO1_LAYOUT_FINAL)/modes.txt
+$(ECO1_LIBERTY_COPIES)/%.lib: $(LAYOUT_PLATFORM)/lib/NLDM/%.lib
+	mkdir -p $(@D)
+	perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@
+
+$(ECO1_LAYOUT_FINAL)/mode_%.txt: $(ECO1_LAYOUT_FINAL)/$(LAYOUT_TOP).odb flow/eco1_modes.tcl $(LAYOUT_SCRIPTS) $(LATE_SCRIPTS) \
+		constraints/%.sdc $(addprefix $(ECO1_LIBERTY_COPIES)/,$(ECO1_SEQ_LIBERTY))
+	LAYOUT_DIR=$(ECO1_LAYOUT_DIR) ECO1_MODE=$* ECO1_MODES_LIBERTY=$(ECO1_LIBERTY_COPIES) ECO1_MODES_OUT=$@.part \
+	    $(PNR_RUN) flow/eco1_modes.tcl > $(ECO1_LAYOUT_FINAL)/mode_$*.log 2>&1 || { tail -20 $(ECO1_LAYOUT_FINAL)/mode_$*.log; exit 1; }
+	mv $@.part $@
+
+$(ECO1_LAYOUT_FINAL)/modes.txt: $(ECO1_LAYOUT_FINAL)/mode_func.txt $(ECO1_LAYOUT_FINAL)/mode_shift.txt
+	cat $^ > $@
+
+eco1-layout: $(ECO1_LAYOUT_FINAL)/$(LAYOUT_TOP).def $(ECO1_LAYOUT_FINAL)/$(LAYOUT_TOP).png $(ECO1_LAYOUT_FINAL)/modes.txt \
+    $(ECO1_LAYOUT_DIR)/scan_chains.tsv
 
 eco1-image: $(ECO1_LAYOUT_FINAL)/$(LAYOUT_TOP).png
 

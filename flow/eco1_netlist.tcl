@@ -22,7 +22,8 @@ close $channel
 
 # NET REFERENCES
 # new:NAME is a net that the edit creates, pin:INSTANCE/PIN the net on that pin of the database,
-# port:NAME the net behind an input port and its port buffer, tie:0 and tie:1 a new tie cell.
+# net:NAME a database net, port:NAME the net behind an input port and its port buffer, tie:0 and
+# tie:1 a new tie cell.
 set created_nets [dict create]
 set touched {}
 set tie_count 0
@@ -53,6 +54,17 @@ proc net_of_reference {reference} {
             if {$net eq "NULL"} {
                 set net [odb::dbNet_create $block "eco1_net_[$inst getId]_$pin"]
                 $iterm connect $net
+            }
+            lappend touched [$net getName]
+            return $net
+        }
+        net {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [database_name $name]]
+            }
+            if {$net eq "NULL"} {
+                error "no net $name in the database"
             }
             lappend touched [$net getName]
             return $net

@@ -445,6 +445,7 @@ def main():
     parser.add_argument("--patched", required=True, help="patched synthesized netlist")
     parser.add_argument("--patched-registers", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--database-netlist", help="netlist written from the start database")
     parser.add_argument("--out", required=True, help="folder for the edits and the reports")
     parser.add_argument("--trial-new", default="", help="sources to rename in the patched netlist, for a dry run")
     parser.add_argument("--trial-changed", default="", help="sources to take as changed, for a dry run")
@@ -544,9 +545,79 @@ def main():
     for label in other_ends:
         problems.append(f"endpoint other than a register's D changed: {label}")
 
+    # REUSE
+    # A patched net whose driver matches a release cell of the same master on the same inputs, down to
+    # common boundaries, is that release net. Where the database still holds a net of that name with
+    # the same signature, the cone stops there and reads it, rather than copying logic that is there
+    # already and loading ports and resets with copies.
+    release_net_of_key = {}
+    for net in release.driver:
+        key = old.boundary_key(net)
+        if key is not None:
+            release_net_of_key.setdefault(key, net)
+    for net, direction in release.ports.items():
+        if direction == "input":
+            release_net_of_key.setdefault(f"port:{net}", net)
+    release_cells = {}
+    for instance, (master, pins) in release.instances.items():
+        if master == "assign" or not cells[master].functions:
+            continue
+        inputs = tuple(sorted((pin, net) for pin, net in pins.items() if pin not in cells[master].outputs))
+        release_cells[(master, inputs)] = pins
+    database = None
+    database_value = {}
+    if arguments.database_netlist:
+        database = Design(read_verilog(arguments.database_netlist), cells, release_registers)
+        missing = {master for master, _ in database.netlist.instances.values() if master not in cells} - {"assign"}
+        if missing:
+            cells.update(read_liberty(arguments.liberty, missing))
+        connect(database.netlist, cells)
+        database_evaluate = simulate(database, keys)
+    matched = {}
+
+    def release_match(net):
+        if net in matched:
+            return matched[net]
+        result = None
+        key = new.boundary_key(net)
+        if net in ("1'b0", "1'b1"):
+            result = net
+        elif key is not None:
+            result = release_net_of_key.get(key)
+        else:
+            instance, pin = patched.driver[net]
+            master, pins = patched.instances[instance]
+            if master != "assign":
+                inputs = []
+                for input_pin, input_net in sorted(pins.items()):
+                    if input_pin in cells[master].outputs:
+                        continue
+                    counterpart = release_match(input_net)
+                    if counterpart is None:
+                        break
+                    inputs.append((input_pin, counterpart))
+                else:
+                    release_pins = release_cells.get((master, tuple(inputs)))
+                    if release_pins is not None:
+                        result = release_pins.get(pin)
+        matched[net] = result
+        return result
+
+    reused = {}
+
+    def reusable(net):
+        if database is None or net in ("1'b0", "1'b1") or new.boundary_key(net) is not None:
+            return None
+        counterpart = release_match(net)
+        if counterpart is None or counterpart not in database.netlist.driver:
+            return None
+        if database_evaluate(counterpart)[0] != new_evaluate(net)[0]:
+            return None
+        return counterpart
+
     # CONES
-    # Logic is copied from the patched netlist back to register, SRAM and port boundaries, once for
-    # all changed registers together.
+    # Logic is copied from the patched netlist back to register, SRAM and port boundaries, or to a
+    # reusable release net, once for all changed registers together.
     cone_cells = []
     seen = set()
     boundary_nets = set()
@@ -559,6 +630,10 @@ def main():
             net = stack.pop()
             if net in ("1'b0", "1'b1") or new.boundary_key(net) is not None:
                 boundary_nets.add(net)
+                continue
+            counterpart = reusable(net)
+            if counterpart is not None:
+                reused[net] = counterpart
                 continue
             driver, _ = patched.driver[net]
             if driver in seen:
@@ -573,7 +648,8 @@ def main():
 
     # EDITS
     # Net references: new:NAME for a net that the edit creates, pin:INSTANCE/PIN for the database's
-    # net on that pin, port:NAME for the net of an input port, and tie:0 or tie:1.
+    # net on that pin, net:NAME for a database net, port:NAME for the net of an input port, and tie:0
+    # or tie:1.
     def database_instance(instance):
         if instance in patched_registers:
             source = patched_registers[instance]["source"]
@@ -589,6 +665,8 @@ def main():
             return "tie:0"
         if net == "1'b1":
             return "tie:1"
+        if net in reused:
+            return f"net:{reused[net]}"
         if net in boundary_nets:
             if patched.ports.get(net) == "input" and net not in patched.driver:
                 return f"port:{net}"
@@ -645,6 +723,7 @@ def main():
         f"changed existing registers {len(changed) - len(added_sources)}",
         f"cells copied from the patched netlist {len(cone_cells)}",
         f"boundary signals {len(boundary_nets)}",
+        f"release nets read again {len(reused)}",
         f"new nets {len(net_names)}",
     ]
     for source in dropped_sources:
@@ -663,6 +742,7 @@ def main():
 
 
 if __name__ == "__main__":
+    sys.setrecursionlimit(20000)
     try:
         sys.exit(main())
     except NetlistError as error:
