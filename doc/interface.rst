@@ -166,12 +166,29 @@ decision of codeword bit 64b + i (1 where the posterior LLR is negative). Only t
    * - 20
      - stop enable
      - the stop enable sampled for this codeword
-   * - 63:21, 7:3, 15
+   * - 31:21
+     - failed tests (U)
+     - row tests that failed in the last eight layers decoded
+   * - 63:32, 7:3, 15
      - zero
      -
 
 A codeword that meets the stop rule after the last allowed layer reports converged, not limit
 reached. With the stop enable at 0, every decoded codeword runs to the limit.
+
+U counts the row tests that failed in layers L - 8 to L - 1. Every decoded codeword runs at least
+eight layers, so U covers 1,024 row tests and is at most 1,024. A row's test fails when the parity of its posterior
+signs, as its layer read them, was odd or when its write-back flipped the sign of one of its edges.
+This is the test that the stop rule reads. U is 0 exactly when those eight layers were clean, so a
+converged codeword always reports 0. With the stop enable at 0, a codeword whose last eight layers
+were clean reports limit reached with U = 0. A length error runs no layer and reports U = 0.
+``STATUS`` shows U with the rest of the word. Release 1.0 sent 0 in bits 31:21.
+
+U is not the syndrome weight of the hard decisions sent. The decisions come from the final
+posteriors, while each row in U is tested once, on the posteriors that its layer read. A row that read
+even can be broken by a later layer that flips a shared bit. That row is not counted, and the row
+that made the flip counts through its flip. U can therefore be larger or smaller than the number of
+unsatisfied checks of the decisions, and it is 0 only when that number is 0 too.
 
 ``dec_tready`` may be low at any time. The beat on the port is then held, and no data is lost.
 With ``dec_tready`` high throughout, the data beats leave in 128 consecutive cycles and the

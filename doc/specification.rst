@@ -13,6 +13,10 @@ The frozen architecture used six 256x128 SRAMs. That shape is withdrawn from the
 release, so each one is a pair of fakeram_256x64 at the same depth. The low macro of a pair holds
 bits 0 to 63 of a 128-bit plane and the high macro bits 64 to 127. No cycle count changes.
 
+Release 1.1 adds U, the number of failed row tests over the last eight layers, to bits 31:21 of
+the status word (section Failed row tests). It comes as a scripted ECO on the routed database of
+release 1.0. Every cycle count, every port and every other status bit stay as in release 1.0.
+
 Code
 ----
 
@@ -202,6 +206,87 @@ information columns and sends each as two beats, so the status beat follows the 
 With 64 lanes every circulant would take two passes and every layer 336 cycles, so 128 lanes are
 the only accepted lane count that meets the codeword target.
 
+Failed row tests
+----------------
+
+A row's test fails in a layer when its phase-1 parity was odd or its write-back flipped an edge's
+sign, which is the lane's flag that the stop rule reads. The status word carries U, the number of
+failed row tests in layers L - 8 to L - 1. Every decoded codeword has L >= 8, so U covers eight
+whole layers and lies between 0 and 1,024. U is 0 exactly when those layers were clean, and a
+length error, which runs no layer, reports 0.
+
+U is formed from the flags in three steps:
+
+- Each lane group counts the flags of its 8 lanes into a 4-bit register beside its layer test
+  flag, on the group's gated clock and in the same cycles.
+- The sequencer adds the 16 group counts into the layer count (0 to 128), registered beside its
+  own copy of the layer test.
+- At each layer's stop decision, the sequencer shifts the layer count into a window of eight
+  stored counts and updates their running sum. Reset and the end of each codeword's load clear
+  the window and the sum, so no count of the previous codeword reaches the next one.
+
+The output unit takes the sum when it loads the status beat and keeps it for ``STATUS``. For a
+length error it takes 0 whatever the window holds. The beat takes U on the same edge, straight from
+the sum register through the output register's multiplexer, so no adder lies in front of
+``dec_tdata``.
+
+.. list-table:: Registers of U
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Width
+     - Loaded
+   * - ``groups[g].lane_group.failed_count`` (16)
+     - group's gated ``clk``
+     - 4
+     - every cycle, like the group's ``dirty``
+   * - ``sequencer.layer_failures``
+     - ``clk``
+     - 8
+     - every cycle, like ``any_dirty``
+   * - ``sequencer.window_counts`` (8)
+     - ``clk``
+     - 8
+     - at each stop decision, cleared at the load's end
+   * - ``sequencer.window_sum``
+     - ``clk``
+     - 11
+     - at each stop decision, cleared at the load's end
+   * - ``output_unit.failures``
+     - ``clk``
+     - 11
+     - at the status beat's load
+
+Every register of U is reset synchronously, like its neighbours. The group's clock gate is open
+while any layer is in flight and during reset, which covers every sample that the window takes.
+
+The stopping layer's flags are complete only shortly before its stop decision. In cycles counted
+from the layer's first posterior read (section Schedule), with ``dec_tready`` high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 337
+     - last flip test of the layer (slot 26)
+   * - 338
+     - the group registers take the flags, and a following layer's boundary clears them
+   * - 339
+     - the sequencer registers the layer count
+   * - 340
+     - stop decision, the window takes the layer count
+   * - 347
+     - last write-back
+   * - 477
+     - status beat loaded, the output unit takes U
+   * - 478
+     - status beat on the port
+
+The load can only come later under back-pressure, and never before the 128 data beats have left,
+so U is settled long before it is taken. U adds no cycle to any layer, codeword or unload.
+
 Units
 -----
 
@@ -218,7 +303,8 @@ Units
      - 128-way one-bit cyclic shift in two pipeline stages, used for the read (by s) and the
        write-back (by -s)
    * - ``citadelle_lane_group``
-     - 8 lanes, their copy of the sequencer strobes and their clock gate (16 groups)
+     - 8 lanes, their copy of the sequencer strobes, their clock gate, the layer test and the
+       count of failed tests (16 groups)
    * - ``citadelle_lane``
      - one check row: serial subtract, turnaround, two-minimum search, serial add, saturation,
        flip and parity
@@ -227,7 +313,8 @@ Units
    * - ``citadelle_check_records``
      - records in lane order, even-layer pair and odd-layer pair
    * - ``citadelle_sequencer``
-     - base-matrix table, layer order, slot and plane counters, limit, stop rule, status
+     - base-matrix table, layer order, slot and plane counters, limit, stop rule, window of
+       failed tests, status
    * - ``citadelle_output``
      - reads the sign planes, stream master, status beat
    * - ``citadelle_registers``
