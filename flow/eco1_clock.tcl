@@ -10,37 +10,6 @@ set block [ord::get_db_block]
 set dir [stage_dir 04_clock]
 file mkdir $dir
 
-# BRANCHES
-# The branch of a clock net is the clock gate above it, through tree buffers, or the clock port
-# where no gate is.
-proc branch_of {net} {
-    set name [$net getName]
-    if {[dict exists $::branch_of_net $name]} {
-        return [dict get $::branch_of_net $name]
-    }
-    set branch ""
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} {
-            set branch [$bterm getName]
-        }
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
-            set branch [$inst getName]
-        } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
-            set branch [branch_of [[$inst findITerm A] getNet]]
-        }
-    }
-    dict set ::branch_of_net $name $branch
-    return $branch
-}
-set branch_of_net [dict create]
-
 # LEAVES
 # Every cell that drives flop clock pins, with its branch and place.
 set leaves [dict create]
@@ -76,7 +45,9 @@ puts "clock leaves: [dict size $leaves]"
 
 # CONNECTION
 # Each new flop hangs on the nearest leaf of its own branch, never on another gate's or the ungated
-# tree.
+# tree. A leaf takes a few new flops at most, since each adds to the delay of every flop on it.
+set leaf_room 4
+set taken [dict create]
 set report {}
 set touched {}
 foreach entry [read_new_registers] {
@@ -87,7 +58,8 @@ foreach entry [read_new_registers] {
     set best ""
     dict for {net leaf} $leaves {
         lassign $leaf leaf_branch cell x y
-        if {$leaf_branch ne $wanted && $leaf_branch ne $branch} {
+        if {($leaf_branch ne $wanted && $leaf_branch ne $branch)
+            || ([dict exists $taken $net] && [dict get $taken $net] >= $leaf_room)} {
             continue
         }
         set distance [manhattan $point [list $x $y]]
@@ -99,6 +71,7 @@ foreach entry [read_new_registers] {
         error "no clock leaf on the branch $branch of $name"
     }
     lassign $best net distance cell
+    dict incr taken $net
     set clock_net [$block findNet $net]
     set mates [llength [$clock_net getITerms]]
     [$flop findITerm CLK] connect $clock_net

@@ -141,3 +141,57 @@ proc read_new_registers {} {
     close $channel
     return $registers
 }
+
+# BRANCHES
+# The branch of a clock net is the clock gate above it, through tree buffers, or the clock port
+# where no gate is.
+proc branch_of {net} {
+    set name [$net getName]
+    if {[dict exists $::branch_of_net $name]} {
+        return [dict get $::branch_of_net $name]
+    }
+    set branch ""
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            set branch [$bterm getName]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set branch [$inst getName]
+        } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+            set branch [branch_of [[$inst findITerm A] getNet]]
+        }
+    }
+    dict set ::branch_of_net $name $branch
+    return $branch
+}
+set branch_of_net [dict create]
+
+# The box of the release flops on each branch, in database units.
+proc branch_boxes {start} {
+    set boxes [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $start [$inst getName]] || ![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set branch [branch_of $net]
+        lassign [point_of [$inst findITerm CLK]] x y
+        if {[dict exists $boxes $branch]} {
+            lassign [dict get $boxes $branch] x0 y0 x1 y1
+            dict set boxes $branch [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+        } else {
+            dict set boxes $branch [list $x $y $x $y]
+        }
+    }
+    return $boxes
+}

@@ -96,6 +96,19 @@ proc net_of_reference {reference} {
     error "reference not understood: $reference"
 }
 
+# Port nets and port buffers are dont_touch against repairs, which also refuses an ECO's connection,
+# so the flag is lifted for the connection only.
+proc join_pin {iterm net} {
+    set inst [$iterm getInst]
+    set keep_net [$net isDoNotTouch]
+    set keep_inst [$inst isDoNotTouch]
+    $net setDoNotTouch 0
+    $inst setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $keep_net
+    $inst setDoNotTouch $keep_inst
+}
+
 # EDITS
 set added {}
 set new_registers {}
@@ -131,7 +144,7 @@ while {[gets $channel line] >= 0} {
             if {$iterm eq "NULL"} {
                 error "no pin $pin on $name"
             }
-            $iterm connect [net_of_reference $reference]
+            join_pin $iterm [net_of_reference $reference]
         }
         reconnect {
             lassign $fields - name pin reference
@@ -142,11 +155,14 @@ while {[gets $channel line] >= 0} {
             set iterm [$inst findITerm $pin]
             set old [$iterm getNet]
             if {$old ne "NULL"} {
+                if {[$old isDoNotTouch] || [$inst isDoNotTouch]} {
+                    error "$name or its D net is dont_touch"
+                }
                 $iterm disconnect
                 lappend old_nets $old
                 lappend touched [$old getName]
             }
-            $iterm connect [net_of_reference $reference]
+            join_pin $iterm [net_of_reference $reference]
             lappend reconnected [list [$inst getName] $pin [expr {$old eq "NULL" ? "-" : [$old getName]}]]
         }
         default {

@@ -2,6 +2,10 @@ source [file join [file dirname [info script]] eco1_common.tcl]
 
 read_libraries
 read_db [database_of 01_netlist]
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+set_wire_values
 set block [ord::get_db_block]
 set start [read_start_cells]
 file mkdir [stage_dir 02_place]
@@ -105,12 +109,52 @@ if {[llength $unplaced] > 0} {
     error "[llength $unplaced] new cells with no placed neighbour, such as [lrange $unplaced 0 4]"
 }
 
+# NEW FLOPS
+# A new flop stays within the box of the release flops on its own clock branch, so that a leaf of
+# that branch is near it. Gated branches cover a group's lanes, the ungated tree the whole die.
+set boxes [branch_boxes $start]
+set flops {}
+foreach entry [read_new_registers] {
+    lassign $entry name master branch
+    set inst [$block findInst $name]
+    set key [database_name $branch]
+    if {![dict exists $boxes $key]} {
+        set key $branch
+    }
+    if {![dict exists $boxes $key]} {
+        error "no release flop on the branch $branch of $name"
+    }
+    lassign [dict get $boxes $key] x0 y0 x1 y1
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {max($x0, min($x1, $x))}] [expr {max($y0, min($y1, $y))}]
+    lappend flops $inst
+}
+
 # LEGALISATION
-# Release cells are locked, so only the new cells find sites.
+# Release cells are locked and dont_touch. With the new flops held at their seeds, the timing-driven
+# placer places the new logic among the locked cells, without changing the netlist, and the
+# legaliser gives every new cell a site.
 set locked [lock_start_cells $start]
 set seeds [dict create]
 foreach inst $own {
     dict set seeds [$inst getName] [$inst getLocation]
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $start [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+foreach inst $flops {
+    $inst setPlacementStatus LOCKED
+}
+global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $place_density
+foreach inst $flops {
+    $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $start [$inst getName]]} {
+        $inst setDoNotTouch 0
+    }
 }
 detailed_placement
 check_placement -verbose
@@ -127,7 +171,7 @@ foreach inst $own {
     puts $channel [join [list [$inst getName] [[$inst getMaster] getName] [microns $x] [microns $y] [format %.2f $moved]] \t]
 }
 close $channel
-puts [format "new cells placed: %d, largest legalisation move %.2f um" [llength $own] $largest]
+puts [format "new cells placed: %d, largest move from a seed %.2f um" [llength $own] $largest]
 
 set touched {}
 foreach inst $own {

@@ -26,15 +26,20 @@ foreach name [lsort -unique $names] {
 }
 
 # INCREMENTAL ROUTE
-# The edits were made in earlier sessions, so each touched net loses its wires and has one pin joined
-# again inside the incremental session, which marks it for the global router.
+# The edits were made in earlier sessions, so each touched net has one pin joined again inside the
+# incremental session, which marks it for the global router. Nets keep the wires they have, so that
+# a clock leaf keeps its own wiring and only gains the branch to a new flop. ECO1_REWIRE=1 takes the
+# wires off every touched net instead.
+set rewire [expr {[info exists ::env(ECO1_REWIRE)] && $::env(ECO1_REWIRE) eq "1"}]
 global_route -start_incremental
 set wired 0
 foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
         incr wired
+        if {$rewire} {
+            odb::dbWire_destroy $wire
+        }
     }
     set iterms [$net getITerms]
     if {[llength $iterms] == 0} {
