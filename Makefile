@@ -115,11 +115,13 @@ function-signoff:
 	signoff run signoff/$(TOP).toml --only $(SIGNOFF_FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/function
 
 # CONTINUOUS INTEGRATION
-# Function checks with coverage and mutants, the flow through placement with its constraint, macro and supply checks,
-# equivalence of the placed netlist, the early sign-off and the floorplan check.
+# Function checks with coverage and mutants, on release 1.0 and on the patched design of ECO 1, the flow through
+# placement with its constraint, macro and supply checks, equivalence of the placed netlist, the early sign-off and
+# the floorplan check.
 ci:
 	$(MAKE) model-check
 	$(MAKE) function-signoff
+	$(MAKE) eco1-function-signoff
 	$(MAKE) synth constraints
 	$(MAKE) place
 	$(MAKE) check

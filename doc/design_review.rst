@@ -164,3 +164,71 @@ stood, and the R1 and R2 tests failed there.
        iterations. The code table had no such column.
      - a broken table with this case across the iteration wrap (layer 6 slot 26, layer 0 slot 0)
        must fail the schedule check in CI
+
+Review of ECO 1
+---------------
+
+After release 1.0 the plan's change for the unsatisfied-check count (U in status bits 31:21) was
+read against the released specification, interface and RTL. The fixes below are in the plan, the
+patch and the ECO's scripts. The tests named run on the patched design in every landing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Counting odd phase-1 parities only: every row of the last eight layers reads even, then
+       the last layer's write-back flips a bit. The rows of that bit were read before the flip,
+       so U = 0 while the status says limit reached.
+     - serious
+     - U counts failed row tests (odd parity or a flipped edge, the lane's flag that the stop
+       rule reads), and the output unit takes it when it loads the status beat.
+     - ``test=failures``, codeword 3: every row of layers 16 to 23 reads even and 73 rows of
+       layer 23 flip a sign, U = 73. The review's case at limit 1 cannot occur, because in the
+       first iteration a row that reads even sends every edge a message of the edge's own sign,
+       so the codeword runs at limit 3. The vector generator's check proves both properties.
+   * - E2
+     - Extending the 67 notch-wall pins to the wall moves every pin centre by 48 or 64 nm, so
+       the pin order and the abstract check fail on every wall pin.
+     - serious
+     - Pins stay out of ECO 1. Abutment is a change of the pin stage with its own pin order.
+     - the ECO's sign-off holds ports, pins and pin order to release 1.0 (``frozen``), and the
+       abstract check runs on the ECO's abstract
+   * - E3
+     - Summing eight group counts leaves out rows 64 to 127 (row 100 in group 12 gives U = 0).
+     - minor
+     - 16 groups each count 8 lanes into 4 bits, and the sequencer adds 16 counts.
+     - ``test=failures``, codeword 4: failed rows in lanes 64 to 125 only, in all eight upper
+       groups, U = 32
+   * - E4
+     - A limit-reached codeword with U = 37 followed by a length error, which runs no layer,
+       reports U = 37 again. Clearing only the sum at a load corrupts later windows.
+     - minor
+     - The eight stored counts and their sum are cleared at the end of each codeword's load and
+       on reset. The output unit forces U to 0 on a length error.
+     - ``test=failures``, codewords 0 to 2: U = 175, then 0 for the short frame and 0 for the
+       converged codeword. ``test=reset_core``: a reset in mid-unload, then a codeword whose U
+       matches the model.
+   * - E5
+     - Release 1.0 has fillers on every free site, so with the unchanged cells locked no new
+       cell has a legal site.
+     - minor
+     - The ECO takes the fillers out, places and routes the new cells, and fills again.
+     - the ECO's placement step log and the sign-off placement check
+
+Three points were suspected without a failing case. A new flip-flop hung on the nearest clock
+leaf could sit behind a gate that never opens for it, so the ECO connects each new flip-flop to
+the branch that the patched netlist gives it. The new term on ``dec_tdata[31:21]`` lies on the
+decoded stream's 470 ps output path, so the ECO's run record reads those paths at both corners.
+The stored counts must reset with their sum, and the RTL clears both together.
+
+Two parts of the fix cannot be seen at the ports. Every decoded codeword runs at least eight
+layers, which flushes the window, so a missing clear on reset changes no output. The window is
+also cleared at the end of a length error's frame, so the output unit's forcing of U to 0 never
+changes the value sent. Both are kept as the plan describes them, and both are tested only
+through the cases above.
