@@ -219,11 +219,16 @@ U is formed from the flags in three steps:
 
 - Each lane group counts the flags of its 8 lanes into a 4-bit register beside its layer test
   flag, on the group's gated clock and in the same cycles.
-- The sequencer adds the 16 group counts into the layer count (0 to 128), registered beside its
-  own copy of the layer test.
-- At each layer's stop decision, the sequencer shifts the layer count into a window of eight
-  stored counts and updates their running sum. Reset and the end of each codeword's load clear
-  the window and the sum, so no count of the previous codeword reaches the next one.
+- The sequencer adds the 16 group counts in two registered steps, first four groups at a time
+  (0 to 32) and then the four sums into the layer count (0 to 128).
+- A cycle after each layer's stop decision, the sequencer shifts the layer count into a window of
+  eight stored counts. A registered tree of two-input adders sums the eight counts and settles
+  three cycles after the window moves. Reset and the end of each codeword's load clear the window
+  and the tree, so no count of the previous codeword reaches the next one.
+
+The two steps keep each path short. In the ECO's first trial layout, the one-cycle 16-input add
+from groups spread over the block and the window's running add-and-subtract both missed the
+0.94 ns period by 125 ps at SS.
 
 The output unit takes the sum when it loads the status beat and keeps it for ``STATUS``. For a
 length error it takes 0 whatever the window holds. The beat takes U on the same edge, straight from
@@ -241,18 +246,30 @@ the sum register through the output register's multiplexer, so no adder lies in 
      - group's gated ``clk``
      - 4
      - every cycle, like the group's ``dirty``
+   * - ``sequencer.quarter_failures`` (4)
+     - ``clk``
+     - 6
+     - every cycle
    * - ``sequencer.layer_failures``
      - ``clk``
      - 8
-     - every cycle, like ``any_dirty``
+     - every cycle
+   * - ``sequencer.window_shift``
+     - ``clk``
+     - 1
+     - every cycle, the decision delayed by one
    * - ``sequencer.window_counts`` (8)
      - ``clk``
      - 8
-     - at each stop decision, cleared at the load's end
+     - a cycle after each stop decision, cleared at the load's end
+   * - ``sequencer.pair_sums`` (4), ``sequencer.half_sums`` (2)
+     - ``clk``
+     - 9, 10
+     - every cycle, cleared at the load's end
    * - ``sequencer.window_sum``
      - ``clk``
      - 11
-     - at each stop decision, cleared at the load's end
+     - every cycle, cleared at the load's end
    * - ``output_unit.failures``
      - ``clk``
      - 11
@@ -274,9 +291,13 @@ from the layer's first posterior read (section Schedule), with ``dec_tready`` hi
    * - 338
      - the group registers take the flags, and a following layer's boundary clears them
    * - 339
-     - the sequencer registers the layer count
+     - the sequencer registers the four quarter sums
    * - 340
-     - stop decision, the window takes the layer count
+     - the sequencer registers the layer count, and the stop decision is taken
+   * - 341
+     - the window takes the layer count
+   * - 344
+     - the window's sum has settled
    * - 347
      - last write-back
    * - 477
