@@ -1,11 +1,8 @@
-# ECO 1 ON THE ROUTED DATABASE
-# The patched netlist's changed registers and their cones go into release 1.0's final database, which
-# stays as it is. Each step writes a database, a DEF and a log into a folder of its own under
-# ECO1_LAYOUT_DIR and restarts from the step before. A dry run takes the release netlist as the
-# patched one, with ECO1_TRIAL_NEW and ECO1_TRIAL_CHANGED naming registers to treat as new or changed,
-# and ECO1_LAYOUT_DIR pointing elsewhere.
+# INPUTS
 # Release inputs go by their absolute paths, so that make takes them as plain files and never runs
-# the release's own stages for them.
+# the release's own stages for them. A dry run takes the release netlist as the patched one, with
+# ECO1_TRIAL_NEW and ECO1_TRIAL_CHANGED naming registers to treat as new or changed, and another
+# ECO1_LAYOUT_DIR.
 ECO1_LAYOUT_DIR ?= $(BUILD)/eco1/layout
 ECO1_START_DB ?= $(abspath $(LAYOUT_DIR)/final/$(LAYOUT_TOP).odb)
 ECO1_START_NETLIST ?= $(abspath $(LAYOUT_DIR)/final/$(LAYOUT_TOP).v)
@@ -14,6 +11,7 @@ ECO1_RELEASE_REGISTERS ?= $(abspath $(BUILD)/synth/registers.tsv)
 ECO1_PATCHED_NETLIST ?= $(or $(ECO1_SYNTH_NETLIST),$(BUILD)/eco1/synth/$(TOP).synth.v)
 ECO1_PATCHED_REGISTERS ?= $(dir $(ECO1_PATCHED_NETLIST))registers.tsv
 ECO1_RELEASE_CHAINS ?= $(abspath $(LAYOUT_DIR)/08_scan_stitch/scan_chains.tsv)
+ECO1_RELEASE_SINKS ?= $(abspath $(LAYOUT_DIR)/final/clock_sinks.tsv)
 ECO1_TRIAL_NEW ?=
 ECO1_TRIAL_CHANGED ?=
 ECO1_LIBERTY = $(sort $(wildcard $(foreach flavour,RVT LVT SLVT,\
@@ -26,9 +24,13 @@ ECO1_LAYOUT_FINAL := $(ECO1_LAYOUT_DIR)/final
 
 .PHONY: eco1-layout eco1-gds eco1-clock-report eco1-image
 
+# STEPS
+# Each step writes a database, a DEF and a log into a folder of its own and restarts from the step
+# before.
 define eco1_stage
 	mkdir -p $(@D)
 	LAYOUT_DIR=$(ECO1_LAYOUT_DIR) ECO1_START_DB=$(ECO1_START_DB) ECO1_RELEASE_CHAINS=$(ECO1_RELEASE_CHAINS) \
+	    ECO1_RELEASE_SINKS=$(ECO1_RELEASE_SINKS) \
 	    /usr/bin/time -f "%e s" -o $(@D)/wall_time.txt $(PNR_RUN) $(1) > $(@D)/stage.log 2>&1 \
 	    || { tail -40 $(@D)/stage.log; exit 1; }
 endef
@@ -57,7 +59,7 @@ $(ECO1_LAYOUT_DIR)/scan_chains.tsv: $(call ECO1_ODB,03_scan)
 	cp $(ECO1_LAYOUT_DIR)/03_scan/scan_chains.tsv $@
 
 # CLOCK
-$(call ECO1_ODB,04_clock): $(call ECO1_ODB,03_scan) flow/eco1_clock.tcl
+$(call ECO1_ODB,04_clock): $(call ECO1_ODB,03_scan) $(ECO1_RELEASE_SINKS) flow/eco1_clock.tcl
 	$(call eco1_stage,flow/eco1_clock.tcl)
 
 # ROUTING
@@ -93,6 +95,7 @@ $(ECO1_LIBERTY_COPIES)/%.lib: $(LAYOUT_PLATFORM)/lib/NLDM/%.lib
 
 $(ECO1_LAYOUT_FINAL)/mode_%.txt: $(ECO1_LAYOUT_FINAL)/$(LAYOUT_TOP).odb flow/eco1_modes.tcl $(LAYOUT_SCRIPTS) $(LATE_SCRIPTS) \
 		constraints/%.sdc $(addprefix $(ECO1_LIBERTY_COPIES)/,$(ECO1_SEQ_LIBERTY))
+	rm -f $@
 	LAYOUT_DIR=$(ECO1_LAYOUT_DIR) ECO1_MODE=$* ECO1_MODES_LIBERTY=$(ECO1_LIBERTY_COPIES) ECO1_MODES_OUT=$@.part \
 	    $(PNR_RUN) flow/eco1_modes.tcl > $(ECO1_LAYOUT_FINAL)/mode_$*.log 2>&1 || { tail -20 $(ECO1_LAYOUT_FINAL)/mode_$*.log; exit 1; }
 	mv $@.part $@
@@ -120,6 +123,7 @@ $(ECO1_LAYOUT_FINAL)/clock_report.txt: $(ECO1_LAYOUT_FINAL)/$(LAYOUT_TOP).odb sc
 	    || { tail -20 $(ECO1_LAYOUT_FINAL)/clock_report.log; exit 1; }
 
 $(ECO1_LAYOUT_FINAL)/new_flop_clock.txt: $(ECO1_LAYOUT_FINAL)/clock_report.txt scripts/eco1_clock_skew.py
+	rm -f $@
 	python3 scripts/eco1_clock_skew.py $(ECO1_LAYOUT_FINAL)/clock_sinks.tsv $(ECO1_LAYOUT_DIR)/04_clock/clock_branches.tsv \
 	    --max-skew $(shell sed -n 's/^set clock_max_skew \([0-9.]*\).*/\1/p' flow/settings.tcl) > $@.part \
 	    || { cat $@.part; exit 1; }

@@ -11,7 +11,6 @@ set dir [stage_dir 04_clock]
 file mkdir $dir
 
 # LEAVES
-# Every cell that drives flop clock pins, with its branch and place.
 set leaves [dict create]
 foreach inst [$block getInsts] {
     if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
@@ -43,10 +42,40 @@ foreach inst [$block getInsts] {
 }
 puts "clock leaves: [dict size $leaves]"
 
+# RELEASE LATENCY
+# Mean clock arrival at SS of each leaf's flops in release 1.0's clock report.
+set leaf_latency [dict create]
+set channel [open $::env(ECO1_RELEASE_SINKS)]
+gets $channel
+while {[gets $channel line] >= 0} {
+    lassign [split $line \t] clock kind instance - - - driver - - ss
+    if {$kind eq "flop"} {
+        dict lappend leaf_latency $driver $ss
+    }
+}
+close $channel
+dict for {driver values} $leaf_latency {
+    dict set leaf_latency $driver [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
 # CONNECTION
-# Each new flop hangs on the nearest leaf of its own branch, never on another gate's or the ungated
-# tree. A leaf takes a few new flops at most, since each adds to the delay of every flop on it.
+# Each new flop hangs on a leaf of its own branch, never on another gate's or the ungated tree. A
+# leaf takes a few new flops at most, since each adds to the delay of every flop on it. Of the leaves
+# with room, the one nearest in wire and in time is taken: every ps that a leaf arrives after its
+# branch's earliest counts as 4 um, so that the load falls on early leaves, which stay within the
+# tree's skew after it.
 set leaf_room 4
+set micron_per_ps 4.0
+set earliest [dict create]
+dict for {net leaf} $leaves {
+    lassign $leaf leaf_branch cell
+    if {[dict exists $leaf_latency $cell]} {
+        set latency [dict get $leaf_latency $cell]
+        if {![dict exists $earliest $leaf_branch] || $latency < [dict get $earliest $leaf_branch]} {
+            dict set earliest $leaf_branch $latency
+        }
+    }
+}
 set taken [dict create]
 set report {}
 set touched {}
@@ -63,8 +92,12 @@ foreach entry [read_new_registers] {
             continue
         }
         set distance [manhattan $point [list $x $y]]
-        if {$best eq "" || $distance < [lindex $best 1]} {
-            set best [list $net $distance $cell]
+        set cost [microns $distance]
+        if {[dict exists $leaf_latency $cell]} {
+            set cost [expr {$cost + $micron_per_ps * ([dict get $leaf_latency $cell] - [dict get $earliest $leaf_branch])}]
+        }
+        if {$best eq "" || $cost < [lindex $best 3]} {
+            set best [list $net $distance $cell $cost]
         }
     }
     if {$best eq ""} {
@@ -97,7 +130,7 @@ proc latency {pin} {
 }
 
 set channel [open $dir/clock_branches.tsv w]
-puts $channel "instance\tbranch\tleaf\tleaf_net\tdistance_um\tleaf_sinks_before\tss_ps\tleaf_mean_ss_ps"
+puts $channel "instance\tbranch\tleaf\tleaf_net\tdistance_um\trelease_leaf_sinks\tss_ps\tleaf_mean_ss_ps"
 foreach row $report {
     lassign $row name branch cell net
     set flop_pin [sta::db_to_sta_pin [[$block findInst $name] findITerm CLK]]

@@ -130,7 +130,6 @@ proc manhattan {a b} {
 }
 
 # NEW REGISTERS
-# As {instance master clock_branch}, written by the netlist stage.
 proc read_new_registers {} {
     set registers {}
     set channel [open [file join [stage_dir 01_netlist] new_registers.tsv]]

@@ -7,7 +7,6 @@ set final [stage_dir final]
 file mkdir $final
 
 # FILL
-# The same plain fillers as the release, on every free site.
 filler_placement $fill_cells
 check_placement -verbose
 connect_supplies

@@ -7,7 +7,6 @@ set dir [stage_dir 05_route]
 file mkdir $dir
 
 # TOUCHED NETS
-# Those the earlier steps listed, and every net of a new cell.
 set names {}
 foreach stage {01_netlist 02_place 03_scan 04_clock} {
     set channel [open [file join [stage_dir $stage] touched_nets.txt]]
@@ -69,7 +68,6 @@ detailed_route \
 connect_supplies
 
 # CHECKS
-# The router's report lists what it left; it must be empty.
 if {[file size $dir/drc.rpt] > 0} {
     error "the router left violations, see $dir/drc.rpt"
 }

@@ -10,7 +10,6 @@ file mkdir $dir
 set touched {}
 
 # RELEASE SCAN ENABLE
-# The SE net of every release scan flop, by place.
 set enables {}
 foreach inst [$block getInsts] {
     if {[dict exists $start [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {

@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-"""Hold each new flop's clock arrival at SS to its tree: the flops of its clock, new ones included,
-must stay within the tree's skew target, and each new flop must hang on the branch it was given."""
-
 import argparse
 import csv
 import sys

@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""Find the registers that ECO 1 changes and write the cells that the routed database must take on.
-
-The release and the patched synthesized netlists are both simulated on the same random words at the
-same boundary (register outputs by their source name, SRAM outputs and input ports), so that an
-endpoint whose signature or support differs is one whose function changed. The fan-in cone of every
-changed register is then taken from the patched netlist and written as edits for the database.
-"""
-
 import argparse
 import gzip
 import hashlib
@@ -312,16 +304,15 @@ def read_registers(path):
 
 
 # BOUNDARY
-# Register outputs go by source name and polarity, so that a register that synthesis renamed is still
-# the same signal; SRAM outputs by instance and pin, input ports by name.
+# Both netlists are simulated on the same random words at the same boundary, so that an endpoint
+# whose signature or support differs is one whose function changed. Register outputs go by source
+# name and polarity, so that a register that synthesis renamed is still the same signal; SRAM outputs
+# go by instance and pin, input ports by name.
 class Design:
     def __init__(self, netlist, cells, registers):
         self.netlist = netlist
         self.cells = cells
         self.registers = registers
-        self.source_of = {}
-        for instance, entry in registers.items():
-            self.source_of[instance] = entry["source"]
 
     def boundary_key(self, net):
         if net in ("1'b0", "1'b1"):
