@@ -103,8 +103,17 @@ $(ECO1_LAYOUT_FINAL)/mode_%.txt: $(ECO1_LAYOUT_FINAL)/$(LAYOUT_TOP).odb flow/eco
 $(ECO1_LAYOUT_FINAL)/modes.txt: $(ECO1_LAYOUT_FINAL)/mode_func.txt $(ECO1_LAYOUT_FINAL)/mode_shift.txt
 	cat $^ > $@
 
+# The final netlist against the patched one, endpoint by endpoint, by simulation on a common boundary.
+$(ECO1_LAYOUT_FINAL)/compare.txt: $(ECO1_LAYOUT_FINAL)/$(LAYOUT_TOP).v $(ECO1_PATCHED_NETLIST) $(ECO1_PATCHED_REGISTERS) \
+		$(ECO1_RELEASE_REGISTERS) scripts/eco1_compare.py scripts/eco1_netlist.py
+	rm -f $@
+	python3 scripts/eco1_compare.py --golden $(ECO1_PATCHED_NETLIST) --golden-registers $(ECO1_PATCHED_REGISTERS) \
+	    --revised $< --revised-registers $(ECO1_RELEASE_REGISTERS) $(ECO1_PATCHED_REGISTERS) \
+	    --liberty $(ECO1_LIBERTY) > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	mv $@.part $@
+
 eco1-layout: $(ECO1_LAYOUT_FINAL)/$(LAYOUT_TOP).def $(ECO1_LAYOUT_FINAL)/$(LAYOUT_TOP).png $(ECO1_LAYOUT_FINAL)/modes.txt \
-    $(ECO1_LAYOUT_DIR)/scan_chains.tsv
+    $(ECO1_LAYOUT_DIR)/scan_chains.tsv $(ECO1_LAYOUT_FINAL)/compare.txt
 
 eco1-image: $(ECO1_LAYOUT_FINAL)/$(LAYOUT_TOP).png
 

@@ -35,7 +35,18 @@ read_sdc [file join constraints $mode.sdc]
 set_propagated_clock [all_clocks]
 set setup [sta::worst_slack_scene [sta::find_scene slow] max]
 set hold [sta::worst_slack_scene [sta::find_scene fast] min]
-set line [format "%-6s setup_ss %8s ps  hold_ff %8s ps" $mode [sta::format_time $setup 1] [sta::format_time $hold 1]]
+# The status bits at the ports, which ECO 1 gives a new source.
+set status {}
+for {set bit 21} {$bit <= 31} {incr bit} {
+    lappend status "dec_tdata\[$bit\]"
+}
+set status [get_ports $status]
+set status_setup [get_property [lindex [find_timing_paths -to $status -path_delay max -corner slow] 0] slack]
+set status_hold [get_property [lindex [find_timing_paths -to $status -path_delay min -corner fast] 0] slack]
+report_checks -to $status -corner slow -path_delay max -format full_clock_expanded > [file join [file dirname $output] modes_${mode}_status.rpt]
+report_checks -to $status -corner fast -path_delay min -format full_clock_expanded >> [file join [file dirname $output] modes_${mode}_status.rpt]
+set line [format "%-6s setup_ss %8s ps  hold_ff %8s ps  dec_tdata\[31:21\] setup_ss %8.1f ps  hold_ff %8.1f ps" \
+    $mode [sta::format_time $setup 1] [sta::format_time $hold 1] $status_setup $status_hold]
 report_checks -corner slow -path_delay max -format full_clock_expanded > [file join [file dirname $output] modes_${mode}_setup.rpt]
 report_checks -corner fast -path_delay min -format full_clock_expanded > [file join [file dirname $output] modes_${mode}_hold.rpt]
 set channel [open $output w]
