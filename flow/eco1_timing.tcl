@@ -156,7 +156,10 @@ proc cell_places {} {
     return $places
 }
 
-set setup_miss [expr {[worst slow max] < 0}]
+# The repair judges its own cells by estimated wires, and the routed slack of the sequencer's adders
+# has come out 7 to 11 ps below the repair's figure, so the repair works to a margin and not to zero.
+set eco1_setup_margin 10                          ;# ps at SS
+set setup_miss [expr {[worst slow max] < [sta::time_ui_sta $eco1_setup_margin]}]
 set eco1_setup_rounds 4
 
 set hold_miss [expr {[worst fast min] < [sta::time_ui_sta $hold_margin]}]
@@ -174,8 +177,8 @@ if {$setup_miss || $hold_miss} {
     while {$setup_miss && $setup_rounds < $eco1_setup_rounds} {
         incr setup_rounds
         set previous [worst slow max]
-        repair_timing -setup -setup_margin $setup_margin
-        set setup_miss [expr {[worst slow max] < 0}]
+        repair_timing -setup -setup_margin $eco1_setup_margin
+        set setup_miss [expr {[worst slow max] < [sta::time_ui_sta $eco1_setup_margin]}]
         puts [format "setup repair %d: %s ps" $setup_rounds [sta::format_time [worst slow max] 1]]
         if {[worst slow max] <= $previous} {
             break
