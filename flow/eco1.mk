@@ -131,9 +131,10 @@ $(ECO1_LAYOUT_FINAL)/clock_report.txt: $(ECO1_LAYOUT_FINAL)/$(LAYOUT_TOP).odb sc
 	LAYOUT_DIR=$(ECO1_LAYOUT_DIR) $(PNR_RUN) scripts/clock_report.tcl > $(ECO1_LAYOUT_FINAL)/clock_report.log 2>&1 \
 	    || { tail -20 $(ECO1_LAYOUT_FINAL)/clock_report.log; exit 1; }
 
-$(ECO1_LAYOUT_FINAL)/new_flop_clock.txt: $(ECO1_LAYOUT_FINAL)/clock_report.txt scripts/eco1_clock_skew.py
+$(ECO1_LAYOUT_FINAL)/new_flop_clock.txt: $(ECO1_LAYOUT_FINAL)/clock_report.txt $(ECO1_RELEASE_SINKS) scripts/eco1_clock_skew.py
 	rm -f $@
 	python3 scripts/eco1_clock_skew.py $(ECO1_LAYOUT_FINAL)/clock_sinks.tsv $(ECO1_LAYOUT_DIR)/04_clock/clock_branches.tsv \
+	    --release-sinks $(ECO1_RELEASE_SINKS) \
 	    --max-skew $(shell sed -n 's/^set clock_max_skew \([0-9.]*\).*/\1/p' flow/settings.tcl) > $@.part \
 	    || { cat $@.part; exit 1; }
 	mv $@.part $@

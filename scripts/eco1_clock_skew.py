@@ -13,17 +13,22 @@ def main():
     parser.add_argument("sinks", help="clock_sinks.tsv of the clock report on the final design")
     parser.add_argument("branches", help="clock_branches.tsv of the clock step")
     parser.add_argument("--max-skew", type=float, required=True, help="ps")
+    parser.add_argument("--release-sinks", help="clock_sinks.tsv of release 1.0, to show how far release flops moved")
     arguments = parser.parse_args()
 
+    release_sinks = []
     try:
         with open(arguments.sinks) as stream:
             sinks = list(csv.DictReader(stream, delimiter="\t"))
         with open(arguments.branches) as stream:
             branches = list(csv.DictReader(stream, delimiter="\t"))
+        if arguments.release_sinks:
+            with open(arguments.release_sinks) as stream:
+                release_sinks = list(csv.DictReader(stream, delimiter="\t"))
     except OSError as error:
         print(f"eco1_clock_skew: {error}", file=sys.stderr)
         return 1
-    if not sinks or not branches:
+    if not sinks or not branches or (arguments.release_sinks and not release_sinks):
         print("eco1_clock_skew: no sinks or no new flops", file=sys.stderr)
         return 1
 
@@ -63,6 +68,25 @@ def main():
                      f"{max(release):8.1f} {max(release) - min(release):8.1f} {low:8.1f}-{high:8.1f}")
         if max(every) - min(every) > arguments.max_skew:
             errors.append(f"{clock}: flops spread over {max(every) - min(every):.1f} ps with the new ones")
+    if release_sinks:
+        lines += ["", "release flops against release 1.0 (ps)", "",
+                  f"{'clock':8} {'corner':6} {'count':>6} {'mean':>7} {'largest':>8} {'over_2ps':>9}  largest at"]
+        for clock in sorted({row["clock"] for row in release_sinks}):
+            before = {plain(row["instance"]): row for row in release_sinks
+                      if row["clock"] == clock and row["kind"] == "flop"}
+            for corner in ("ss", "ff"):
+                moves = []
+                for row in sinks:
+                    name = plain(row["instance"])
+                    if row["kind"] == "flop" and name in before:
+                        moves.append((float(row[f"{corner}_ps"]) - float(before[name][f"{corner}_ps"]), name))
+                if len(moves) != len(before):
+                    errors.append(f"{clock}: {len(before) - len(moves)} release flops missing from the report")
+                    continue
+                largest = max(moves, key=lambda move: abs(move[0]))
+                over = sum(1 for move, name in moves if abs(move) > 2.0)
+                lines.append(f"{clock:8} {corner.upper():6} {len(moves):6d} {sum(move for move, name in moves) / len(moves):+7.1f} "
+                             f"{largest[0]:+8.1f} {over:9d}  {largest[1]}")
     lines += ["", f"{'instance':64} {'clock':8} {'gate':40} {'ss_ps':>7} {'to_mean':>8} {'ff_ps':>7}"]
     for name, sink in sorted(rows):
         low, high, mean = windows[sink["clock"]]
