@@ -163,13 +163,20 @@ set setup_miss [expr {[worst slow max] < [sta::time_ui_sta $eco1_setup_margin]}]
 set eco1_setup_rounds 4
 
 set hold_miss [expr {[worst fast min] < [sta::time_ui_sta $hold_margin]}]
+
+# Sign-off's extraction has read slews up to 4% above this timer's on the ECO's nets (324 ps on a
+# 320 ps limit where this timer read 312), so the electrical limits are repaired to a margin.
+set eco1_limit_margin 10                          ;# percent
+set limit_miss [expr {[sta::max_slew_check_slack_limit] < $eco1_limit_margin / 100.0
+    || [sta::max_capacitance_check_slack_limit] < $eco1_limit_margin / 100.0}]
+
 set repaired 0
-if {$setup_miss || $hold_miss} {
+if {$setup_miss || $hold_miss || $limit_miss} {
     set repaired 1
     set places [cell_places]
     set locked [lock_start_cells $start]
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin $eco1_limit_margin -cap_margin $eco1_limit_margin
 
     # The repair stops where a step gains less than it costs over the whole design, which the few
     # ECO paths rarely outweigh, so it is called again while the worst slack still improves.
