@@ -204,7 +204,7 @@ eco1-signoff:
 	mkdir -p $(ECO1_DIR)
 	sha256sum -c runs/release-1.0.sha256 | tee $(ECO1_DIR)/release-1.0.log
 	$(MAKE) eco1-src eco1-model-check eco1-synth
-	$(MAKE) eco1-gds eco1-views eco1-clock-report
+	$(MAKE) eco1-layout eco1-gds eco1-views eco1-clock-report
 	mkdir -p $(BUILD)/signoff
 	signoff run signoff/$(TOP)_eco1.toml -j $(THREADS) $(ECO1_SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF) | tee $(ECO1_SIGNOFF).log || true
 	failed=0; \
