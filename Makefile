@@ -173,9 +173,14 @@ ECO1_SIGNOFF := $(BUILD)/signoff/$(TOP)_eco1
 .PHONY: eco1-views eco1-scan-shift eco1-reset-x eco1-check-abstract eco1-function-signoff eco1-signoff eco1-release
 
 # The hand-off views of the ECO come from the same rules as release 1.0's, on the ECO's final
-# database, which they must never start to rebuild.
-eco1-views: eco1-gds
+# database. The inner make must never start to rebuild that database through the release's stage
+# rules, so it takes the final files as old, and the views are written afresh whenever they change.
+$(ECO1_VIEWS)/SHA256SUMS: $(ECO1_FINAL_FILES) flow/abstract.tcl flow/timing_model.tcl flow/mode_sdc.tcl \
+		$(LATE_SCRIPTS) $(wildcard constraints/*.sdc)
+	rm -rf $(ECO1_VIEWS)
 	$(MAKE) layout-views LAYOUT_DIR=$(ECO1_LAYOUT) LAYOUT_VIEWS=$(ECO1_VIEWS) $(addprefix -o ,$(ECO1_FINAL_FILES))
+
+eco1-views: $(ECO1_VIEWS)/SHA256SUMS
 
 # Own checks on the ECO. Like the release's, they never start the layout.
 eco1-scan-shift:
