@@ -173,6 +173,101 @@ while {[gets $channel line] >= 0} {
 close $channel
 puts "ECO 1 netlist: [llength $added] cells added, [llength $new_registers] of them registers, [llength $reconnected] D pins reconnected"
 
+# PORT PATH TAPS
+# A release net that reaches an output port within six cells takes the new loads through one new
+# buffer, so that the port path sees a single added pin. Hung on such nets directly, the new cones
+# slowed the clock-to-output of dec_tvalid and llr_tready by 35 ps at SS through the core reset.
+proc reaches_output {net depth} {
+    set frontier [list $net]
+    set seen [dict create]
+    for {set level 0} {$level < $depth} {incr level} {
+        set next {}
+        foreach current $frontier {
+            if {[dict exists $seen [$current getName]]} {
+                continue
+            }
+            dict set seen [$current getName] 1
+            foreach bterm [$current getBTerms] {
+                if {[$bterm getIoType] eq "OUTPUT"} {
+                    return 1
+                }
+            }
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set master [[$iterm getInst] getMaster]
+                if {[$master isBlock] || [regexp {^(DFF|SDF|ICG)} [$master getName]]} {
+                    continue
+                }
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return 0
+}
+
+set new_cells [dict create]
+foreach entry $added {
+    dict set new_cells [lindex $entry 0] 1
+}
+set taps {}
+foreach net [$block getNets] {
+    if {[dict exists $created_nets [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+    }
+    set new_loads {}
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[dict exists $new_cells [[$iterm getInst] getName]]} {
+            lappend new_loads $iterm
+        }
+    }
+    if {[llength $new_loads] == 0 || ($driver ne "NULL" && [dict exists $new_cells [$driver getName]])} {
+        continue
+    }
+    if {![reaches_output $net 6]} {
+        continue
+    }
+
+    # The port's own net stays as it is: the tap reads the port buffer's input, the same signal.
+    set source $net
+    if {[llength [$net getBTerms]] > 0 && $driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+        set source [[$driver findITerm A] getNet]
+    }
+    set tap_name eco1_tap_[expr {[llength $taps] + 1}]
+    set tap [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] $tap_name]
+    set tap_net [odb::dbNet_create $block ${tap_name}_net]
+    dict set created_nets ${tap_name}_net $tap_net
+    join_pin [$tap findITerm A] $source
+    [$tap findITerm Y] connect $tap_net
+    set keep [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach iterm $new_loads {
+        $iterm disconnect
+        $iterm connect $tap_net
+    }
+    $net setDoNotTouch $keep
+    lappend added [list $tap_name BUFx2_ASAP7_75t_R tap]
+    dict set new_cells $tap_name 1
+    lappend taps [list $tap_name [$source getName] [llength $new_loads]]
+    lappend touched [$net getName] [$source getName] ${tap_name}_net
+}
+puts "ECO 1 netlist: [llength $taps] port-path nets tapped"
+set channel [open $dir/taps.tsv w]
+puts $channel "tap\trelease_net\tnew_loads"
+foreach entry $taps {
+    puts $channel [join $entry \t]
+}
+close $channel
+
 # DEAD CELLS
 # A cell whose outputs drive nothing goes, and the nets that fed it are looked at again. Registers,
 # SRAMs, clock gates, tree cells, taps and port drivers stay.

@@ -190,11 +190,48 @@ proc point_of_bterm {name} {
     return [list [$box xCenter] [$box yCenter]]
 }
 
+# A flop whose output reaches an output port within four cells keeps its output net as release 1.0
+# has it: a new flop behind it would hang scan wire on a port path. In a first trial such gaps slowed
+# the clock-to-output of dec_tvalid, llr_tready and dec_tdata by up to 38 ps at SS.
+set port_flops [dict create]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    set frontier [list [$bterm getNet]]
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set next_frontier {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+                    dict set port_flops [$inst getName] 1
+                    continue
+                }
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        lappend next_frontier [$input getNet]
+                    }
+                }
+            }
+        }
+        set frontier $next_frontier
+    }
+}
+puts "flops on output port paths, kept out of the gaps: [dict size $port_flops]"
+
 proc best_gap {chain point} {
     set points [chain_points $chain]
+    set members [dict get $::chains $chain]
     set best_cost ""
     set best_gap 0
     for {set gap 0} {$gap < [llength $points] - 1} {incr gap} {
+        if {$gap > 0 && [dict exists $::port_flops [[lindex $members [expr {$gap - 1}]] getName]]} {
+            continue
+        }
         set before [lindex $points $gap]
         set after [lindex $points [expr {$gap + 1}]]
         set cost [expr {[manhattan $before $point] + [manhattan $point $after] - [manhattan $before $after]}]
