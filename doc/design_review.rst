@@ -219,7 +219,8 @@ patch and the ECO's scripts. The tests named run on the patched design in every 
        cell has a legal site.
      - minor
      - The ECO takes the fillers out, places and routes the new cells, and fills again.
-     - the ECO's placement step log and the sign-off placement check
+     - the ECO's placement step (385,844 fillers out, every release cell locked, the new cells
+       legalised) and its finish (fill again), and sign-off's placement and frozen checks
 
 Three points were suspected without a failing case. A new flip-flop hung on the nearest clock
 leaf could sit behind a gate that never opens for it, so the ECO connects each new flip-flop to

@@ -2,9 +2,37 @@ Citadelle-LDPC integration notes
 ================================
 
 These notes are for the team that places ``citadelle_ldpc`` in the controller, four copies in all.
-They list the views of release 1.0, how the L-shaped outline and its notch are meant to be used,
-and what the top must give the block at its pins. Figures come from the release run (run record
-"Release 1.0"; the README names its commit) unless a figure names another run.
+They list the views of releases 1.0 and 1.1, how the L-shaped outline and its notch are meant to
+be used, and what the top must give the block at its pins. Figures of release 1.0 come from its
+release run (run record "Release 1.0"), and those of release 1.1 from its own (run record "ECO 1");
+the README names both commits.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, which adds U, the number of failed row tests over the last
+eight layers decoded, to bits 31:21 of the status word that ends every decoded stream and that
+``STATUS`` holds (interface, section on the status word). Ports, pins, pin order, outline, the
+abstract's obstructions and every other status bit are those of release 1.0. The ECO is made on
+release 1.0's routed database, so the placement of every release cell and the clock tree are kept.
+
+``make eco1-views`` rebuilds release 1.0 from a clean checkout, makes the ECO and writes the same
+set of views, with the same file names, to build/eco1/views with their checksums. The sections
+below hold for both releases unless they name one.
+
+What changes for the top:
+
+- The status beat and ``STATUS`` carry U in bits 31:21. Release 1.0 sent 0 there.
+- Scan: 239 new flip-flops sit on the ``clk`` chains, whose lengths are given below.
+- Timing views: the arcs of the ``clk`` side move. At SS the internal minimum period in the view
+  rises from 833 to 930 ps, set by the new adders of U (sign-off setup slack +21.5 ps at the
+  940 ps period), and the setup requirement of ``dec_tready`` grows by 39 ps, since its path to
+  the status bits now runs through the ECO's copy of the output unit's load enable. The
+  clock-to-output of ``dec_tdata[31:21]`` grows by up to 29 ps, that of ``dec_tvalid``, ``dec_tlast``
+  and ``llr_tready`` by up to 22 ps, and the clock tree's insertion delay at the output registers by
+  about 6 ps. At FF the changes are about half as large. Every port still meets its budget in
+  sign-off. The register port and the LLR inputs move by 4 ps or less.
+  ``scripts/eco1_liberty_changes.py`` lists every arc that moved by 1 ps or more.
 
 Views
 -----
@@ -276,6 +304,29 @@ returns the complement of what it was given. Synchroniser flip-flops and the SRA
 
 18,580 flip-flops are on chains; a full load of the core chains takes 1,156 shifts, 11.56 us at
 100 MHz.
+
+In release 1.1 the ECO puts its 239 new flip-flops on the ``clk`` chains, never at a chain's end
+and never behind a flip-flop that drives an output port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain (release 1.1)
+     - Clock
+     - Flip-flops
+   * - 0 to 4
+     - ``clk``
+     - 1,171 each
+   * - 5 to 15
+     - ``clk``
+     - 1,170 each
+   * - 16
+     - ``reg_clk``
+     - 94
+
+18,819 flip-flops are on chains, and a full load of the core chains takes 1,171 shifts, 11.71 us
+at 100 MHz. The ECO writes its chain report to build/eco1/layout/scan_chains.tsv, which the scan
+shift simulation of the ECO's netlist holds to.
 
 The lengths are those of the stitch stage's report of the release build
 (build/layout/08_scan_stitch/scan_chains.tsv), which the scan-shift simulation of the final

@@ -308,6 +308,32 @@ from the layer's first posterior read (section Schedule), with ``dec_tready`` hi
 The load can only come later under back-pressure, and never before the 128 data beats have left,
 so U is settled long before it is taken. U adds no cycle to any layer, codeword or unload.
 
+ECO method
+~~~~~~~~~~
+
+Release 1.1 is made on release 1.0's routed database, which make rebuilds unchanged from the
+committed sources. The RTL, model, testbench and vectors of U form one patch, eco/eco1.patch, that
+make applies to a copy under build/eco1/src, and the copy is synthesised with release 1.0's script.
+A scripted ECO (``make eco1-layout``, steps under build/eco1/layout, apart from the flow's own
+timing-repair stage) then:
+
+- copies the fan-in cones of the new and changed registers from the patched netlist into the
+  database by register name, reads release nets that already carry a cone's signal, and removes
+  the cells left without a load;
+- feeds the new loads of a release net that reaches an output port through one new buffer;
+- takes out the fillers, places the new cells near their fan-in with every release cell locked,
+  and legalises them;
+- swaps the new flip-flops to scan cells and stitches them into chains of their own clock, keeping
+  the chains even and their ends as they were;
+- clocks each new flip-flop from the branch that the patched netlist gives it, on a leaf of its
+  own gate, or on eight new leaves under one new buffer for the ungated flip-flops of the
+  sequencer;
+- routes the touched nets incrementally, repairs setup and hold on the new cells only, routes again
+  what the repair changed, fills, and writes the DEF, netlist, SPEF and GDS.
+
+Its own sign-off configuration holds the result to release 1.0's database in ports, pins, pin
+order, outline, placement and clock tree, but for the cells that the ECO adds or removes.
+
 Units
 -----
 
