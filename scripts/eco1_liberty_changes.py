@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Compare two timing views of the block arc by arc and list the arcs whose largest table value moved."""
+"""Compare two timing views of the block arc by arc and list the arcs whose table moved.
+
+Each arc is read at its first table entry (least slew and load) and at its largest value.
+"""
 
 import re
 import sys
@@ -31,7 +34,7 @@ def arcs(path):
                    when.group(1) if when else "", table)
             while key in found:
                 key = key + ("next",)
-            found[key] = max(values)
+            found[key] = (values[0], max(values))
     if not found:
         sys.exit(f"{path}: no timing arc read")
     return found
@@ -45,8 +48,10 @@ for key in sorted(set(before) | set(after)):
         print("added   ", " ".join(key[:5]))
     elif key not in after:
         print("removed ", " ".join(key[:5]))
-    elif abs(after[key] - before[key]) >= THRESHOLD_PS:
-        moved.append((after[key] - before[key], key))
+    elif max(abs(after[key][0] - before[key][0]), abs(after[key][1] - before[key][1])) >= THRESHOLD_PS:
+        moved.append((after[key][1] - before[key][1], key))
 for change, key in sorted(moved, key=lambda item: -abs(item[0])):
-    print(f"moved   {change:+8.1f} ps  {before[key]:8.1f} -> {after[key]:8.1f}  {' '.join(key[:5])}")
+    first = after[key][0] - before[key][0]
+    print(f"moved   first {before[key][0]:8.1f} -> {after[key][0]:8.1f} ({first:+6.1f})   "
+          f"largest {before[key][1]:8.1f} -> {after[key][1]:8.1f} ({change:+6.1f})   {' '.join(key[:5])}")
 print(f"arcs {len(before)} before, {len(after)} after, {len(moved)} moved by {THRESHOLD_PS} ps or more")
