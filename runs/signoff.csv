@@ -18,16 +18,16 @@ citadelle_ldpc,wire_length_um,426615
 citadelle_ldpc_eco1,bench_codeword_cycles,6271
 citadelle_ldpc_eco1,bench_iteration_cycles,1344
 citadelle_ldpc_eco1,bench_layer_cycles,168
-citadelle_ldpc_eco1,cell_area_um2,12934
+citadelle_ldpc_eco1,cell_area_um2,12938
 citadelle_ldpc_eco1,core_area_um2,40371.5
 citadelle_ldpc_eco1,die_area_um2,41247.8
 citadelle_ldpc_eco1,excepted_endpoints,288
 citadelle_ldpc_eco1,exceptions,17
-citadelle_ldpc_eco1,hold_slack_ns,0.012773
+citadelle_ldpc_eco1,hold_slack_ns,0.012777
 citadelle_ldpc_eco1,max_delays_ns,8.44
 citadelle_ldpc_eco1,period_ns,0.94
-citadelle_ldpc_eco1,power_mw,109.14
-citadelle_ldpc_eco1,setup_slack_ns,0.021542
+citadelle_ldpc_eco1,power_mw,109.139
+citadelle_ldpc_eco1,setup_slack_ns,0.032158
 citadelle_ldpc_eco1,synth_cells,73081
 citadelle_ldpc_eco1,timed_endpoints,77339
-citadelle_ldpc_eco1,wire_length_um,447656
+citadelle_ldpc_eco1,wire_length_um,447853
