@@ -259,10 +259,85 @@ which only the flow times. Area is standard-cell area without fill and taps.
      - 0 in each draw
      - 12,733
      - 10-release.rst
+   * - ECO 1 trial, one-cycle adders for U
+     - 87c90b1
+     - ECO layout, flow timing
+     - -125.5 (flow)
+     - -869.5 (flow)
+     - +12.6 (flow)
+     - 0
+     - 0 (router)
+     - not taken
+     - 11-eco1.rst
+   * - ECO 1 trial, pipelined adders, new flip-flops on release leaves
+     - 0e1e915
+     - full ECO sign-off, SIGNOFF FAIL (frozen, electrical, record)
+     - +22.3 (sign-off)
+     - 0
+     - +12.8 (sign-off)
+     - 0
+     - 0
+     - 12,934
+     - 11-eco1.rst
+   * - ECO 1 with its own clock leaves and the limit margin, recorded
+     - a34e1e3
+     - full ECO sign-off, SIGNOFF PASS (record replaced below)
+     - +21.5 (sign-off)
+     - 0
+     - +12.8 (sign-off)
+     - 0
+     - 0
+     - 12,934
+     - 11-eco1.rst
+   * - ECO 1 with port-path taps and no scan gap behind port flip-flops
+     - 4cfaf85
+     - ECO sign-off, FAIL (electrical, a scan enable net at 373 ps), stopped
+     - not kept
+     - 0
+     - not kept
+     - 0
+     - not run
+     - 12,938
+     - 11-eco1.rst
+   * - ECO 1 with scan enable buffers, recorded
+     - f3b5dac
+     - full ECO sign-off, SIGNOFF PASS
+     - +32.2 (sign-off)
+     - 0
+     - +12.8 (sign-off)
+     - 0
+     - 0
+     - 12,938
+     - 11-eco1.rst
+   * - release 1.1, clean checkout, release bars
+     - f3b5dac
+     - release 1.0 rebuilt, ECO, full ECO sign-off, SIGNOFF PASS (32 checks)
+     - +32.2 (sign-off)
+     - 0
+     - +12.8 (sign-off)
+     - 0
+     - 0
+     - 12,938
+     - 11-eco1.rst
+   * - release 1.0 sign-off on the main of release 1.1 (build of the ECO's run)
+     - f3b5dac
+     - full sign-off of release 1.0, SIGNOFF PASS
+     - +80.5 (sign-off)
+     - 0
+     - +12.8 (sign-off)
+     - 0
+     - 0
+     - 12,733
+     - 11-eco1.rst
 
 The mutant survivors and the tests added for them are in 05-mutant-survivors.rst.
 
 The picture citadelle_ldpc.png is the final layout of the release run of commit 82fb932, drawn by
-scripts/layout_image.tcl and scaled down to 600 pixels. signoff.csv holds the figures that the
-sign-off command recorded with ``--record`` in the clean-checkout sign-off of commit 35728dc; the
-release run compared its figures with them.
+scripts/layout_image.tcl and scaled down to 600 pixels. citadelle_ldpc_eco1.png and
+citadelle_ldpc_eco1_cells.png are the pictures of ECO 1's final layout at commit f3b5dac, drawn by
+flow/eco1_image.tcl with the ECO's cells highlighted (the whole die, and the box of the new cells)
+and scaled down to 600 pixels. signoff.csv holds the figures that the sign-off command recorded
+with ``--record``: under citadelle_ldpc in the clean-checkout sign-off of commit 35728dc, which the
+release 1.0 run compared with, and under citadelle_ldpc_eco1 in ``make eco1-signoff`` at commit
+f3b5dac, which the release 1.1 run compared with. release-1.0.sha256 holds the checksums of
+release 1.0's synthesised netlist, final DEF and final netlist from its release run.
