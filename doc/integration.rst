@@ -25,14 +25,17 @@ What changes for the top:
 - The status beat and ``STATUS`` carry U in bits 31:21. Release 1.0 sent 0 there.
 - Scan: 239 new flip-flops sit on the ``clk`` chains, whose lengths are given below.
 - Timing views: the arcs of the ``clk`` side move. At SS the internal minimum period in the view
-  rises from 833 to 930 ps, set by the new adders of U (sign-off setup slack +21.5 ps at the
+  rises from 833 to 925 ps, set by the new adders of U (sign-off setup slack +32.2 ps at the
   940 ps period), and the setup requirement of ``dec_tready`` grows by 39 ps, since its path to
   the status bits now runs through the ECO's copy of the output unit's load enable. The
-  clock-to-output of ``dec_tdata[31:21]`` grows by up to 29 ps, that of ``dec_tvalid``, ``dec_tlast``
-  and ``llr_tready`` by up to 22 ps, and the clock tree's insertion delay at the output registers by
-  about 6 ps. At FF the changes are about half as large. Every port still meets its budget in
-  sign-off. The register port and the LLR inputs move by 4 ps or less.
-  ``scripts/eco1_liberty_changes.py`` lists every arc that moved by 1 ps or more.
+  clock-to-output of ``dec_tdata[31:21]`` grows by up to 31 ps, that of ``dec_tvalid`` and
+  ``llr_tready`` by 23 ps, the other ``dec_tdata`` bits by up to 20 ps, and ``dec_tlast`` and the
+  scan outputs by 12 ps. About 6 ps of that is clock insertion delay at the output registers,
+  and most of the rest is coupling to the ECO's new wires, which adds about 1 fF to the
+  registers' output nets. At FF the changes are about half as large. The register port and the
+  LLR inputs move by 5 ps or less, and every port still meets its budget in sign-off.
+  scripts/eco1_liberty_changes.py lists every arc that moved by 1 ps or more (first table entry,
+  SS views of the two releases).
 
 Views
 -----
@@ -341,7 +344,8 @@ above or along M9. The specification's IR-drop limit, 3% of VDD on each rail, is
 levels above, since their drops add. Sign-off read 1.52% on VDD and 0.91% on VSS inside
 the block with every M9 strap held at the supply, at TT on the workload with 3 mW for each SRAM.
 The top therefore has 1.48% of VDD left for its own drop on VDD and 2.09% on VSS, up to the
-block's M9 pins. The block drew 108.7 mW in that run, 70.3 mW of it in the SRAMs.
+block's M9 pins. The block drew 108.7 mW in that run, 70.3 mW of it in the SRAMs. Release 1.1 reads
+the same drops and draws 109.1 mW, 70.3 mW of it in the SRAMs.
 
 SRAM map
 --------
