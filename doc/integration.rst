@@ -16,8 +16,9 @@ eight layers decoded, to bits 31:21 of the status word that ends every decoded s
 abstract's obstructions and every other status bit are those of release 1.0. The ECO is made on
 release 1.0's routed database, so the placement of every release cell and the clock tree are kept.
 
-``make eco1-views`` rebuilds release 1.0 from a clean checkout, makes the ECO and writes the same
-set of views, with the same file names, to build/eco1/views with their checksums. The sections
+``make eco1-signoff`` (or ``make eco1-release``) rebuilds release 1.0 from a clean checkout,
+makes the ECO and writes the same set of views, with the same file names, to build/eco1/views with
+their checksums. Once release 1.0 is built, ``make eco1-views`` renews them alone. The sections
 below hold for both releases unless they name one.
 
 What changes for the top:

@@ -42,8 +42,9 @@ with the L as its die outline.
 Hand-off
 --------
 
-`make layout-views` builds the views of release 1.0 into build/views, and `make eco1-views` those
-of release 1.1 into build/eco1/views, each from a clean checkout and with their checksums;
+`make layout-views` builds the views of release 1.0 into build/views from a clean checkout, and
+`make eco1-signoff` or `make eco1-release` those of release 1.1 into build/eco1/views (`make
+eco1-views` renews them once release 1.0 is built), each with their checksums;
 doc/integration.rst ("Citadelle-LDPC integration notes") says how to use them and what changed
 between the releases.
 
