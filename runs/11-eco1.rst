@@ -241,6 +241,8 @@ What failed or went unchecked
   tree forbids.
 - The router leaves 2 spacing markers among cells or at blockages (Lef58EolKeepOut on M2) that it
   does not count; sign-off's routing check passed, and the DRC deck ran on 88 of 437 windows only.
+  Two more draws on the release layout (``signoff run ... --only drc --seed 2`` and ``--seed 3``)
+  found no violation either; 52,422 and 51,131 stock-rule markers were not judged.
 - Two parts of the fix cannot be seen at the ports (design review, ECO 1): a missing clear of the
   window on reset, and the output unit's forcing of U to 0 on a length error.
 - The netlist step's comparison by simulation (final/compare.txt) is not a proof; sign-off's

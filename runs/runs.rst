@@ -329,6 +329,16 @@ which only the flow times. Area is standard-cell area without fill and taps.
      - 0
      - 12,733
      - 11-eco1.rst
+   * - DRC of release 1.1, two more draws of 88 windows (seeds 2 and 3)
+     - f3b5dac (the release layout)
+     - sign-off DRC only
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - 0 in each draw
+     - 12,938
+     - 11-eco1.rst
 
 The mutant survivors and the tests added for them are in 05-mutant-survivors.rst.
 

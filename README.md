@@ -127,7 +127,8 @@ Open, or judged only in part:
   the output unit's forcing of U to 0 on a length error (design review, "Review of ECO 1").
 - The DRC deck ran on 88 of 437 windows drawn at random in each release run, and about 51,000
   markers in 14 rules that stock ASAP7 blocks also break were not judged. Four more draws on the
-  release 1.0 layout found no violation; the ECO's layout had one draw.
+  release 1.0 layout and two more on release 1.1's (seeds 2 and 3, run record "ECO 1") found no
+  violation; how far the draws overlap is not known.
 - ASAP7 has no LVS deck, so LVS traced metal and vias to cell pins and extracted no devices. The kit
   has no layout for fakeram_256x64, so the SRAMs are black boxes in the GDS.
 - SRAM timing, power and IR drop rest on the SRAM's typical-only view and are estimates. Power
