@@ -67,7 +67,8 @@
       "+test=reset_reg",
       "+test=pattern",
       "+test=noise",
-      "+test=rows"
+      "+test=rows",
+      "+test=failures"
     ]
   },
   "spec": "doc/specification.rst",

@@ -35,7 +35,9 @@ class Result:
     layers: int
     converged: bool
     limit_reached: bool
-    clean: list
+    failed: list                 # rows whose test failed, one mask per layer decoded
+    odd: list                    # rows read with odd parity, one mask per layer decoded
+    unsatisfied: int             # U, failed rows of the last eight layers
 
 
 class Code:
@@ -139,7 +141,8 @@ class Code:
         index = np.zeros((self.layers, lanes), dtype=int)
         message_sign = np.zeros((self.layers, lanes, self.slots), dtype=bool)
         slot = np.arange(self.slots)[None, :]
-        clean = []
+        failed = []
+        odd = []
 
         layer = 0
         while True:
@@ -176,18 +179,20 @@ class Code:
             flips = (new < 0) != (old < 0)
             parity = np.logical_xor.reduce(old < 0, axis=1)
             posterior[bits] = new
-            clean.append(not parity.any() and not flips.any())
+            odd.append(parity)
+            failed.append(parity | flips.any(axis=1))
 
             # stop rule
-            if layer >= self.layers - 1 and stop_enable and all(clean[-self.layers:]):
-                return self.result(posterior, layer + 1, True, False, clean)
+            if layer >= self.layers - 1 and stop_enable and not any(mask.any() for mask in failed[-self.layers:]):
+                return self.result(posterior, layer + 1, True, False, failed, odd)
             if layer + 1 == self.layers * limit:
-                return self.result(posterior, layer + 1, False, True, clean)
+                return self.result(posterior, layer + 1, False, True, failed, odd)
             layer += 1
 
-    def result(self, posterior, layers, converged, limit_reached, clean):
+    def result(self, posterior, layers, converged, limit_reached, failed, odd):
         hard = (posterior[:self.info_bits] < 0).astype(np.uint8)
-        return Result(hard, posterior, layers, converged, limit_reached, clean)
+        unsatisfied = int(sum(np.count_nonzero(mask) for mask in failed[-self.layers:]))
+        return Result(hard, posterior, layers, converged, limit_reached, failed, odd, unsatisfied)
 
     # TIMING
 
@@ -206,6 +211,9 @@ class Code:
         word |= int(result.converged) << c["STATUS_CONVERGED"]
         word |= int(result.limit_reached) << c["STATUS_LIMIT_REACHED"]
         word |= result.layers << c["STATUS_LAYERS_LSB"]
+        if result.unsatisfied >> c["FAILURES_WIDTH"]:
+            raise ValueError(f"U of {result.unsatisfied} does not fit the status field")
+        word |= result.unsatisfied << c["STATUS_FAILURES_LSB"]
         return word
 
 
@@ -243,6 +251,7 @@ def selftest(code_package):
     result = code.decode(noiseless, limit=4, stop_enable=1)
     check("noiseless codeword stops after layer 7", result.converged and result.layers == code.layers,
           f"L = {result.layers}, converged {result.converged}")
+    check("noiseless codeword has U = 0", result.unsatisfied == 0, f"U = {result.unsatisfied}")
     check("noiseless codeword decodes to the sent bits", np.array_equal(result.hard, info))
 
     broken = word.copy()
@@ -254,12 +263,23 @@ def selftest(code_package):
     check("decoder does not report convergence for it in 8 layers",
           not result.converged and result.limit_reached and result.layers == code.layers,
           f"L = {result.layers}, converged {result.converged}")
+    counted = [int(np.count_nonzero(mask)) for mask in result.failed]
+    check("U counts the two rows that read the broken bit before it flipped", result.unsatisfied == 2 == sum(counted),
+          f"U = {result.unsatisfied}, failed rows by layer {counted}")
+    word = code.status_word(result, limit=1, stop_enable=1)
+    check("status word carries U in bits 31:21", word == 2 << 21 | 1 << 20 | 1 << 16 | 8 << 8 | 1 << 1, f"{word:08x}")
     result = code.decode(strong, limit=4, stop_enable=1)
     check("decoder corrects it within the limit", result.converged and np.array_equal(result.hard, info),
           f"L = {result.layers}")
+    check("U = 0 once corrected", result.unsatisfied == 0, f"U = {result.unsatisfied}")
+    result = code.decode(strong, limit=2, stop_enable=0)
+    check("U leaves out rows failed before the last eight layers",
+          result.limit_reached and result.unsatisfied == 0 and any(mask.any() for mask in result.failed),
+          f"L = {result.layers}, U = {result.unsatisfied}")
 
     result = code.decode(noiseless, limit=2, stop_enable=0)
     check("stop enable 0 runs to the limit", result.layers == 16 and result.limit_reached and not result.converged)
+    check("stop enable 0 with clean last layers gives U = 0", result.unsatisfied == 0, f"U = {result.unsatisfied}")
 
     cycles = (code.codeword_cycles(32), code.codeword_cycles(8))
     check("codeword cycles at L = 32 and 8", cycles == (6271, 2239), f"{cycles}")

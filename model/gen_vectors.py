@@ -13,6 +13,8 @@ from citadelle_model import CHANNEL_SCALE, Code, saturate
 DEFAULT_SEED = 11
 CASES = sv_package.REPOSITORY / "tests" / "cases"
 COMMAND = "model/gen_vectors.py"
+GROUP_LANES = 8
+FAILURE_KINDS = ("limit", "short frame", "early", "late flip", "upper rows")
 
 
 @dataclass
@@ -43,6 +45,11 @@ class Generator:
         self.seed = seed
         self.rate = self.code.info_bits / self.code.bits
         self.const = self.code.const
+        self.rows_of_bit = [[] for _ in range(self.code.bits)]
+        for m in range(self.code.layers):
+            for r in range(self.code.size):
+                for bit in self.code.edge_bits[m, r]:
+                    self.rows_of_bit[bit].append((m, r))
 
     # STREAMS
 
@@ -107,11 +114,6 @@ class Generator:
     def strong_row_codeword(self, name, set_index, position, row, stuck_bit, limit, stop_enable):
         """Noisy all-zero codeword around a strong row, kept only if a stuck subtract bit in that row shows."""
         code = self.code
-        rows_of_bit = [[] for _ in range(code.bits)]
-        for m in range(code.layers):
-            for r in range(code.size):
-                for bit in code.edge_bits[m, r]:
-                    rows_of_bit[bit].append((m, r))
         for attempt in range(4000):
             rng = np.random.default_rng([self.seed, set_index, position, attempt])
             sigma = rng.uniform(0.8, 1.4)
@@ -125,7 +127,7 @@ class Generator:
             weak = edges[weak_slot]
             strong = set(edges.tolist()) - {weak}
             for bit in list(strong):
-                for m, r in rows_of_bit[bit]:
+                for m, r in self.rows_of_bit[bit]:
                     if (m, r) != (layer, row) and weak not in code.edge_bits[m, r]:
                         strong |= set(code.edge_bits[m, r].tolist())
             strong.discard(weak)
@@ -137,6 +139,44 @@ class Generator:
             if faulty.layers != result.layers or not np.array_equal(faulty.hard, result.hard):
                 return Codeword(name, self.llr_beats(llr), limit, stop_enable, result=result)
         raise RuntimeError(f"no strong-row codeword found for row {row}")
+
+    def late_flip_codeword(self, name, set_index, position, limit, stop_enable):
+        """All-zero codeword at +7 with random LLRs around one row of the last layer, kept when its last
+        layers read every row even and the last one still flips a sign."""
+        code = self.code
+        for attempt in range(4000):
+            rng = np.random.default_rng([self.seed, set_index, position, attempt])
+            llr = np.full(code.bits, 7)
+            near = set(code.edge_bits[code.layers - 1, rng.integers(0, code.size)].tolist())
+            picked = np.array(sorted(near))
+            picked = picked[rng.random(len(picked)) < rng.uniform(0.05, 0.5)]
+            llr[picked] = rng.integers(-8, 8, len(picked))
+            result = code.decode(llr, limit, stop_enable)
+            if not late_flip_problems(result, code.layers):
+                return Codeword(name, self.llr_beats(llr), limit, stop_enable, result=result)
+        raise RuntimeError(f"no late-flip codeword found at limit {limit}")
+
+    def upper_rows_codeword(self, name, set_index, position, limit, stop_enable):
+        """All-zero codeword at +7 with wrong bits whose every row lies in lanes 64 to 127."""
+        code = self.code
+        upper = code.size // 2
+        candidates = [bit for bit in range(code.bits) if all(r >= upper for _, r in self.rows_of_bit[bit])]
+        for attempt in range(400):
+            rng = np.random.default_rng([self.seed, set_index, position, attempt])
+            llr = np.full(code.bits, 7)
+
+            taken = set()
+            for bit in rng.permutation(candidates)[:rng.integers(12, 32)]:
+                rows = set(self.rows_of_bit[bit])
+                if rows & taken:
+                    continue
+                taken |= rows
+                llr[bit] = rng.integers(-8, 0)
+
+            result = code.decode(llr, limit, stop_enable)
+            if not upper_rows_problems(result, code.layers, upper):
+                return Codeword(name, self.llr_beats(llr), limit, stop_enable, result=result)
+        raise RuntimeError("no codeword found that fails rows of the upper lanes only")
 
     def pattern_codeword(self):
         i = np.arange(self.code.bits)
@@ -155,7 +195,8 @@ def decode_with_stuck_bit(code, llr, limit, stop_enable, row, stuck_bit):
     index = np.zeros((code.layers, lanes), dtype=int)
     message_sign = np.zeros((code.layers, lanes, code.slots), dtype=bool)
     slot = np.arange(code.slots)[None, :]
-    clean = []
+    failed = []
+    odd = []
     layer = 0
     while True:
         m = layer % code.layers
@@ -187,13 +228,40 @@ def decode_with_stuck_bit(code, llr, limit, stop_enable, row, stuck_bit):
         flips = (new < 0) != (old < 0)
         parity = np.logical_xor.reduce(old < 0, axis=1)
         posterior[bits] = new
-        clean.append(not parity.any() and not flips.any())
+        odd.append(parity)
+        failed.append(parity | flips.any(axis=1))
 
-        if layer >= code.layers - 1 and stop_enable and all(clean[-code.layers:]):
-            return code.result(posterior, layer + 1, True, False, clean)
+        if layer >= code.layers - 1 and stop_enable and not any(mask.any() for mask in failed[-code.layers:]):
+            return code.result(posterior, layer + 1, True, False, failed, odd)
         if layer + 1 == code.layers * limit:
-            return code.result(posterior, layer + 1, False, True, clean)
+            return code.result(posterior, layer + 1, False, True, failed, odd)
         layer += 1
+
+
+# FAILED-ROW CASES
+
+def late_flip_problems(result, window):
+    problems = []
+    if any(mask.any() for mask in result.odd[-window:]):
+        problems.append("a row of the last eight layers read odd")
+    if not result.failed[-1].any():
+        problems.append("the last layer flipped no sign")
+    if result.unsatisfied < 1:
+        problems.append("U is 0")
+    return problems
+
+
+def upper_rows_problems(result, window, upper):
+    failed = np.array(result.failed[-window:])
+    problems = []
+    if failed[:, :upper].any():
+        problems.append("a row below lane 64 failed")
+    groups = {int(lane) // GROUP_LANES for lane in np.flatnonzero(failed.any(axis=0))}
+    if len(groups) != upper // GROUP_LANES:
+        problems.append(f"failed rows in lane groups {sorted(groups)} only")
+    if result.unsatisfied < 1:
+        problems.append("U is 0")
+    return problems
 
 
 def converged(low, high):
@@ -258,7 +326,54 @@ def sets(generator):
         generator.strong_row_codeword("strong row 81", 6, 2, 81, 2, 4, 1),
         generator.strong_row_codeword("strong row 81", 6, 3, 81, 2, 4, 0),
     ]
+
+    # A limit-reached codeword leaves failed rows in the window, so the length error after it shows
+    # that U is forced to 0. A row that reads even cannot flip a sign in the first iteration, because
+    # every message it sends agrees with the signs it read, so the late flip needs later iterations.
+    out["failures"] = [
+        generator.random_codeword(Target("limit", 4.0, 2, 1, limit_reached), 7, 0),
+        generator.garbage_codeword("short frame", 7, 1, 100, 99, 2, 1),
+        generator.random_codeword(Target("early", 8.0, 4, 1, converged(9, 16)), 7, 2),
+        generator.late_flip_codeword("late flip", 7, 3, 3, 0),
+        generator.upper_rows_codeword("upper rows", 7, 4, 1, 1),
+    ]
     return out
+
+
+def failure_case_problems(kinds, words, window, upper):
+    """What the failures set must show, codeword by codeword."""
+    problems = []
+    if [word.name for word in words] != list(kinds):
+        return [f"codewords {[word.name for word in words]}, expected {list(kinds)}"]
+    for position, word in enumerate(words):
+        r = word.result
+        if word.name == "limit" and not (r.limit_reached and word.stop_enable and r.unsatisfied > 0):
+            problems.append(f"codeword {position} does not reach the limit with U > 0")
+        if word.name == "short frame" and not word.length_error:
+            problems.append(f"codeword {position} has no length error")
+        if word.name == "early" and not r.converged:
+            problems.append(f"codeword {position} does not converge")
+        if word.name == "late flip":
+            problems += [f"codeword {position}: {text}" for text in late_flip_problems(r, window)]
+        if word.name == "upper rows":
+            problems += [f"codeword {position}: {text}" for text in upper_rows_problems(r, window, upper)]
+    return problems
+
+
+def failure_case_text(words, window):
+    lines = []
+    for word in words:
+        if word.name == "late flip":
+            r = word.result
+            lines.append(f"late flip: every row of layers {r.layers - window} to {r.layers - 1} read even, "
+                         f"{np.count_nonzero(r.failed[-1])} rows of layer {r.layers - 1} flipped a sign, "
+                         f"U = {r.unsatisfied}")
+        if word.name == "upper rows":
+            failed = np.array(word.result.failed[-window:])
+            lanes = np.flatnonzero(failed.any(axis=0))
+            lines.append(f"upper rows: failed rows in lanes {lanes.min()} to {lanes.max()} only, "
+                         f"U = {word.result.unsatisfied}")
+    return lines
 
 
 def hex_lines(beats):
@@ -270,14 +385,14 @@ def readme_text(command, summary):
     for name, words in summary.items():
         for n, word in enumerate(words):
             if word.length_error:
-                outcome = ("length error", "-", "0")
+                outcome = ("length error", "-", "0", "0")
             else:
                 r = word.result
                 state = "converged" if r.converged else "limit reached"
-                outcome = (state, str(r.layers), str(word.code_cycles))
+                outcome = (state, str(r.layers), str(word.code_cycles), str(r.unsatisfied))
             ebn0 = "-" if word.ebn0 is None else f"{word.ebn0:.1f}"
             rows.append((name, str(n), word.name, ebn0, str(word.limit), str(word.stop_enable)) + outcome)
-    header = ("Set", "Codeword", "Kind", "Eb/N0 (dB)", "Limit", "Stop", "Outcome", "L", "Cycles")
+    header = ("Set", "Codeword", "Kind", "Eb/N0 (dB)", "Limit", "Stop", "Outcome", "L", "Cycles", "U")
     widths = [max(len(row[i]) for row in rows + [header]) for i in range(len(header))]
     rule = "  ".join("=" * w for w in widths)
     lines = [rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip(), rule]
@@ -289,7 +404,8 @@ def readme_text(command, summary):
 
 The files in this folder are generated by ``{command}`` from the code table and
 constants in ``rtl/``, and must be regenerated whenever either changes. The testbench reads the
-hex files with ``$readmemh``. ``bad_code_pkg.sv`` is generated by
+hex files with ``$readmemh`` from the folder that ``+cases`` names, by default ``tests/cases/``
+below the folder it runs in. ``bad_code_pkg.sv`` is generated by
 ``model/construct_code.py --bad tests/cases/bad_code_pkg.sv`` and must fail
 ``model/construct_code.py --check``. ``bad_code_two_back_pkg.sv`` is generated by
 ``model/construct_code.py --bad-two-back tests/cases/bad_code_two_back_pkg.sv`` and must fail the
@@ -301,7 +417,8 @@ Every set ``SET`` has four files:
   bits 63 to 0 are ``llr_tdata``. The codewords of the set follow each other.
 - ``SET.out.hex`` holds the expected decoded stream in the same form, with bit 64 as ``dec_tlast``.
   A decoded codeword gives 128 data beats and its status beat, and a codeword with a length error
-  gives its status beat only.
+  gives its status beat only. The status beat carries U, the failed row tests of the last eight
+  layers, in bits 31 to 21, and the table below gives it for every codeword.
 - ``SET.meta.hex`` holds one line per codeword in 8 hex digits. Bits 15 to 0 are the expected
   codeword cycles without stalls (0 for a length error), bits 19 to 16 the iteration limit and
   bit 20 the stop enable to program before the codeword, and bits 31 to 24 the number of data beats.
@@ -316,6 +433,17 @@ row of one layer is strong but for one edge. The other edges of that row and all
 other rows carry +7, so the stored second minimum of the row reaches 8. The codeword is kept only
 if a copy of the model's decoder, with one bit of that row's subtracted magnitude held at 0 (bit 3
 for row 44, bit 2 for row 81), gives a different decoded word or layer count.
+
+The ``failures`` set holds the cases for U. A codeword that reaches the limit with U above 0 is
+followed by a short frame, whose U must read 0, and by a codeword that converges. The ``late flip``
+codeword is an all-zero codeword at +7 with random LLRs on the bits of one row of layer 7. It is
+kept only if every row of its last eight layers reads even parity and the last layer still flips a
+sign, so its U counts flipped rows alone. A row that reads even cannot flip a sign in the first
+iteration, because every message it sends agrees with the signs it read, so the codeword runs at
+limit 3. The ``upper rows`` codeword is an all-zero codeword at +7
+with wrong bits whose rows all lie in lanes 64 to 127, no two in one row. It is kept only if its
+failed rows lie in those lanes alone and in all eight of their lane groups.
+``model/gen_vectors.py --check`` decodes every stream again and prints these properties.
 
 {table}
 """
@@ -336,7 +464,9 @@ def check_vectors(folder):
     width = const["LLR_WIDTH"]
     per_beat = 64 // width
     faults = 0
-    for name in ("workload", "short", "limits", "malformed", "pattern", "noise", "rows"):
+    upper = generator.code.size // 2
+    window = generator.code.layers
+    for name in ("workload", "short", "limits", "malformed", "pattern", "noise", "rows", "failures"):
         try:
             stream = read_hex(Path(folder) / f"{name}.llr.hex", 17)
             decoded = read_hex(Path(folder) / f"{name}.out.hex", 17)
@@ -360,9 +490,12 @@ def check_vectors(folder):
             problems.append(f"{len(frames)} frames, count file {count}, {len(meta)} meta lines")
 
         expected = []
+        words = []
         for position, (frame, word_meta) in enumerate(zip(frames, meta)):
             limit, stop_enable = word_meta >> 16 & 0xF, word_meta >> 20 & 1
-            word = Codeword(name, frame, limit, stop_enable)
+            kind = FAILURE_KINDS[position] if name == "failures" and position < len(FAILURE_KINDS) else name
+            word = Codeword(kind, frame, limit, stop_enable)
+            words.append(word)
             if len(frame) == const["LLR_BEATS"]:
                 values = [(beat >> (width * j)) & ((1 << width) - 1) for beat in frame for j in range(per_beat)]
                 llr = np.array([v - (1 << width) if v >> (width - 1) else v for v in values])
@@ -377,10 +510,15 @@ def check_vectors(folder):
                          min(len(expected), len(decoded)))
             problems.append(f"decoded stream differs from the model from beat {first} "
                             f"({len(decoded)} beats stored, {len(expected)} expected)")
+        if name == "failures":
+            problems += failure_case_problems(FAILURE_KINDS, words, window, upper)
         for problem in problems:
             print(f"FAIL {name}: {problem}")
         if not problems:
             print(f"PASS {name}: {len(frames)} codewords, {len(decoded)} decoded beats match the model")
+            if name == "failures":
+                for line in failure_case_text(words, window):
+                    print(f"PASS {name}: {line}")
         faults += len(problems)
     return 1 if faults else 0
 
@@ -399,6 +537,10 @@ def main():
     out = Path(args.output)
     out.mkdir(parents=True, exist_ok=True)
     summary = sets(generator)
+    problems = failure_case_problems(FAILURE_KINDS, summary["failures"], generator.code.layers,
+                                     generator.code.size // 2)
+    if problems:
+        raise RuntimeError("; ".join(problems))
     total = 0
     for name, words in summary.items():
         llr, decoded, meta = [], [], []
@@ -423,9 +565,11 @@ def main():
             else:
                 r = word.result
                 print(f"{name:9s} {n}  {word.name:12s} L {r.layers:3d}  converged {int(r.converged)}  "
-                      f"limit reached {int(r.limit_reached)}  cycles {word.code_cycles}  "
+                      f"limit reached {int(r.limit_reached)}  U {r.unsatisfied:4d}  cycles {word.code_cycles}  "
                       f"bit errors {'-' if word.bit_errors is None else word.bit_errors}")
 
+    for line in failure_case_text(summary["failures"], generator.code.layers):
+        print(line)
     command = COMMAND + ("" if args.seed == DEFAULT_SEED else f" --seed {args.seed}")
     (out / "README.rst").write_text(readme_text(command, summary))
     print(f"wrote {total / 1e6:.2f} MB of vectors to {out} in {time.time() - started:.1f} s")

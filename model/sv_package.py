@@ -26,17 +26,23 @@ def literal(match):
     return str(int(match.group(2).replace("_", ""), base))
 
 
+def clog2(value):
+    return max(int(value) - 1, 0).bit_length()
+
+
 def evaluate(expression, known, name):
     text = SIZED.sub(literal, expression.strip())
     text = re.sub(r"\b\d[\d_]*\b", lambda number: number.group(0).replace("_", ""), text)
-    text = NAME.sub(lambda word: word.group(0) if word.group(0) in known else "?" + word.group(0), text)
+    text = text.replace("$clog2(", "clog2(")
+    text = NAME.sub(lambda word: word.group(0) if word.group(0) in known or word.group(0) == "clog2"
+                    else "?" + word.group(0), text)
     if "?" in text:
         raise PackageError(f"{name}: unknown name in '{expression.strip()}'")
     if not re.fullmatch(r"[\w\s+\-*/()%]*", text):
         raise PackageError(f"{name}: cannot evaluate '{expression.strip()}'")
     text = text.replace("/", "//")
     try:
-        return int(eval(text, {"__builtins__": {}}, dict(known)))
+        return int(eval(text, {"__builtins__": {}, "clog2": clog2}, dict(known)))
     except Exception as error:
         raise PackageError(f"{name}: cannot evaluate '{expression.strip()}' ({error})")
 

@@ -31,7 +31,8 @@ module citadelle_lane_group
   output logic [WIDTH-1:0] fifo_write_bits,
   output logic [WIDTH-1:0] record_write_bits,
   output logic [WIDTH-1:0] posterior_write_bits,
-  output logic             dirty
+  output logic             dirty,
+  output logic [GROUP_FAILURES_WIDTH-1:0] failed_count
 );
 
   // CLOCK GATE
@@ -118,11 +119,22 @@ module citadelle_lane_group
   end
 
   // LAYER TEST
+  logic [GROUP_FAILURES_WIDTH-1:0] lane_failures;
+
+  always_comb begin
+    lane_failures = '0;
+    for (int lane = 0; lane < WIDTH; lane++) begin
+      lane_failures = lane_failures + GROUP_FAILURES_WIDTH'(lane_dirty[lane]);
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (!reset_n) begin
       dirty <= 1'b0;
+      failed_count <= '0;
     end else begin
       dirty <= |lane_dirty;
+      failed_count <= lane_failures;
     end
   end
 

@@ -184,6 +184,7 @@ module citadelle_ldpc
   logic                         boundary;
   logic                         record_odd;
   logic [GROUPS-1:0]            group_dirty;
+  logic [GROUPS-1:0][GROUP_FAILURES_WIDTH-1:0] group_failures;
   logic                         decode_done;
   logic                         status_converged;
   logic                         status_limit_reached;
@@ -191,6 +192,7 @@ module citadelle_ldpc
   logic [LAYERS_USED_WIDTH-1:0] status_layers;
   logic [LIMIT_WIDTH-1:0]       status_limit;
   logic                         status_stop_enable;
+  logic [FAILURES_WIDTH-1:0]    status_failures;
 
   citadelle_sequencer #(
     .GROUPS (GROUPS)
@@ -239,13 +241,15 @@ module citadelle_ldpc
     .boundary             (boundary),
     .record_odd           (record_odd),
     .group_dirty          (group_dirty),
+    .group_failures       (group_failures),
     .decode_done          (decode_done),
     .status_converged     (status_converged),
     .status_limit_reached (status_limit_reached),
     .status_length_error  (status_length_error),
     .status_layers        (status_layers),
     .status_limit         (status_limit),
-    .status_stop_enable   (status_stop_enable)
+    .status_stop_enable   (status_stop_enable),
+    .status_failures      (status_failures)
   );
 
   // POSTERIOR AND ROTATORS
@@ -368,7 +372,8 @@ module citadelle_ldpc
       .fifo_write_bits      (fifo_write_data[GROUP_LANES * group +: GROUP_LANES]),
       .record_write_bits    (record_write_data[GROUP_LANES * group +: GROUP_LANES]),
       .posterior_write_bits (lane_write_plane[GROUP_LANES * group +: GROUP_LANES]),
-      .dirty                (group_dirty[group])
+      .dirty                (group_dirty[group]),
+      .failed_count         (group_failures[group])
     );
   end
 
@@ -384,6 +389,7 @@ module citadelle_ldpc
     .status_layers        (status_layers),
     .status_limit         (status_limit),
     .status_stop_enable   (status_stop_enable),
+    .status_failures      (status_failures),
     .unload_read_valid    (unload_read_valid),
     .unload_read_bank     (unload_read_bank),
     .unload_read_address  (unload_read_address),

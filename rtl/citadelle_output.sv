@@ -14,6 +14,7 @@ module citadelle_output
   input  logic [LAYERS_USED_WIDTH-1:0] status_layers,
   input  logic [LIMIT_WIDTH-1:0]       status_limit,
   input  logic                         status_stop_enable,
+  input  logic [FAILURES_WIDTH-1:0]    status_failures,
 
   // POSTERIOR READ CHANNEL
   output logic                         unload_read_valid,
@@ -46,6 +47,8 @@ module citadelle_output
   logic [LIMIT_WIDTH-1:0]       limit;
   logic                         stop_enable;
   logic                         load_status;
+  logic [FAILURES_WIDTH-1:0]    failures;
+  logic [FAILURES_WIDTH-1:0]    failures_taken;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -73,6 +76,20 @@ module citadelle_output
     status_word[STATUS_LAYERS_LSB +: LAYERS_USED_WIDTH] = layers;
     status_word[STATUS_LIMIT_LSB +: LIMIT_WIDTH] = limit;
     status_word[STATUS_STOP_ENABLE] = stop_enable;
+    status_word[STATUS_FAILURES_LSB +: FAILURES_WIDTH] = failures;
+  end
+
+  // FAILED ROW TESTS
+  // The status beat takes U from the sequencer on the same edge as failures, which then holds it
+  // for STATUS. A length error runs no layer, so its U is forced to 0.
+  assign failures_taken = length_error ? '0 : status_failures;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      failures <= '0;
+    end else if (load_status) begin
+      failures <= failures_taken;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -239,6 +256,7 @@ module citadelle_output
         dec_tdata <= unload_read_data[63:0];
       end else if (load_status) begin
         dec_tdata <= status_word;
+        dec_tdata[STATUS_FAILURES_LSB +: FAILURES_WIDTH] <= failures_taken;
       end
     end
   end

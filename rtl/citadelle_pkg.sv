@@ -60,6 +60,12 @@ package citadelle_pkg;
   localparam int STATUS_LAYERS_LSB = 8;
   localparam int STATUS_LIMIT_LSB = 16;
   localparam int STATUS_STOP_ENABLE = 20;
+  localparam int STATUS_FAILURES_LSB = 21;
+
+  // FAILED ROW TESTS
+  localparam int GROUP_FAILURES_WIDTH = 4;         // 0 to 8 in a group of eight lanes
+  localparam int LAYER_FAILURES_WIDTH = $clog2(LANES + 1);
+  localparam int FAILURES_WIDTH = $clog2(LAYERS * LANES + 1);
 
   // REGISTER MAP
   localparam logic [7:0] REGISTER_ID = 8'h00;

@@ -61,6 +61,7 @@ module citadelle_sequencer
   output logic                         boundary,
   output logic                         record_odd,
   input  logic [GROUPS-1:0]            group_dirty,
+  input  logic [GROUPS-1:0][GROUP_FAILURES_WIDTH-1:0] group_failures,
 
   // STATUS
   output logic                         decode_done,
@@ -69,7 +70,8 @@ module citadelle_sequencer
   output logic                         status_length_error,
   output logic [LAYERS_USED_WIDTH-1:0] status_layers,
   output logic [LIMIT_WIDTH-1:0]       status_limit,
-  output logic                         status_stop_enable
+  output logic                         status_stop_enable,
+  output logic [FAILURES_WIDTH-1:0]    status_failures
 );
 
   // LAYER TIME
@@ -362,6 +364,87 @@ module citadelle_sequencer
       end
     end
   end
+
+  // FAILED ROW TESTS
+  // The 16 group counts are added four groups at a time and then together, in two registered
+  // steps, so the window takes the layer count a cycle after the decision that judges the layer.
+  // The eight stored counts are summed by a registered tree of two-input adders, which settles
+  // three cycles after the window moves, long before the status beat is loaded.
+  localparam int QUARTERS = 4;
+  localparam int QUARTER_GROUPS = GROUPS / QUARTERS;
+  localparam int QUARTER_FAILURES_WIDTH = $clog2(LANES / QUARTERS + 1);
+
+  logic [QUARTER_FAILURES_WIDTH-1:0] quarter_sums [QUARTERS];
+  logic [QUARTER_FAILURES_WIDTH-1:0] quarter_failures [QUARTERS];
+  logic [LAYER_FAILURES_WIDTH-1:0]   layer_sum;
+  logic [LAYER_FAILURES_WIDTH-1:0]   layer_failures;
+  logic                              window_shift;
+  logic [LAYER_FAILURES_WIDTH-1:0]   window_counts [LAYERS];
+  logic [LAYER_FAILURES_WIDTH:0]     pair_sums [LAYERS / 2];
+  logic [LAYER_FAILURES_WIDTH+1:0]   half_sums [2];
+  logic [FAILURES_WIDTH-1:0]         window_sum;
+
+  always_comb begin
+    for (int quarter = 0; quarter < QUARTERS; quarter++) begin
+      quarter_sums[quarter] = '0;
+      for (int group = 0; group < QUARTER_GROUPS; group++) begin
+        quarter_sums[quarter] = quarter_sums[quarter]
+          + QUARTER_FAILURES_WIDTH'(group_failures[QUARTER_GROUPS * quarter + group]);
+      end
+    end
+    layer_sum = '0;
+    for (int quarter = 0; quarter < QUARTERS; quarter++) begin
+      layer_sum = layer_sum + LAYER_FAILURES_WIDTH'(quarter_failures[quarter]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      for (int quarter = 0; quarter < QUARTERS; quarter++) begin
+        quarter_failures[quarter] <= '0;
+      end
+      layer_failures <= '0;
+      window_shift <= 1'b0;
+    end else begin
+      for (int quarter = 0; quarter < QUARTERS; quarter++) begin
+        quarter_failures[quarter] <= quarter_sums[quarter];
+      end
+      layer_failures <= layer_sum;
+      window_shift <= decision;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || load_done) begin
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        window_counts[layer] <= '0;
+      end
+      for (int pair = 0; pair < LAYERS / 2; pair++) begin
+        pair_sums[pair] <= '0;
+      end
+      half_sums[0] <= '0;
+      half_sums[1] <= '0;
+      window_sum <= '0;
+    end else begin
+      if (window_shift) begin
+        window_counts[0] <= layer_failures;
+        for (int layer = 1; layer < LAYERS; layer++) begin
+          window_counts[layer] <= window_counts[layer - 1];
+        end
+      end
+      for (int pair = 0; pair < LAYERS / 2; pair++) begin
+        pair_sums[pair] <= (LAYER_FAILURES_WIDTH + 1)'(window_counts[2 * pair])
+          + (LAYER_FAILURES_WIDTH + 1)'(window_counts[2 * pair + 1]);
+      end
+      for (int half = 0; half < 2; half++) begin
+        half_sums[half] <= (LAYER_FAILURES_WIDTH + 2)'(pair_sums[2 * half])
+          + (LAYER_FAILURES_WIDTH + 2)'(pair_sums[2 * half + 1]);
+      end
+      window_sum <= FAILURES_WIDTH'(half_sums[0]) + FAILURES_WIDTH'(half_sums[1]);
+    end
+  end
+
+  assign status_failures = window_sum;
 
   // STREAM COUNTERS
   // At a stop every stream ends but the posterior writes, which at that time belong to the

@@ -10,6 +10,7 @@ module citadelle_ldpc_tb;
   localparam logic [7:0] ADDRESS_CONTROL = 8'h01;
   localparam logic [7:0] ADDRESS_STATUS = 8'h02;
   localparam logic [7:0] ADDRESS_COUNT = 8'h03;
+  localparam int FAILURES_MAX = 1024;              // eight layers of 128 rows
   localparam int CONTROL_CLK_MARGIN = 12;          // a CONTROL write reaches a first beat this late
   localparam int CONTROL_REG_MARGIN = 3;
   localparam int STATUS_REG_WAIT = 6;              // STATUS and COUNT settle within 3 reg_clk plus 6 clk
@@ -83,6 +84,8 @@ module citadelle_ldpc_tb;
 
   // RUN STATE
   string test_name;
+  string run_name;
+  string cases_folder;
   real clk_period_ns;
   int error_count;
   bit judge_clk;
@@ -165,6 +168,13 @@ module citadelle_ldpc_tb;
   int limit_zero_seen;
   int at_limit_matched;
   int registers_checked;
+  int largest_failures;
+  string largest_failures_codeword;
+  int late_flip_matched;
+  int upper_rows_matched;
+  int length_error_after_failures;
+  int failures_then_length_error;
+  int failures_after_unload_reset;
 
   // SAMPLES
   logic seen_llr_valid;
@@ -243,7 +253,7 @@ module citadelle_ldpc_tb;
       outcome = "converged";
     else if (status[1])
       outcome = "limit reached";
-    return $sformatf("%0d layers, %s", status[14:8], outcome);
+    return $sformatf("%0d layers, %s, U %0d", status[14:8], outcome, status[31:21]);
   endfunction
 
   // SCAN INPUTS
@@ -258,7 +268,7 @@ module citadelle_ldpc_tb;
     int count;
     int line;
     int beats;
-    stem = {"tests/cases/", name};
+    stem = {cases_folder, name};
     count_line[0] = '0;
     $readmemh({stem, ".count.hex"}, count_line);
     count = int'(count_line[0]);
@@ -328,7 +338,8 @@ module citadelle_ldpc_tb;
   endfunction
 
   // A codeword that converges after layer 7 runs exactly the same eight layers at limit 1, so its
-  // data beats and cycle count stand, and only the status word changes by the stop rule.
+  // data beats and cycle count stand, and only the status word changes by the stop rule. U stays 0
+  // with the stop off, because those eight layers were clean.
   function automatic int derive_at_limit_one(input int base, input bit stop_enable);
     int derived;
     logic [64:0] status;
@@ -336,8 +347,8 @@ module citadelle_ldpc_tb;
     if (derived >= STORE_CODEWORDS || out_used + DATA_BEATS + 1 > STORE_OUTPUTS)
       give_up("no room for a derived codeword");
     status = out_store[output_last[base]];
-    if (status[14:8] != LAYERS_PER_ITERATION || !status[0])
-      give_up($sformatf("%s does not converge after eight layers", codeword_name[base]));
+    if (status[14:8] != LAYERS_PER_ITERATION || !status[0] || status[31:21] != 0)
+      give_up($sformatf("%s does not converge after eight layers with U = 0", codeword_name[base]));
     status[19:16] = 4'd1;
     status[20] = stop_enable;
     status[1:0] = stop_enable ? 2'b01 : 2'b10;
@@ -466,6 +477,8 @@ module citadelle_ldpc_tb;
     longint cycles;
     bit timed;
     int expected_cycles;
+    int failures;
+    int failures_before;
     received = {seen_dec_last, seen_dec_data};
     if (output_codeword < 0) begin
       if (expect_codeword.size() == 0) begin
@@ -497,12 +510,28 @@ module citadelle_ldpc_tb;
     busy = 1'b0;
     status_total++;
     status_count++;
+    failures_before = last_status_valid ? int'(last_status[31:21]) : 0;
     last_status = received[63:0];
     last_status_cycle = clk_cycle;
     last_status_valid = 1'b1;
     if (output_beat != output_last[codeword])
       error($sformatf("%s: status beat after %0d data beats, expected %0d", codeword_name[codeword],
                       output_received - 1, output_last[codeword] - output_first[codeword]));
+
+    // U against the other status fields
+    failures = int'(received[31:21]);
+    if (failures > FAILURES_MAX)
+      error($sformatf("%s: U is %0d, above %0d", codeword_name[codeword], failures, FAILURES_MAX));
+    if ((received[0] || received[2]) && failures != 0)
+      error($sformatf("%s: U is %0d on a %s", codeword_name[codeword], failures,
+                      received[2] ? "length error" : "converged codeword"));
+    if (received[1] && received[20] && failures == 0)
+      error($sformatf("%s: U is 0 at the limit with the stop enable set", codeword_name[codeword]));
+    if (failures > largest_failures) begin
+      largest_failures = failures;
+      largest_failures_codeword = codeword_name[codeword];
+    end
+
     if (timed && expected_cycles != 0) begin
       cycle_checks++;
       if (cycles != expected_cycles)
@@ -517,6 +546,8 @@ module citadelle_ldpc_tb;
     if (received == wanted && output_beat == output_last[codeword]) begin
       if (received[2]) begin
         length_errors_matched++;
+        if (failures_before > 0)
+          length_error_after_failures = failures_before;
       end else begin
         decoded_matched++;
         if (received[14:8] > LAYERS_PER_ITERATION)
@@ -1060,6 +1091,41 @@ module citadelle_ldpc_tb;
     run_set("pattern", 30000);
   endtask
 
+  // One codeword at a time, each followed by a STATUS read. The set holds a limit-reached codeword,
+  // a short frame, a converged codeword, the late flip and the upper-rows codeword, in that order.
+  task automatic test_failures();
+    string kinds [5] = '{"limit", "short frame", "early", "late flip", "upper rows"};
+    int first;
+    int errors;
+    int failures;
+    bit matched [5];
+    string verdict;
+    control_managed = 1'b1;
+    load_set("failures", first);
+    if (set_size(first) != 5)
+      give_up($sformatf("the failures set holds %0d codewords, expected 5", set_size(first)));
+
+    for (int i = 0; i < 5; i++) begin
+      errors = error_count;
+      source_queue.push_back(first + i);
+      wait_status(status_total + 1, budget_of(first + i));
+      check_status_registers(codeword_name[first + i]);
+      failures = int'(out_store[output_last[first + i]][31:21]);
+      matched[i] = error_count == errors;
+      verdict = matched[i] ? "matched in the status beat and STATUS" : "not matched";
+      $display("%s (%s): U %0d %s", codeword_name[first + i], kinds[i], failures, verdict);
+    end
+
+    if (out_store[output_last[first]][31:21] == 0 || !out_store[output_last[first + 1]][2])
+      give_up("the failures set does not start with a codeword at U > 0 and a length error");
+    if (matched[0] && matched[1] && matched[2])
+      failures_then_length_error = int'(out_store[output_last[first]][31:21]);
+    if (matched[3])
+      late_flip_matched = int'(out_store[output_last[first + 3]][31:21]);
+    if (matched[4])
+      upper_rows_matched = int'(out_store[output_last[first + 4]][31:21]);
+  endtask
+
   task automatic test_registers();
     logic [7:0] unmapped [12] = '{8'h04, 8'h05, 8'h07, 8'h08, 8'h10, 8'h20, 8'h40, 8'h80, 8'h81, 8'h83, 8'hC2, 8'hFF};
     logic [31:0] written [8] = '{32'h0000_0009, 32'hFFFF_FFE3, 32'h0000_0010, 32'h0000_0000,
@@ -1169,6 +1235,8 @@ module citadelle_ldpc_tb;
 
   task automatic test_reset_core();
     longint bypass_release;
+    int errors;
+    string verdict;
     int short_first;
     int limits_first;
     int plain;
@@ -1227,14 +1295,22 @@ module citadelle_ldpc_tb;
     check_status_registers("after the reset in mid-decode");
 
     // RESET IN MID-UNLOAD
+    // The cut codeword stopped with failed rows in the window, which the reset must clear.
     source_queue.push_back(limited);
     wait_received(40, budget_of(limited));
     core_reset_assert();
     resets_mid_unload++;
     write_control(CONTROL_RESET);
+    errors = error_count;
     restart_after_core_reset(plain, "reset in mid-unload, CONTROL written during the reset");
     wait_status(status_total + 1, budget_of(plain));
     check_status_registers("after the reset in mid-unload");
+    verdict = error_count == errors ? "matched" : "not matched";
+    $display("reset between the stop and the status beat of %s (U %0d), then %s: U %0d %s", codeword_name[limited],
+             out_store[output_last[limited]][31:21], codeword_name[plain], out_store[output_last[plain]][31:21],
+             verdict);
+    if (error_count == errors && out_store[output_last[limited]][31:21] != 0)
+      failures_after_unload_reset = int'(out_store[output_last[limited]][31:21]);
 
     // SHORT RESET BETWEEN REG_CLK EDGES
     // A pulse of three clk cycles that no rising reg_clk edge sees must still have the settings sent
@@ -1342,6 +1418,10 @@ module citadelle_ldpc_tb;
   //   L5  decoding start after the last plane, by cycle counts (workload)
   //   R1  codewords after core resets, a short one included, on the register file's settings (reset_core)
   //   R2  handshake outputs change only on clock edges through resets in mid-traffic (reset_core, reset_reg)
+  //   E1  U counts a row that read even but flipped a sign in the last layer (failures)
+  //   E3  U of a codeword whose failed rows all lie in lane groups 8 to 15 (failures)
+  //   E4  U is 0 for a length error after a codeword with U > 0, and the window is cleared by a reset
+  //       between the stop and the status beat (failures, malformed, reset_core)
   function automatic void report_cover();
     if (multi_iteration_matched > 0)
       $display("COVER O1 %0d multi-iteration codewords matched the model bit for bit", multi_iteration_matched);
@@ -1371,6 +1451,19 @@ module citadelle_ldpc_tb;
     if (resets_mid_load + resets_mid_decode + resets_mid_unload + reg_resets > 0)
       $display("COVER R2 handshake outputs judged for changes between clock edges through %0d resets in mid-traffic",
                resets_mid_load + resets_mid_decode + resets_mid_unload + reg_resets);
+    if (late_flip_matched > 0)
+      $display("COVER E1 the late-flip codeword, every row of its last eight layers even, matched with U %0d",
+               late_flip_matched);
+    if (upper_rows_matched > 0)
+      $display("COVER E3 the codeword failing lanes 64 to 127 alone matched with U %0d", upper_rows_matched);
+    if (failures_then_length_error > 0)
+      $display("COVER E4 a length error after a codeword with U %0d read U 0, and the converged codeword after it matched",
+               failures_then_length_error);
+    else if (length_error_after_failures > 0)
+      $display("COVER E4 a length error after a codeword with U %0d read U 0", length_error_after_failures);
+    if (failures_after_unload_reset > 0)
+      $display("COVER E4 a core reset between the stop and the status beat of a codeword with U %0d, the next codeword matched",
+               failures_after_unload_reset);
   endfunction
 
   // MAIN SEQUENCE
@@ -1426,6 +1519,13 @@ module citadelle_ldpc_tb;
     limit_zero_seen = 0;
     at_limit_matched = 0;
     registers_checked = 0;
+    largest_failures = 0;
+    largest_failures_codeword = "no codeword";
+    late_flip_matched = 0;
+    upper_rows_matched = 0;
+    length_error_after_failures = 0;
+    failures_then_length_error = 0;
+    failures_after_unload_reset = 0;
     seen_llr_valid = 1'b0;
     seen_llr_ready = 1'b0;
     seen_dec_valid = 1'b0;
@@ -1469,10 +1569,16 @@ module citadelle_ldpc_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("cases=%s", cases_folder) || cases_folder.len() == 0)
+      cases_folder = "tests/cases/";
+    else if (cases_folder[cases_folder.len() - 1] != "/")
+      cases_folder = {cases_folder, "/"};
+    run_name = test_name;
     begin
       int seed;
       seed = 1;
-      void'($value$plusargs("seed=%d", seed));
+      if ($value$plusargs("seed=%d", seed))
+        run_name = $sformatf("%s-%0d", test_name, seed);
       clk_random = next_random(32'h9E37_79B9 ^ seed);
       reg_random = next_random(32'h7F4A_7C15 ^ seed);
       sink_random = next_random(32'h5A5A_0F0F ^ seed);
@@ -1509,6 +1615,7 @@ module citadelle_ldpc_tb;
       "pattern": test_pattern();
       "noise": test_noise();
       "rows": test_rows();
+      "failures": test_failures();
       default: give_up($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1524,6 +1631,7 @@ module citadelle_ldpc_tb;
       error("STATUS and COUNT were never compared after a status beat");
     $display("test %s: %0d codewords decoded and %0d length errors matched, %0d cycle counts checked, %0d register checks, %0d clk cycles",
              test_name, decoded_matched, length_errors_matched, cycle_checks, registers_checked, clk_cycle);
+    $display("largest U %0d in run %s (%s)", largest_failures, run_name, largest_failures_codeword);
     report_cover();
     if (error_count != 0) begin
       $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
