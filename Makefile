@@ -36,10 +36,8 @@ define content_stamp
 endef
 
 # STAGES
-include eco/eco1.mk
 include $(wildcard tools/*.mk)
 -include flow/layout.mk
--include flow/eco1.mk
 -include tb/bench.mk
 
 # CONSTRAINT CHECK
@@ -115,13 +113,11 @@ function-signoff:
 	signoff run signoff/$(TOP).toml --only $(SIGNOFF_FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/function
 
 # CONTINUOUS INTEGRATION
-# Function checks with coverage and mutants, on release 1.0 and on the patched design of ECO 1, the flow through
-# placement with its constraint, macro and supply checks, equivalence of the placed netlist, the early sign-off and
-# the floorplan check.
+# Function checks with coverage and mutants, the flow through placement with its constraint, macro and supply
+# checks, equivalence of the placed netlist, the early sign-off and the floorplan check.
 ci:
 	$(MAKE) model-check
 	$(MAKE) function-signoff
-	$(MAKE) eco1-function-signoff
 	$(MAKE) synth constraints
 	$(MAKE) place
 	$(MAKE) check
@@ -154,78 +150,6 @@ signoff:
 # The full sign-off with the release bars, under which nothing may be open.
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
-
-# RELEASE 1.1: ECO 1
-# Rebuilds release 1.0 and holds its synthesised netlist, final DEF and final netlist to those of
-# the release 1.0 run, makes the ECO on its routed database, then runs the ECO's sign-off and the
-# project's own checks on the ECO's layout and patched RTL.
-ECO1_LAYOUT := $(ECO1_DIR)/layout
-ECO1_FINAL := $(ECO1_LAYOUT)/final
-ECO1_VIEWS := $(ECO1_DIR)/views
-ECO1_CHAINS ?= $(ECO1_LAYOUT)/scan_chains.tsv
-ECO1_SCAN_NETLIST ?= $(ECO1_FINAL)/$(TOP).v
-ECO1_RESET_X_NETLIST ?= $(ECO1_FINAL)/$(TOP).v
-ECO1_ABSTRACT_LEF ?= $(ECO1_VIEWS)/$(TOP).lef
-ECO1_FINAL_FILES := $(addprefix $(ECO1_FINAL)/$(TOP),.odb .def .v .gds .spef .sdc)
-ECO1_SIGNOFF_FLAGS ?=
-ECO1_SIGNOFF := $(BUILD)/signoff/$(TOP)_eco1
-
-.PHONY: eco1-views eco1-scan-shift eco1-reset-x eco1-check-abstract eco1-function-signoff eco1-signoff eco1-release
-
-# The hand-off views of the ECO come from the same rules as release 1.0's, on the ECO's final
-# database. The inner make must never start to rebuild that database through the release's stage
-# rules, so it takes the final files as old, and the views are written afresh whenever they change.
-$(ECO1_VIEWS)/SHA256SUMS: $(ECO1_FINAL_FILES) flow/abstract.tcl flow/timing_model.tcl flow/mode_sdc.tcl \
-		$(LATE_SCRIPTS) $(wildcard constraints/*.sdc)
-	rm -rf $(ECO1_VIEWS)
-	$(MAKE) layout-views LAYOUT_DIR=$(ECO1_LAYOUT) LAYOUT_VIEWS=$(ECO1_VIEWS) $(addprefix -o ,$(ECO1_FINAL_FILES))
-
-eco1-views: $(ECO1_VIEWS)/SHA256SUMS
-
-# Own checks on the ECO. Like the release's, they never start the layout.
-eco1-scan-shift:
-	$(MAKE) scan-shift SCAN_NETLIST=$(ECO1_SCAN_NETLIST) SCAN_CHAIN_REPORT=$(ECO1_CHAINS) SCAN_DIR=$(ECO1_DIR)/checks/scan \
-	    -o $(ECO1_SCAN_NETLIST) -o $(ECO1_CHAINS)
-
-eco1-reset-x: $(ECO1_DESIGN)
-	$(MAKE) reset-x CHECKS_DESIGN=$(ECO1_DESIGN) RESET_X_NETLIST=$(ECO1_RESET_X_NETLIST) \
-	    RESET_X_DIR=$(ECO1_DIR)/checks/reset_x $(if $(ECO1_RESET_X_NETLIST),-o $(ECO1_RESET_X_NETLIST))
-
-eco1-check-abstract:
-	$(MAKE) check-abstract ABSTRACT_LEF=$(ECO1_ABSTRACT_LEF) ABSTRACT_DEF=$(ECO1_FINAL)/$(TOP).def \
-	    ABSTRACT_PIN_ORDER=$(LAYOUT_DIR)/03_pins/pin_order.tsv
-
-ECO1_WITHDRAWN_FILES = $(ECO1_SYNTH_NETLIST) $(ECO1_FINAL)/$(TOP).v $(ECO1_FINAL)/$(TOP).def $(ECO1_FINAL)/$(TOP).gds \
-    $(ECO1_VIEWS)/$(TOP).lef $(WITHDRAWN_LEF_LIST)
-
-# Function checks of the patched design, for every landing.
-eco1-function-signoff: eco1-src
-	$(MAKE) eco1-model-check
-	signoff run signoff/$(TOP)_eco1.toml --only $(SIGNOFF_FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/eco1-function
-
-eco1-signoff:
-	$(MAKE) synth constraints
-	$(MAKE) layout-gds layout-views clock-report check-floorplan
-	mkdir -p $(ECO1_DIR)
-	sha256sum -c runs/release-1.0.sha256 | tee $(ECO1_DIR)/release-1.0.log
-	$(MAKE) eco1-src eco1-model-check eco1-synth
-	$(MAKE) eco1-layout eco1-gds eco1-views eco1-clock-report
-	mkdir -p $(BUILD)/signoff
-	signoff run signoff/$(TOP)_eco1.toml -j $(THREADS) $(ECO1_SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF) | tee $(ECO1_SIGNOFF).log || true
-	failed=0; \
-	$(MAKE) eco1-scan-shift || failed=1; \
-	$(MAKE) eco1-reset-x ECO1_RESET_X_NETLIST= || failed=1; \
-	$(MAKE) eco1-reset-x || failed=1; \
-	$(MAKE) check-slvt SLVT_INPUT=$(ECO1_FINAL)/$(TOP).def || failed=1; \
-	$(MAKE) check-withdrawn WITHDRAWN_FILES="$(ECO1_WITHDRAWN_FILES)" || failed=1; \
-	$(MAKE) eco1-check-abstract || failed=1; \
-	tail -1 $(ECO1_SIGNOFF).log; \
-	grep -q '^SIGNOFF PASS' $(ECO1_SIGNOFF).log || failed=1; \
-	exit $$failed
-
-# Release 1.1: the ECO's sign-off with the release bars.
-eco1-release:
-	$(MAKE) eco1-signoff ECO1_SIGNOFF_FLAGS=--release
 
 # build/ may be a link to a cache folder: its contents go, the link stays.
 clean:
