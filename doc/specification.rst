@@ -442,7 +442,10 @@ port handshakes are on the ungated clock.
 Register values cross between the domains by request and acknowledge handshakes through
 ``citadelle_sync``. The register side sees every core reset through a synchroniser of its own,
 whose first stages the pin clears, so even a short core reset makes it send ``CONTROL`` again
-once both resets have ended. The core's copy of ``CONTROL`` carries a valid flag that a core reset
+once both resets have ended. In ``test_mode`` this synchroniser still asserts with the pin, but
+holds the reset until the first ``reg_clk`` edge after the pin rises, because a core reset of a
+few ``clk`` cycles can fall between two ``reg_clk`` edges. The copy of the register reset on
+``clk`` does the same. The core's copy of ``CONTROL`` carries a valid flag that a core reset
 clears and the first transfer sets, and ``llr_tready`` stays low until it is set. The first
 codeword after a core reset therefore always samples the register file's settings, and not the
 reset value of the core's copy.

@@ -33,20 +33,26 @@ module citadelle_cdc
   // RESETS
   // Each handshake is held in reset while either domain is, so that both ends restart together
   // and every value is sent again once both resets have ended. The copies are taken from the
-  // reset pins, so that no synchronised reset is also used as an asynchronous one.
+  // reset pins, so that no synchronised reset is also used as an asynchronous one. In test mode
+  // they hold the pin's reset until an edge of their own clock, because a core reset of a few clk
+  // cycles can fall between two reg_clk edges and would otherwise never reach the register side.
   logic core_reset_reg_n;                            // core reset seen on reg_clk
   logic reg_reset_core_n;                            // register reset seen on clk
   logic handshake_reset_reg_n;
   logic handshake_reset_core_n;
 
-  citadelle_reset_sync core_reset_sync (
+  citadelle_reset_sync #(
+    .HOLD_TO_EDGE (1'b1)
+  ) core_reset_sync (
     .clk         (reg_clk),
     .reset_in_n  (rst_n),
     .test_mode   (test_mode),
     .reset_out_n (core_reset_reg_n)
   );
 
-  citadelle_reset_sync reg_reset_sync (
+  citadelle_reset_sync #(
+    .HOLD_TO_EDGE (1'b1)
+  ) reg_reset_sync (
     .clk         (clk),
     .reset_in_n  (reg_rst_n),
     .test_mode   (test_mode),

@@ -1,5 +1,7 @@
 // Reset synchroniser with asynchronous capture and assertion and release on clock edges.
-module citadelle_reset_sync (
+module citadelle_reset_sync #(
+  parameter bit HOLD_TO_EDGE = 1'b0  // test mode releases on an edge after the pin
+) (
   input  logic clk,
   input  logic reset_in_n,
   input  logic test_mode,
@@ -37,6 +39,9 @@ module citadelle_reset_sync (
   // TEST BYPASS
   // In test mode the fourth stage is held at 1 and the pin acts directly. The pin enters through an
   // OR with the inverted test_mode, so that with test_mode at 0 no path is left from the pin.
-  assign reset_out_n = fourth_stage && (reset_in_n || !test_mode);
+  // With HOLD_TO_EDGE the first stage also keeps the reset until the first edge after the pin
+  // rises, so that a pulse falling between two edges of a slower clock is still seen on one.
+  assign reset_out_n = fourth_stage
+                       && ((reset_in_n && (first_stage || !HOLD_TO_EDGE)) || !test_mode);
 
 endmodule
