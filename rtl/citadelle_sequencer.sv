@@ -366,51 +366,62 @@ module citadelle_sequencer
   end
 
   // FAILED ROW TESTS
-  // The 16 group counts are added four groups at a time and then together, in two registered
-  // steps, so the window takes the layer count a cycle after the decision that judges the layer.
-  // The eight stored counts are summed by a registered tree of two-input adders, which settles
-  // three cycles after the window moves, long before the status beat is loaded.
-  localparam int QUARTERS = 4;
-  localparam int QUARTER_GROUPS = GROUPS / QUARTERS;
-  localparam int QUARTER_FAILURES_WIDTH = $clog2(LANES / QUARTERS + 1);
+  // The 16 group counts are added in three registered steps: two neighbouring groups at a time,
+  // then eight groups at a time, then the two halves into the layer count. The window takes the
+  // layer count two cycles after the decision that judges the layer. The eight stored counts are
+  // summed by a registered tree of two-input adders, which settles three cycles after the window
+  // moves, long before the status beat is loaded. In release 1.1 the count was added in two steps
+  // (four groups, then the four sums), which missed the fast grade's 0.833 ns period at SS by
+  // about 75 and 65 ps (design review, "Review of release 2.0", G2); the third step splits both.
+  localparam int PAIRS = GROUPS / 2;
+  localparam int HALVES = 2;
+  localparam int HALF_PAIRS = PAIRS / HALVES;
+  localparam int PAIR_FAILURES_WIDTH = $clog2(2 * LANES / GROUPS + 1);
+  localparam int HALF_FAILURES_WIDTH = $clog2(LANES / HALVES + 1);
 
-  logic [QUARTER_FAILURES_WIDTH-1:0] quarter_sums [QUARTERS];
-  logic [QUARTER_FAILURES_WIDTH-1:0] quarter_failures [QUARTERS];
-  logic [LAYER_FAILURES_WIDTH-1:0]   layer_sum;
-  logic [LAYER_FAILURES_WIDTH-1:0]   layer_failures;
-  logic                              window_shift;
-  logic [LAYER_FAILURES_WIDTH-1:0]   window_counts [LAYERS];
-  logic [LAYER_FAILURES_WIDTH:0]     pair_sums [LAYERS / 2];
-  logic [LAYER_FAILURES_WIDTH+1:0]   half_sums [2];
-  logic [FAILURES_WIDTH-1:0]         window_sum;
+  logic [PAIR_FAILURES_WIDTH-1:0]  pair_failures [PAIRS];
+  logic [HALF_FAILURES_WIDTH-1:0]  half_failures_next [HALVES];
+  logic [HALF_FAILURES_WIDTH-1:0]  half_failures [HALVES];
+  logic [LAYER_FAILURES_WIDTH-1:0] layer_failures;
+  logic                            decision_taken;
+  logic                            window_shift;
+  logic [LAYER_FAILURES_WIDTH-1:0] window_counts [LAYERS];
+  logic [LAYER_FAILURES_WIDTH:0]   pair_sums [LAYERS / 2];
+  logic [LAYER_FAILURES_WIDTH+1:0] half_sums [2];
+  logic [FAILURES_WIDTH-1:0]       window_sum;
 
   always_comb begin
-    for (int quarter = 0; quarter < QUARTERS; quarter++) begin
-      quarter_sums[quarter] = '0;
-      for (int group = 0; group < QUARTER_GROUPS; group++) begin
-        quarter_sums[quarter] = quarter_sums[quarter]
-          + QUARTER_FAILURES_WIDTH'(group_failures[QUARTER_GROUPS * quarter + group]);
+    for (int half = 0; half < HALVES; half++) begin
+      half_failures_next[half] = '0;
+      for (int pair = 0; pair < HALF_PAIRS; pair++) begin
+        half_failures_next[half] = half_failures_next[half]
+          + HALF_FAILURES_WIDTH'(pair_failures[HALF_PAIRS * half + pair]);
       end
-    end
-    layer_sum = '0;
-    for (int quarter = 0; quarter < QUARTERS; quarter++) begin
-      layer_sum = layer_sum + LAYER_FAILURES_WIDTH'(quarter_failures[quarter]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      for (int quarter = 0; quarter < QUARTERS; quarter++) begin
-        quarter_failures[quarter] <= '0;
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        pair_failures[pair] <= '0;
+      end
+      for (int half = 0; half < HALVES; half++) begin
+        half_failures[half] <= '0;
       end
       layer_failures <= '0;
+      decision_taken <= 1'b0;
       window_shift <= 1'b0;
     end else begin
-      for (int quarter = 0; quarter < QUARTERS; quarter++) begin
-        quarter_failures[quarter] <= quarter_sums[quarter];
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        pair_failures[pair] <= PAIR_FAILURES_WIDTH'(group_failures[2 * pair])
+          + PAIR_FAILURES_WIDTH'(group_failures[2 * pair + 1]);
       end
-      layer_failures <= layer_sum;
-      window_shift <= decision;
+      for (int half = 0; half < HALVES; half++) begin
+        half_failures[half] <= half_failures_next[half];
+      end
+      layer_failures <= LAYER_FAILURES_WIDTH'(half_failures[0]) + LAYER_FAILURES_WIDTH'(half_failures[1]);
+      decision_taken <= decision;
+      window_shift <= decision_taken;
     end
   end
 
