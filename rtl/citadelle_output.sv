@@ -194,6 +194,29 @@ module citadelle_output
   assign load_head = output_free && head_valid;
   assign bypass = output_free && !head_valid && arriving;
 
+  // NEXT BEAT
+  // What the output register takes when it is free is prepared from registers alone, and
+  // dec_tready only selects it, so that the port's path is one multiplexer and its fan-out.
+  logic [7:0]  beats_left;                           // data beats not yet in the output register
+  logic        next_valid;
+  logic        next_status;
+  logic [63:0] next_data;
+
+  assign next_status = !head_valid && !arriving && status_pending && beats_left == '0;
+  assign next_valid = head_valid || arriving || next_status;
+
+  always_comb begin
+    next_data = dec_tdata;
+    if (head_valid) begin
+      next_data = head_data;
+    end else if (arriving) begin
+      next_data = unload_read_data[63:0];
+    end else if (next_status) begin
+      next_data = status_word;
+      next_data[STATUS_FAILURES_LSB +: FAILURES_WIDTH] = failures_taken;
+    end
+  end
+
   always_comb begin
     columns_held = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -228,9 +251,8 @@ module citadelle_output
 
   // DECODED STREAM
   logic       stream_valid;
-  logic [7:0] beats_left;                            // data beats not yet in the output register
 
-  assign load_status = output_free && !head_valid && !arriving && status_pending && beats_left == '0;
+  assign load_status = output_free && next_status;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -248,16 +270,9 @@ module citadelle_output
       dec_tlast <= 1'b0;
       dec_tdata <= '0;
     end else if (output_free) begin
-      stream_valid <= load_head || bypass || load_status;
-      dec_tlast <= load_status;
-      if (load_head) begin
-        dec_tdata <= head_data;
-      end else if (bypass) begin
-        dec_tdata <= unload_read_data[63:0];
-      end else if (load_status) begin
-        dec_tdata <= status_word;
-        dec_tdata[STATUS_FAILURES_LSB +: FAILURES_WIDTH] <= failures_taken;
-      end
+      stream_valid <= next_valid;
+      dec_tlast <= next_status;
+      dec_tdata <= next_data;
     end
   end
 
