@@ -80,7 +80,7 @@
   "flow": {
     "config": "flow/layout.mk",
     "sdc": [
-      "constraints/flow.sdc"
+      "constraints/flow_1200.sdc"
     ]
   },
   "goal": null,

@@ -2,7 +2,7 @@
 set_units -time ps -capacitance fF
 
 # CLOCK MARGINS
-# The mode's own file creates the clocks before it sources this one.
+# The mode's own file creates the clocks, after setting core_period, before it sources this one.
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -28,11 +28,11 @@ set register_scan_in [get_ports {scan_in[16]}]
 set register_scan_out [get_ports {scan_out[16]}]
 
 # CLOCK CROSSINGS
-# clk and reg_clk are asynchronous. Every crossing is bounded by one core period, measured between
-# the registers themselves, so that a held word and its request never drift a cycle apart. Hold is
+# clk and reg_clk are asynchronous. Every crossing is bounded by one core period of the grade,
+# measured between the registers themselves, so that a held word and its request never drift a cycle apart. Hold is
 # not checked on crossings, because a first synchroniser stage samples an asynchronous input and a
 # held word is loaded two cycles after its request has settled.
-set crossing_bound 940
+set crossing_bound $core_period
 
 # CONTROL handshake from reg_clk to clk. control_sent stays still while control_request is up, and
 # the core loads its copy on the synchronised request.

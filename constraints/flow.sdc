@@ -1,8 +1,12 @@
 set constraints_dir [file dirname [file normalize [info script]]]
 
 # CLOCKS
-create_clock -name clk -period 940 [get_ports clk]
-create_clock -name reg_clk -period 5000 [get_ports reg_clk]
+# The base grade runs clk at 940 ps. The fast grade's file sets core_period to 833 ps and then
+# sources this one.
+if {![info exists core_period]} { set core_period 940 }
+create_clock -name clk -period $core_period [get_ports clk]
+if {![info exists register_period]} { set register_period 5000 }
+create_clock -name reg_clk -period $register_period [get_ports reg_clk]
 
 source $constraints_dir/common.sdc
 source $constraints_dir/ports.sdc
@@ -26,3 +30,8 @@ set_output_delay {*}$register_arrival -min 0 $register_scan_out
 set shift_period 10000
 set_max_delay $shift_period -from [concat $core_test_inputs $register_scan_in]
 set_max_delay $shift_period -to [concat $core_scan_out $register_scan_out]
+
+# A reset pin reaches an output port only through the test-mode bypass of the reset synchronisers
+# (dec_tvalid and llr_tready are gated by the logic reset). In functional mode test_mode is 0 and
+# the path does not exist; shift mode times it with the 3 ns port budgets at 10 ns.
+set_max_delay $shift_period -from [get_ports {rst_n reg_rst_n}] -to [all_outputs]

@@ -1,7 +1,10 @@
 set constraints_dir [file dirname [file normalize [info script]]]
 
 # CLOCKS
-create_clock -name clk -period 940 [get_ports clk]
+# The base grade runs clk at 940 ps. The fast grade's file sets core_period to 833 ps and then
+# sources this one.
+if {![info exists core_period]} { set core_period 940 }
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name reg_clk -period 5000 [get_ports reg_clk]
 
 source $constraints_dir/common.sdc

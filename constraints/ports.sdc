@@ -30,7 +30,7 @@ set_output_delay {*}$register_arrival -min 0 $register_outputs
 # Both resets are asserted asynchronously and released through the two-flop reset synchronisers of
 # both domains, so each pin is only bounded, by one period of its own clock after its budget.
 set_input_delay {*}$core_arrival 0 [get_ports rst_n]
-set_max_delay 940 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 
 # reg_rst_n keeps the register port's budget, and its bound counts from there.
 set_input_delay {*}$register_arrival -max 2500 [get_ports reg_rst_n]

@@ -1,7 +1,9 @@
 set constraints_dir [file dirname [file normalize [info script]]]
 
 # CLOCKS
-# The tester shifts both domains at 10 ns.
+# The tester shifts both domains at 10 ns in either grade. core_period is the grade's functional
+# period, which bounds the clock crossings in common.sdc.
+if {![info exists core_period]} { set core_period 940 }
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 

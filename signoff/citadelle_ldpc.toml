@@ -82,6 +82,11 @@ built = "build/layout/03_pins/pin_order.tsv"
 committed = "doc/sram_map.tsv"
 built = "build/layout/04_macros/sram_map.tsv"
 
+# The fast grade's design file is design.json with clk at 0.833 ns, written by scripts/design_grade.py.
+[[rebuilt]]
+committed = "design_1200.json"
+built = "build/design_1200.json"
+
 # OWN CHECKS ON BAD INPUTS
 # Sign-off also runs each command in a clean copy, where nothing is planted, so the commands fall back
 # to the built file when build/faults/ holds no planted copy. The -o stops make from remaking the final
