@@ -1,7 +1,7 @@
 GATESYN ?= gatesyn
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
-SYNTH_SDC := constraints/func.sdc
+SYNTH_SDC := constraints/func_1200.sdc
 
 # SS corner, LVT then RVT, with the SRAM's Liberty last because the first library sets the units.
 # SLVT is left to timing repair in the layout, which must keep it to at most 32% of the cells.
@@ -14,7 +14,7 @@ SYNTH_LIBERTY := $(foreach vt,LVT RVT,\
     $(ASAP7_LIBRARY_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
     $(ASAP7_LIBRARY_DIR)/fakeram_256x64.lib
 
-SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SDC) constraints/common.sdc constraints/ports.sdc /opt/signoff/sdc.tcl \
+SYNTH_INPUTS := $(RTL_FILES) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl \
     tools/synth.tcl tools/synth.mk
 
 $(SYNTH_DIR)/inputs.sha256: $(SYNTH_INPUTS) FORCE
