@@ -14,7 +14,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-.PHONY: all synth equiv constraints place bench early check clean model-check function-signoff ci signoff release FORCE
+.PHONY: all synth equiv constraints place bench bench-fast early check clean model-check function-signoff ci signoff release design-grade FORCE
 all: synth
 
 # SOURCES
@@ -46,7 +46,7 @@ include $(wildcard tools/*.mk)
 # which would leave the gated flops of shift mode unclocked, so the check reads copies of the
 # sequential Liberty with that arc's condition taken off, as the sign-off timer does.
 CONSTRAINT_DIR := $(BUILD)/synth/constraints
-CONSTRAINT_MODES := func shift flow
+CONSTRAINT_MODES := func shift flow func_1200 shift_1200 flow_1200
 CONSTRAINT_LIBERTY = $(foreach file,$(SYNTH_LIBERTY),$(if $(findstring _SEQ_,$(file)),$(CONSTRAINT_DIR)/liberty/$(notdir $(file)),$(file)))
 
 define constraint_check_script
@@ -67,7 +67,7 @@ $(CONSTRAINT_DIR)/liberty/%.lib: $(ASAP7_LIBRARY_DIR)/%.lib
 	perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@
 
 .PRECIOUS: $(CONSTRAINT_DIR)/%.sha256 $(CONSTRAINT_DIR)/liberty/%.lib
-$(CONSTRAINT_DIR)/%.sha256: constraints/%.sdc constraints/common.sdc constraints/ports.sdc $(SYNTH_NETLIST) FORCE
+$(CONSTRAINT_DIR)/%.sha256: constraints/%.sdc $(wildcard constraints/*.sdc) $(SYNTH_NETLIST) FORCE
 	$(call content_stamp,$(shell sta -version) $(CONSTRAINT_LIBERTY))
 
 $(CONSTRAINT_DIR)/%.log: $(CONSTRAINT_DIR)/%.sha256 $(filter $(CONSTRAINT_DIR)/%,$(CONSTRAINT_LIBERTY))
@@ -83,10 +83,32 @@ place: layout-place
 
 check: check-floorplan check-floorplan-bad
 
-# Constraints and taps of the placed layout, judged before routing.
+# GRADES
+# One database is signed off twice: as the base grade (citadelle_ldpc, clk at 0.940 ns) and as the
+# fast grade (citadelle_ldpc_1200, clk at 0.833 ns). The fast grade's design file is design.json
+# with the fast clock, so that its bench runs at 0.833 ns; sign-off holds the committed copy equal
+# to this one.
+SIGNOFF_CONFIGS := $(TOP) $(TOP)_1200
+FAST_PERIOD_NS := 0.833
+
+$(BUILD)/design_1200.json: design.json scripts/design_grade.py
+	mkdir -p $(@D)
+	python3 scripts/design_grade.py design.json $@ --period-ns $(FAST_PERIOD_NS)
+
+design-grade: $(BUILD)/design_1200.json
+
+# Constraints and taps of the placed layout in both grades, judged before routing.
 PLACED_DEF ?= $(LAYOUT_DIR)/09_detail_place/$(TOP).def
 early: layout-place
-	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early_$$config || exit 1; \
+	done
+
+# The bench at the fast clock: the workload and both reset runs, where the ratio of the clocks
+# matters. Sign-off of the fast grade runs every run at that clock.
+FAST_BENCH_RUNS := workload reset_core reset_reg
+bench-fast:
+	$(MAKE) $(addprefix bench-,$(FAST_BENCH_RUNS)) BENCH_PERIOD_NS=$(FAST_PERIOD_NS) BENCH_DIR=$(BUILD)/bench_fast
 
 # The testbench's make fragment defines one target for each run of the bench.
 BENCH_TARGETS ?= $(addprefix bench-,$(BENCH_RUNS))
@@ -113,28 +135,36 @@ function-signoff:
 	signoff run signoff/$(TOP).toml --only $(SIGNOFF_FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/function
 
 # CONTINUOUS INTEGRATION
-# Function checks with coverage and mutants, the flow through placement with its constraint, macro and supply
-# checks, equivalence of the placed netlist, the early sign-off and the floorplan check.
+# Function checks with coverage and mutants, the bench's workload and reset runs at the fast clock,
+# the flow through placement at the fast grade's constraints with its constraint, macro and supply
+# checks, equivalence of the placed netlist, the early sign-off of both grades, the floorplan check,
+# and the hand-off tables and the fast grade's design file against their sources.
 ci:
 	$(MAKE) model-check
 	$(MAKE) function-signoff
+	$(MAKE) bench-fast
 	$(MAKE) synth constraints
 	$(MAKE) place
 	$(MAKE) check
 	$(MAKE) equiv
 	$(MAKE) early
+	$(MAKE) design-grade
+	signoff run signoff/$(TOP)_1200.toml --only rebuilt --out $(BUILD)/signoff/rebuilt
 
 # FULL SIGN-OFF
-# Rebuilds every result from the sources, runs the sign-off command on the final layout and then
-# the project's own checks on the final netlist, DEF and GDS. Each own check runs even when an
-# earlier one fails, and the target fails if any of them did.
+# Rebuilds every result from the sources, runs the sign-off command on the final layout in both
+# grades and then the project's own checks on the final netlist, DEF and GDS, which serve both.
+# Each own check runs even when an earlier one fails, and the target fails if any of them did.
 FINAL_DIR := $(LAYOUT_DIR)/final
 SIGNOFF_FLAGS ?=
 signoff:
-	$(MAKE) synth constraints
+	$(MAKE) synth constraints $(BUILD)/design_1200.json
 	$(MAKE) layout-gds layout-views clock-report check-floorplan
 	mkdir -p $(BUILD)/signoff
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) | tee $(BUILD)/signoff/$(TOP).log || true
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config \
+	        | tee $(BUILD)/signoff/$$config.log || true; \
+	done
 	failed=0; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v || failed=1; \
 	$(MAKE) reset-x RESET_X_NETLIST= || failed=1; \
@@ -142,12 +172,14 @@ signoff:
 	$(MAKE) check-slvt SLVT_INPUT=$(FINAL_DIR)/$(TOP).def || failed=1; \
 	$(MAKE) check-withdrawn || failed=1; \
 	$(MAKE) check-abstract || failed=1; \
-	tail -1 $(BUILD)/signoff/$(TOP).log; \
-	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$(TOP).log || failed=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    echo "$$config: $$(tail -1 $(BUILD)/signoff/$$config.log)"; \
+	    grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$$config.log || failed=1; \
+	done; \
 	exit $$failed
 
 # RELEASE
-# The full sign-off with the release bars, under which nothing may be open.
+# The full sign-off of both grades with the release bars, under which nothing may be open.
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 

@@ -7,7 +7,7 @@ LAYOUT_TOP := citadelle_ldpc
 LAYOUT_DIR ?= build/layout
 LAYOUT_PLATFORM ?= build/platform/asap7
 LAYOUT_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/$(LAYOUT_TOP).synth.v)
-LAYOUT_SDC ?= constraints/flow.sdc
+LAYOUT_SDC ?= constraints/flow_1200.sdc
 LAYOUT_DIE_SIZE ?=
 LAYOUT_VIEWER ?= openroad
 export LAYOUT_DIR LAYOUT_PLATFORM LAYOUT_NETLIST LAYOUT_SDC LAYOUT_DIE_SIZE
@@ -121,7 +121,7 @@ layout-gds: $(LAYOUT_DIR)/final/$(LAYOUT_TOP).gds
 LAYOUT_VIEWS ?= build/views
 LAYOUT_VIEW_SDC_DIR := $(LAYOUT_VIEWS)/constraints
 LAYOUT_VIEW_CORNERS := SS FF
-LAYOUT_VIEW_MODES := func shift
+LAYOUT_VIEW_MODES := func shift func_1200 shift_1200
 export LAYOUT_VIEWS
 
 $(LAYOUT_VIEW_SDC_DIR)/%.sdc: constraints/%.sdc
@@ -186,3 +186,18 @@ $(LAYOUT_DIR)/final/clock_report.txt: $(LAYOUT_DIR)/final/$(LAYOUT_TOP).odb scri
 	    || { tail -20 $(LAYOUT_DIR)/final/clock_report.log; exit 1; }
 
 clock-report: $(LAYOUT_DIR)/final/clock_report.txt
+
+# PATH CLASSES
+# The worst path of every endpoint within PATH_CLASS_WINDOW_PS of failing, sorted into the design's
+# classes, at one stage (make path-classes PATH_CLASS_STAGE=09_detail_place).
+PATH_CLASS_STAGE ?= 11_global_route
+PATH_CLASS_WINDOW_PS ?= 60
+PATH_CLASS_DIR := $(LAYOUT_DIR)/path_classes
+.PHONY: path-classes
+path-classes:
+	mkdir -p $(PATH_CLASS_DIR)
+	PATH_CLASS_STAGE=$(PATH_CLASS_STAGE) PATH_CLASS_WINDOW_PS=$(PATH_CLASS_WINDOW_PS) \
+	    PATH_CLASS_OUT=$(PATH_CLASS_DIR)/$(PATH_CLASS_STAGE).tsv \
+	    $(PNR_RUN) flow/path_classes.tcl > $(PATH_CLASS_DIR)/$(PATH_CLASS_STAGE).log 2>&1 \
+	    || { tail -20 $(PATH_CLASS_DIR)/$(PATH_CLASS_STAGE).log; exit 1; }
+	python3 scripts/path_classes.py $(PATH_CLASS_DIR)/$(PATH_CLASS_STAGE).tsv | tee $(PATH_CLASS_DIR)/$(PATH_CLASS_STAGE).txt
