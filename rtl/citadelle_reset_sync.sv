@@ -33,15 +33,28 @@ module citadelle_reset_sync #(
   // resolves it.
   always_ff @(posedge clk) begin
     third_stage <= second_stage;
-    fourth_stage <= third_stage || test_mode;
+  end
+
+  // With HOLD_TO_EDGE the pin also clears the fourth stage in test mode, so that the reset lasts
+  // until the first edge after the pin rises, and a pulse between two edges of a slower clock is
+  // still seen on one. The clear passes an OR with the inverted test_mode, so that with test_mode
+  // at 0 it is constant and the fourth stage has no reset.
+  logic fourth_clear_n;
+
+  assign fourth_clear_n = reset_in_n || !(test_mode && HOLD_TO_EDGE);
+
+  always_ff @(posedge clk or negedge fourth_clear_n) begin
+    if (!fourth_clear_n) begin
+      fourth_stage <= 1'b0;
+    end else begin
+      fourth_stage <= third_stage || test_mode;
+    end
   end
 
   // TEST BYPASS
-  // In test mode the fourth stage is held at 1 and the pin acts directly. The pin enters through an
-  // OR with the inverted test_mode, so that with test_mode at 0 no path is left from the pin.
-  // With HOLD_TO_EDGE the first stage also keeps the reset until the first edge after the pin
-  // rises, so that a pulse falling between two edges of a slower clock is still seen on one.
-  assign reset_out_n = fourth_stage
-                       && ((reset_in_n && (first_stage || !HOLD_TO_EDGE)) || !test_mode);
+  // In test mode the fourth stage is held at 1 once the pin has been high for an edge, and the pin
+  // acts directly. The pin enters through an OR with the inverted test_mode, so that with test_mode
+  // at 0 no path is left from the pin.
+  assign reset_out_n = fourth_stage && (reset_in_n || !test_mode);
 
 endmodule
