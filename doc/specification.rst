@@ -14,8 +14,13 @@ release, so each one is a pair of fakeram_256x64 at the same depth. The low macr
 bits 0 to 63 of a 128-bit plane and the high macro bits 64 to 127. No cycle count changes.
 
 Release 1.1 adds U, the number of failed row tests over the last eight layers, to bits 31:21 of
-the status word (section Failed row tests). It comes as a scripted ECO on the routed database of
+the status word (section Failed row tests). It came as a scripted ECO on the routed database of
 release 1.0. Every cycle count, every port and every other status bit stay as in release 1.0.
+
+Release 2.0 merges that change into the RTL and builds one new database from it, which is signed
+off twice: as the base grade at 1.064 GHz and as the fast grade at 1.2 GHz (833 ps, section Speed
+grades). Outline, pins, pin order, ports, port budgets and every cycle count are those of release
+1.1, so either grade fits the same top.
 
 Code
 ----
@@ -219,16 +224,19 @@ U is formed from the flags in three steps:
 
 - Each lane group counts the flags of its 8 lanes into a 4-bit register beside its layer test
   flag, on the group's gated clock and in the same cycles.
-- The sequencer adds the 16 group counts in two registered steps, first four groups at a time
-  (0 to 32) and then the four sums into the layer count (0 to 128).
-- A cycle after each layer's stop decision, the sequencer shifts the layer count into a window of
-  eight stored counts. A registered tree of two-input adders sums the eight counts and settles
+- The sequencer adds the 16 group counts in three registered steps: neighbouring groups in pairs
+  (0 to 16), the pairs of each half of the lanes (0 to 64), and the two halves into the layer count
+  (0 to 128).
+- Two cycles after each layer's stop decision, the sequencer shifts the layer count into a window
+  of eight stored counts. A registered tree of two-input adders sums the eight counts and settles
   three cycles after the window moves. Reset and the end of each codeword's load clear the window
   and the tree, so no count of the previous codeword reaches the next one.
 
-The two steps keep each path short. In the ECO's first trial layout, the one-cycle 16-input add
-from groups spread over the block and the window's running add-and-subtract both missed the
-0.94 ns period by 125 ps at SS.
+The steps keep each path short. In the ECO's first trial layout, the one-cycle 16-input add from
+groups spread over the block and the window's running add-and-subtract both missed the 0.94 ns
+period by 125 ps at SS. Release 1.1 added the counts in two steps (four groups, then the four
+sums), which had 32 and 42 ps to spare at 0.94 ns in the ECO's layout and would have missed
+0.833 ns. Release 2.0 adds the third step, and the window takes the count one cycle later.
 
 The output unit takes the sum when it loads the status beat and keeps it for ``STATUS``. For a
 length error it takes 0 whatever the window holds. The beat takes U on the same edge, straight from
@@ -246,22 +254,26 @@ the sum register through the output register's multiplexer, so no adder lies in 
      - group's gated ``clk``
      - 4
      - every cycle, like the group's ``dirty``
-   * - ``sequencer.quarter_failures`` (4)
+   * - ``sequencer.pair_failures`` (8)
      - ``clk``
-     - 6
+     - 5
+     - every cycle
+   * - ``sequencer.half_failures`` (2)
+     - ``clk``
+     - 7
      - every cycle
    * - ``sequencer.layer_failures``
      - ``clk``
      - 8
      - every cycle
-   * - ``sequencer.window_shift``
+   * - ``sequencer.decision_taken``, ``sequencer.window_shift``
      - ``clk``
      - 1
-     - every cycle, the decision delayed by one
+     - every cycle, the decision delayed by one and by two
    * - ``sequencer.window_counts`` (8)
      - ``clk``
      - 8
-     - a cycle after each stop decision, cleared at the load's end
+     - two cycles after each stop decision, cleared at the load's end
    * - ``sequencer.pair_sums`` (4), ``sequencer.half_sums`` (2)
      - ``clk``
      - 9, 10
@@ -291,12 +303,14 @@ from the layer's first posterior read (section Schedule), with ``dec_tready`` hi
    * - 338
      - the group registers take the flags, and a following layer's boundary clears them
    * - 339
-     - the sequencer registers the four quarter sums
+     - the sequencer registers the eight pair sums
    * - 340
-     - the sequencer registers the layer count, and the stop decision is taken
+     - the sequencer registers the two half sums, and the stop decision is taken
    * - 341
+     - the sequencer registers the layer count
+   * - 342
      - the window takes the layer count
-   * - 344
+   * - 345
      - the window's sum has settled
    * - 347
      - last write-back
@@ -311,7 +325,7 @@ so U is settled long before it is taken. U adds no cycle to any layer, codeword 
 ECO method
 ~~~~~~~~~~
 
-Release 1.1 is made on release 1.0's routed database, which make rebuilds unchanged from the
+Release 1.1 was made on release 1.0's routed database, which make rebuilds unchanged from the
 committed sources. The RTL, model, testbench and vectors of U form one patch, eco/eco1.patch, that
 make applies to a copy under build/eco1/src, and the copy is synthesised with release 1.0's script.
 A scripted ECO (``make eco1-layout``, steps under build/eco1/layout, apart from the flow's own
@@ -332,7 +346,9 @@ timing-repair stage) then:
   what the repair changed, fills, and writes the DEF, netlist, SPEF and GDS.
 
 Its own sign-off configuration holds the result to release 1.0's database in ports, pins, pin
-order, outline, placement and clock tree, but for the cells that the ECO adds or removes.
+order, outline, placement and clock tree, but for the cells that the ECO adds or removes. The ECO's
+scripts, patch and configuration are kept at commit f3b5dac, which rebuilds release 1.1. Release
+2.0 carries the change in its RTL and has no ECO.
 
 Units
 -----
@@ -413,7 +429,7 @@ Clocks, resets and modes
      - ``shift``
    * - core
      - ``clk``
-     - 940 ps
+     - 940 ps (base grade), 833 ps (fast grade)
      - 10 ns
    * - register port
      - ``reg_clk``
@@ -428,7 +444,9 @@ Each domain has its own active-low reset, which ``citadelle_reset_sync`` turns i
 logic reset. Its first two flip-flops are cleared by the pin, so a pulse shorter than a clock
 period is caught, and release it in two cycles. Two further flip-flops without reset retime both
 edges, so the logic reset asserts on the second rising edge after the pin falls and releases on
-the fourth after it rises. All other flip-flops use this reset synchronously, because ASAP7 scan
+the fourth after it rises. The two copies that cross to the other domain clear their fourth stage
+from the pin in ``test_mode`` only, through an OR with the inverted ``test_mode``, so that in
+functional mode that flip-flop has no reset. All other flip-flops use this reset synchronously, because ASAP7 scan
 flip-flops have no reset pin. In ``test_mode`` the synchroniser is bypassed and the pin acts
 directly.
 
@@ -455,6 +473,67 @@ chains invert). Flip-flops are swapped and chains stitched by location after pla
 synchronisers and the SRAMs are not on chains. Clock gates are the ICG cell through the wrapper:
 16 lane-group gates and one each for the loader, the output unit and the records, with the test
 enable on ``scan_en``.
+
+Speed grades
+------------
+
+One database is signed off as two grades. The base grade runs ``clk`` at 1.064 GHz under the
+limits of this specification, and the fast grade at 1.2 GHz under limits of its own. Everything
+else is shared, so a top takes either grade with the same views and pin order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base grade (``citadelle_ldpc``)
+     - Fast grade (``citadelle_ldpc_1200``)
+   * - ``clk`` period in ``func``
+     - 940 ps
+     - 833 ps
+   * - uncertainty setup and hold, on-chip variation
+     - 28 and 8 ps, 5%
+     - 28 and 8 ps, 5%
+   * - ``reg_clk``, shift clocks
+     - 5.0 ns, 10 ns
+     - 5.0 ns, 10 ns
+   * - LLR budget in and out, decoded budget in and out
+     - 330 ps, 470 ps
+     - 330 ps, 470 ps
+   * - register port, shift ports
+     - 2.5 ns, 3.0 ns
+     - 2.5 ns, 3.0 ns
+   * - SRAM power for IR drop
+     - 3.0 mW
+     - 3.4 mW
+   * - layer, iteration, codeword at four iterations
+     - at most 180, 1,440, 6,500 cycles
+     - at most 168, 1,344, 6,271 cycles
+   * - codeword time at four iterations
+     - 5.89 us
+     - 5.22 us
+   * - constraints
+     - ``func.sdc``, ``shift.sdc``
+     - ``func_1200.sdc``, ``shift_1200.sdc``
+
+The stream budgets are the delays outside the block, in the abutting neighbour and the route
+across the die, which do not shrink with the clock. At 833 ps the block therefore keeps
+833 - 470 - 28 = 335 ps for a path from ``dec_tready`` and 475 ps for an LLR input, against 442
+and 582 ps at 940 ps. The SRAM's power scales with its clock, from 3.0 mW at 1.064 GHz to 3.4 mW at
+1.2 GHz, and the fast grade's IR drop is computed with the higher figure. The cycle limits of the
+fast grade are the workload's own figures, because the grade adds no cycle.
+
+The layout is built for the fast grade: synthesis reads ``func_1200.sdc`` and every layout stage
+``flow_1200.sdc``. Every ``clk`` path of the base grade then has 107 ps more than in the fast
+grade. The fast grade's mode files set the period and source the base grade's. The flow's copy
+takes ``reg_clk`` at 4,998 ps, six core periods, because the test inputs reach flip-flops of both
+clocks and the timer finds no common period of 833 and 5,000 ps to time them with; that is 2 ps
+tighter than either grade.
+
+The bench runs at both clocks. Each grade's sign-off runs all its runs at its own period
+(design_1200.json is design.json with ``clk`` at 0.833 ns), and CI repeats the workload and both
+reset runs at 0.833 ns. ``reg_clk`` stays at 5.0 ns, so its ratio to ``clk`` is 5.3 in the base
+grade and 6.0 in the fast one. Each grade's power figure comes from the workload's activity at its
+own clock.
 
 Floorplan
 ---------
@@ -606,9 +685,11 @@ closure work (run record "Closure margins"):
   between the flow's extraction and sign-off. The 10 ps margin covers the largest loss seen, and
   the ECO round restores it after routing, so sign-off reads about 10 ps or more.
 
-The flow also times ``rst_n`` to the handshake outputs, because it leaves ``test_mode`` free. That
-path reads -5.6 ps at the clock tree stage and +26.8 ps once routed (commit 35728dc), and no
-sign-off mode has it.
+The flow also times ``rst_n`` through the test-mode bypass, because it leaves ``test_mode`` free.
+No functional sign-off mode has these paths. At 833 ps the paths to the handshake outputs read
+-77.5 ps at global route in the first layout of the fast grade, so the flow bounds the reset pins'
+paths to output ports by the 10 ns shift period, as shift mode times them. The paths to the
+flip-flops keep the core period.
 
 Power
 -----

@@ -80,6 +80,8 @@ def main():
         if name in worst:
             slack, start, end = worst[name]
             print(f"{name:30} {slack:9.1f} {counts[name]:9d}  {start} -> {end}")
+        else:
+            print(f"{name:30} {'-':>9} {0:9d}  none within the window")
     return 0
 
 
