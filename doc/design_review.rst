@@ -233,3 +233,78 @@ layers, which flushes the window, so a missing clear on reset changes no output.
 also cleared at the end of a length error's frame, so the output unit's forcing of U to 0 never
 changes the value sent. Both are kept as the plan describes them, and both are tested only
 through the cases above.
+
+Review of release 2.0
+---------------------
+
+Before release 2.0 the plan for merging ECO 1 and adding a 1.2 GHz grade was read against the
+requirements, the plan and the released documents and run records. The fixes are in the plan, the
+fast grade's limits and the RTL. Every test named runs in each grade's sign-off, and the runs are
+recorded under "Fast grade: first layout of the merged RTL at 0.833 ns" and "Fast grade: fixes
+and sign-off".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Scaling the stream budgets with the clock (LLR 292 ps, decoded 417 ps) loosens the bars,
+       since they are delays outside the block. With the true 470 ps, ``dec_tready`` keeps
+       833 - 470 - 28 = 335 ps inside the block, where release 1.0 used 361 ps and release 1.1's
+       copy 400 ps.
+     - serious
+     - Both grades keep 330 and 470 ps. The output unit prepares the next beat from registers
+       alone, and ``dec_tready`` only selects it.
+     - the fast grade's sign-off slack and sdc checks; the ``dec_tready`` class read at the first
+       placement at 0.833 ns before and after the change (``make path-classes``)
+   * - G2
+     - U's two adder steps had +32.2 and +42.3 ps at 0.940 ns in release 1.1's ECO layout, so
+       about -75 and -65 ps at 0.833 ns.
+     - serious
+     - A third registered step (group pairs, halves, layer count), with the window's shift a
+       cycle later. U still settles long before the status load.
+     - ``test=failures`` and U in every status beat of every run, at both clocks; the fast
+       grade's sign-off slack
+   * - G3
+     - Merging only rtl/, model/, tb/ and tests/cases leaves ``+test=failures`` out of
+       design.json, so E1, E3 and E4 lose their only test while the bench still passes with 11
+       runs.
+     - serious
+     - The whole patch is merged, design.json included.
+     - sign-off's bench reports 12 runs in both grades
+   * - G4
+     - A locked limits file for the fast grade is missing from the checkouts of releases 1.0 and
+       1.1, so their release targets fail the lock in a work area that holds the new lock.
+     - serious
+     - Releases 1.0 and 1.1 rebuild from a fresh clone of their own commit. The base grade's
+       limits file is unchanged.
+     - the README's build instructions for releases 1.0 and 1.1
+   * - G5
+     - A register inside a lane's phase 2 gives D = 187, not a whole number of slots, and the
+       read and write sides use their four cycles each.
+     - moderate
+     - In the posterior loop only the stated pad register may move. Registers are added off the
+       loop only.
+     - the bench's cycle checks and the workload's 168, 1,344 and 6,271 cycles in both grades;
+       release 2.0 adds no register to the posterior loop
+
+Three points were suspected without a failing case, and each was checked:
+
+- The bench had only run at 0.94 ns, and the ratio of ``reg_clk`` to ``clk`` becomes 6.0 at the
+  fast grade. Run at 0.833 ns, ``test=reset_core`` failed: with ``test_mode`` at 1, a core reset
+  of four ``clk`` cycles fell between two ``reg_clk`` edges, the register side never saw it, and
+  ``CONTROL`` was not sent again, so ``llr_tready`` stayed low. At 0.94 ns the same pulse happened
+  to contain a ``reg_clk`` edge. Swept over clock periods, the old design failed from 0.6 to
+  0.9 ns. The two reset copies that cross domains now hold a test-mode reset until the first edge
+  of their own clock (specification, "Clocks, resets and modes"). Each grade's sign-off runs the
+  whole bench at its own clock, and CI repeats the workload and both reset runs at 0.833 ns.
+- The merged netlist at 0.833 ns could push the starting utilisation past the floorplan check's
+  band. It reads 50.7% of the free area, inside 50 +/- 2%.
+- Whether the SRAMs and rotators limit the fast grade rested on the SRAM output path alone. Every
+  path class was read at the first placement; the posterior loop, the SRAM paths and the lane
+  broadcast kept more than 100 ps at global route.
