@@ -2,48 +2,46 @@ Citadelle-LDPC integration notes
 ================================
 
 These notes are for the team that places ``citadelle_ldpc`` in the controller, four copies in all.
-They list the views of releases 1.0 and 1.1, how the L-shaped outline and its notch are meant to
-be used, and what the top must give the block at its pins. Figures of release 1.0 come from its
-release run (run record "Release 1.0"), and those of release 1.1 from its own (run record "ECO 1");
-the README names both commits.
+They list the views of release 2.0, which grade each one serves, how the L-shaped outline and its
+notch are meant to be used, and what the top must give the block at its pins. Figures come from
+the recorded sign-off of both grades (run record "Fast grade: fixes and sign-off") unless they name
+another run; the README names the release commit.
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 is release 1.0 with ECO 1, which adds U, the number of failed row tests over the last
-eight layers decoded, to bits 31:21 of the status word that ends every decoded stream and that
-``STATUS`` holds (interface, section on the status word). Ports, pins, pin order, outline, the
-abstract's obstructions and every other status bit are those of release 1.0. The ECO is made on
-release 1.0's routed database, so the placement of every release cell and the clock tree are kept.
+Release 2.0 carries release 1.1's function, U in bits 31:21 of the status word included, in a new
+database built from the merged RTL. It is signed off as two grades, and one set of views serves
+both: the base grade at 1.064 GHz (``clk`` at 940 ps, configuration ``citadelle_ldpc``) and the
+fast grade at 1.2 GHz (833 ps, ``citadelle_ldpc_1200``). Ports, pins, pin order, the outline, the
+abstract's obstructions, port budgets and every cycle count are those of release 1.1, so the top
+takes either grade without a change to its floorplan or its firmware.
 
-``make eco1-signoff`` (or ``make eco1-release``) rebuilds release 1.0 from a clean checkout,
-makes the ECO and writes the same set of views, with the same file names, to build/eco1/views with
-their checksums. Once release 1.0 is built, ``make eco1-views`` renews them alone. The sections
-below hold for both releases unless they name one.
+What changes for the top, against release 1.1:
 
-What changes for the top:
+- Placement, clock tree and scan chains are new, because the database is rebuilt, not patched.
+  The chain lengths are given under Scan.
+- Timing views: at SS the internal minimum period in the view falls from 925 to 806 ps, so the
+  fast grade's 833 ps fits. The setup requirement of ``dec_tready`` falls by about 90 ps and that
+  of the LLR inputs by about 70 ps, and the clock-to-output of ``dec_tdata`` by 50 to 73 ps. The
+  register port's arcs move by up to 67 ps either way, and some scan outputs are up to 74 ps
+  slower, both far inside their 2.5 and 3.0 ns budgets. At FF the moves are about half as large.
+- Constraints: each grade has its own ``func`` and ``shift`` SDC. The fast grade's differ in the
+  ``clk`` period and in the bounds that follow it (the crossing bound and the core reset pin's
+  bound). The port budgets are the same in both grades.
+- Power: 109.5 mW on the workload at 0.94 ns and 123.4 mW at 0.833 ns, at TT (release 1.1:
+  109.1 mW at 0.94 ns).
 
-- The status beat and ``STATUS`` carry U in bits 31:21. Release 1.0 sent 0 there.
-- Scan: 239 new flip-flops sit on the ``clk`` chains, whose lengths are given below.
-- Timing views: the arcs of the ``clk`` side move. At SS the internal minimum period in the view
-  rises from 833 to 925 ps, set by the new adders of U (sign-off setup slack +32.2 ps at the
-  940 ps period), and the setup requirement of ``dec_tready`` grows by 39 ps, since its path to
-  the status bits now runs through the ECO's copy of the output unit's load enable. The
-  clock-to-output of ``dec_tdata[31:21]`` grows by up to 31 ps, that of ``dec_tvalid`` and
-  ``llr_tready`` by 23 ps, the other ``dec_tdata`` bits by up to 20 ps, and ``dec_tlast`` and the
-  scan outputs by 12 ps. About 6 ps of that is clock insertion delay at the output registers,
-  and most of the rest is coupling to the ECO's new wires, which adds about 1 fF to the
-  registers' output nets. At FF the changes are about half as large. The register port and the
-  LLR inputs move by 5 ps or less, and every port still meets its budget in sign-off.
-  scripts/eco1_liberty_changes.py lists every arc that moved by 1 ps or more (first table entry,
-  SS views of the two releases).
+Releases 1.0 (commit 82fb932) and 1.1 (commit f3b5dac) rebuild from a fresh clone of their own
+commit, with ``make release`` and ``make eco1-release``.
 
 Views
 -----
 
 ``make layout-views`` builds every view from a clean checkout, through synthesis and the whole
 layout, and writes them to build/views with their checksums in build/views/SHA256SUMS. Views are
-built files and are not kept in the repository.
+built files and are not kept in the repository. Every view serves both grades but the SDC, which
+comes once for each grade and mode.
 
 Each view is first written by the target in the third column, and ``make layout-views`` copies
 the routed database, DEF, GDS, netlist and SPEF from build/layout/final.
@@ -79,17 +77,21 @@ the routed database, DEF, GDS, netlist and SPEF from build/layout/final.
      - ``citadelle_ldpc_SS.lib``, ``citadelle_ldpc_FF.lib``
      - ``make layout-views``
      - timing models of the functional mode, each written in a session with only its own corner
-       loaded
+       loaded; the arcs hold for both grades, and the top times them at its own ``clk`` period
    * - parasitics
      - ``citadelle_ldpc_SS.spef``, ``citadelle_ldpc_FF.spef``
      - ``make layout-final`` (one file), build/layout/final
      - the kit's extraction rules hold one RC corner, so both files carry the same parasitics, as
        they do in sign-off
-   * - constraints
+   * - constraints, base grade
      - ``citadelle_ldpc_func.sdc``, ``citadelle_ldpc_shift.sdc``
      - ``make layout-views``
      - each mode's constraints as the timer reads them on the extracted design, with the port
-       budgets' reference pins written out
+       budgets' reference pins written out; ``clk`` at 940 ps in ``func``
+   * - constraints, fast grade
+     - ``citadelle_ldpc_func_1200.sdc``, ``citadelle_ldpc_shift_1200.sdc``
+     - ``make layout-views``
+     - the same for the fast grade; ``clk`` at 833 ps in ``func``
 
 Two hand-off tables are kept in the repository and are held equal to every build by sign-off:
 
@@ -203,7 +205,7 @@ doc/pin_order.tsv gives each pin's layer and centre.
 Clocks and port budgets
 -----------------------
 
-The SDC of each mode holds these clocks and budgets. Port budgets count from the mean clock
+The SDC of each mode holds these clocks and budgets, in both grades. Port budgets count from the mean clock
 arrival at the block's registers (a register near the mean is the ``-reference_pin`` of every
 port delay), so the top sees the budget as time from its own clock edge at that register.
 
@@ -216,7 +218,7 @@ port delay), so the top sees the budget as time from its own clock edge at that 
      - Uncertainty (setup, hold)
    * - ``func``
      - ``clk``
-     - 940 ps (1.064 GHz)
+     - 940 ps (1.064 GHz) in the base grade, 833 ps (1.2 GHz) in the fast grade
      - 28 ps, 8 ps
    * - ``func``
      - ``reg_clk``, asynchronous to ``clk``
@@ -264,9 +266,9 @@ Clock and reset at the pins
 ---------------------------
 
 - ``clk`` and ``reg_clk`` each enter at one pin and drive the block's own tree. Insertion delay
-  from ``clk`` to the flip-flops is 241.9 to 254.2 ps at SS (mean 249.9 ps) and has a mean of
-  146.6 ps at FF; the SRAM clock pins are reached 260.1 to 269.4 ps after the pin at SS. From
-  ``reg_clk`` it is 62.6 to 64.0 ps at SS. These figures come from scripts/clock_report.tcl on the
+  from ``clk`` to the flip-flops is 244.4 to 261.1 ps at SS (mean 250.8 ps) and has a mean of
+  145.2 ps at FF; the SRAM clock pins are reached 268.1 to 281.7 ps after the pin at SS. From
+  ``reg_clk`` it is 73.2 to 74.7 ps at SS. These figures come from scripts/clock_report.tcl on the
   routed design of the release build, with extracted parasitics.
   The Liberty views carry these delays in their arcs. A top that balances its tree to the block
   should use the figures of the routed block, not those of an earlier stage.
@@ -280,7 +282,9 @@ Clock and reset at the pins
   section Resets).
 - In ``shift`` mode (``test_mode`` = 1) the synchronisers are bypassed and both reset pins act on
   the flip-flops directly. They are then timed as inputs with the 3.0 ns budget, removal included,
-  and must be held inactive while the chains shift.
+  and must be held inactive while the chains shift. The copy of each reset in the other domain
+  holds a test-mode reset until the first edge of that domain's clock after the pin rises, so a
+  pulse between two ``reg_clk`` edges still restarts the register handshakes.
 
 Scan
 ----
@@ -296,43 +300,20 @@ returns the complement of what it was given. Synchroniser flip-flops and the SRA
    * - Chain (``scan_in[i]`` to ``scan_out[i]``)
      - Clock
      - Flip-flops
-   * - 0, 1, 3, 4, 6, 8, 9, 11, 12, 14
+   * - 0, 1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14
      - ``clk``
-     - 1,155 each
-   * - 2, 5, 7, 10, 13, 15
+     - 1,172 each
+   * - 3, 7, 11, 15
      - ``clk``
-     - 1,156 each
+     - 1,173 each
    * - 16
      - ``reg_clk``
      - 94
 
-18,580 flip-flops are on chains; a full load of the core chains takes 1,156 shifts, 11.56 us at
-100 MHz.
+18,850 flip-flops are on chains; a full load of the core chains takes 1,173 shifts, 11.73 us at
+100 MHz. Release 1.1 had 18,819 (1,170 or 1,171 per core chain), and release 1.0 18,580.
 
-In release 1.1 the ECO puts its 239 new flip-flops on the ``clk`` chains, never at a chain's end
-and never behind a flip-flop that drives an output port:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Chain (release 1.1)
-     - Clock
-     - Flip-flops
-   * - 0 to 4
-     - ``clk``
-     - 1,171 each
-   * - 5 to 15
-     - ``clk``
-     - 1,170 each
-   * - 16
-     - ``reg_clk``
-     - 94
-
-18,819 flip-flops are on chains, and a full load of the core chains takes 1,171 shifts, 11.71 us
-at 100 MHz. The ECO writes its chain report to build/eco1/layout/scan_chains.tsv, which the scan
-shift simulation of the ECO's netlist holds to.
-
-The lengths are those of the stitch stage's report of the release build
+The lengths are those of the stitch stage's report of the build
 (build/layout/08_scan_stitch/scan_chains.tsv), which the scan-shift simulation of the final
 netlist holds to: it shifts a pattern through every chain and passes only on the expected count.
 
@@ -342,11 +323,34 @@ Power
 VDD and VSS enter on M9 straps that run north to south over the whole L, 1.6 um wide on a 21.6 um
 pitch, up to 184.42 um in the upper arm and 110.24 um east of the notch. The top joins them from
 above or along M9. The specification's IR-drop limit, 3% of VDD on each rail, is shared with the
-levels above, since their drops add. Sign-off read 1.52% on VDD and 0.91% on VSS inside
-the block with every M9 strap held at the supply, at TT on the workload with 3 mW for each SRAM.
-The top therefore has 1.48% of VDD left for its own drop on VDD and 2.09% on VSS, up to the
-block's M9 pins. The block drew 108.7 mW in that run, 70.3 mW of it in the SRAMs. Release 1.1 reads
-the same drops and draws 109.1 mW, 70.3 mW of it in the SRAMs.
+levels above, since their drops add. Sign-off read these drops inside the block with every M9
+strap held at the supply, at TT on the workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - SRAM power for IR drop
+     - VDD
+     - VSS
+     - Left to the top (VDD, VSS)
+     - Power on the workload
+   * - base, 0.94 ns
+     - 3.0 mW each
+     - 1.53%
+     - 0.94%
+     - 1.47%, 2.06%
+     - 109.5 mW, 70.3 mW of it in the SRAMs
+   * - fast, 0.833 ns
+     - 3.4 mW each
+     - 1.73%
+     - 1.06%
+     - 1.27%, 1.94%
+     - 123.4 mW, 79.3 mW of it in the SRAMs
+
+Each grade's power comes from the workload's activity at its own clock. The bench's clock has a
+whole number of picoseconds in each half period, so the fast grade's activity was taken at
+0.834 ns. Release 1.1 read 1.52% and 0.91% and drew 109.1 mW at 0.94 ns.
 
 SRAM map
 --------
@@ -368,8 +372,9 @@ The kit gives fakeram_256x64 one typical Liberty view and no layout. These figur
 are estimates:
 
 - every setup and hold slack of a path that starts or ends at an SRAM, in sign-off and in both
-  Liberty views (in sign-off the SRAM paths keep at least 484 ps of setup at SS, and their
-  thinnest hold is +20.0 ps at FF, on the write data of posterior bank 0's low SRAM);
+  Liberty views (in the flow's extracted view of the fast grade no SRAM path comes within 200 ps
+  of failing setup at SS; their hold was not read apart from the rest, of which the thinnest is
+  +10.3 ps at FF in sign-off);
 - the SRAM clock pins' insertion delay above;
 - the SRAMs' share of power (3 mW each, fixed by the specification, not computed from activity),
   and with it the IR-drop figures and the margin left to the top;

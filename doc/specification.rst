@@ -569,7 +569,10 @@ RTL freeze
 
 The RTL is frozen at commit a8c785a, together with the outline below. A later change to the RTL
 needs a reason from a sign-off report, a design review finding or a failing test, and is recorded
-with that reason in runs/.
+with that reason in runs/. Release 2.0 made three: the third step of U's count (design review,
+"Review of release 2.0", G2), the output unit's next beat (G1), and the test-mode hold of the
+cross-domain reset copies (the bench at 0.833 ns), all in the run record "Fast grade: fixes and
+sign-off".
 
 Size and outline
 ----------------
@@ -583,7 +586,8 @@ The outline is derived from the first complete netlist and frozen with the RTL.
      - Value
    * - cells in the synthesised netlist
      - 71,762 when the outline was derived (commit a40a06d), 71,645 at the sign-off of commit
-       35728dc, of which 18,604 flip-flops
+       35728dc, of which 18,604 flip-flops; 72,347 in release 2.0 (recorded sign-off at commit
+       660906d), of which 18,874 flip-flops
    * - standard-cell area
      - 10,568 um2, and 11,923 um2 after the scan swap
    * - SRAM area
@@ -602,7 +606,7 @@ The outline is derived from the first complete netlist and frozen with the RTL.
    * - free area
      - 23,882 um2
    * - starting utilisation
-     - 49.9% of the free area
+     - 49.9% of the free area; 50.7% in release 2.0
 
 The plan estimated 50,000 cells and 13,500 flip-flops. The flip-flop count is higher because each
 lane keeps the sign of every edge's old posterior for the flip test, about 173 cycles later, in a
@@ -633,8 +637,8 @@ Both follow from the floorplan:
 
 The balanced tree costs about 25 ps of insertion delay and 1 mW of clock power against the tree of
 commit 63a3ba7, because the near branches are delayed to match the far ones. The figures below are
-measured by scripts/clock_report.tcl on the routed design of the sign-off run at commit 35728dc,
-with extracted parasitics.
+measured by scripts/clock_report.tcl on the routed design of release 2.0 (recorded sign-off at
+commit 660906d), with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -645,24 +649,25 @@ with extracted parasitics.
      - Spread at SS (ps)
      - Spread at FF (ps)
    * - ``clk``
-     - 18,498 flip-flops
-     - 242 to 254, mean 250
-     - 12.3
-     - 11.6
+     - 18,768 flip-flops
+     - 244 to 261, mean 251
+     - 16.6
+     - 11.9
    * - ``clk``
      - 12 SRAMs
-     - 260 to 269, mean 265
-     - 9.3
-     - 6.8
+     - 268 to 282, mean 275
+     - 13.6
+     - 8.2
    * - ``reg_clk``
      - 106 flip-flops
-     - 63 to 64, mean 63
+     - 73 to 75, mean 74
      - 1.4
-     - 1.2
+     - 2.5
 
-The SRAMs are clocked 15 ps after the flip-flops' mean at SS and 10 ps after it at FF, which their
-paths absorb (364 ps of setup on the read side, 21 ps of hold on the inputs, in the flow's
-extracted view). The tree's own cells and nets take 7.62 mW at SS.
+The SRAMs are clocked 24 ps after the flip-flops' mean at SS and 12 ps after it at FF, which their
+paths absorb: at 0.833 ns no SRAM path comes within 200 ps of failing setup in the flow's extracted
+view. Sign-off puts the clock network's power at 9.2 mW at 0.94 ns and 10.4 mW at 0.833 ns, at TT
+on the workload.
 
 Timing repair margins
 ---------------------

@@ -132,12 +132,13 @@ The fast grade's worst path::
     0.7836 v INVx4_SL, 0.8080 v AND2x4_SL, 0.8445 v OR3x2_SL    the register's enable
     0.8729 v rebuffer5871/Y (BUFx12f)                 fan-out 26
     0.9198 v OA332x1, 0.9635 v OA211x2, 0.9745 ^ INVx1          the data register's input
-    1.0656   capture clock at output_unit.dec_tdata[31], 41 ps before the port's reference register
+    1.0656   capture clock at output_unit.dec_tdata[31]: 232.6 ps after the edge, early derate
     +0.0291  slack
 
-The block uses 833 - 470 - 28 - 29 = 306 ps of the 335 ps that the review allows, of which 230 ps
-is logic and 41 ps is the output register's clock arriving ahead of the register at the mean
-arrival, which the port budget counts from.
+The block uses 833 - 470 - 28 - 29 = 306 ps of the 335 ps that the review allows: 230 ps of logic,
+34 ps of setup time, and 41 ps between the port's reference register (273.5 ps, late derate) and
+the output register's capture clock (232.6 ps, early derate). About 25 ps of that difference is the
+5% derate on two clock paths of about 250 ps, and the rest is the skew between the two registers.
 
 The mutant survivors are the four of release 1.0 (14, 23, 103 and 108, run record "Mutant
 survivors"), within both bars.
