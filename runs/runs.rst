@@ -4,7 +4,8 @@ Runs
 Every run that decided something, with its record. Timing is at SS for setup and FF for hold, in
 ps. Flow figures come from the flow's own timer with both corners loaded, sign-off figures from
 the sign-off command. A flow figure leaves out the path from ``rst_n`` to the handshake outputs,
-which only the flow times. Area is standard-cell area without fill and taps.
+which only the flow times. Area is standard-cell area without fill and taps. Rows of release 2.0
+give the fast grade's timing at 0.833 ns unless they name 0.940 ns.
 
 .. list-table::
    :header-rows: 1
@@ -339,6 +340,56 @@ which only the flow times. Area is standard-cell area without fill and taps.
      - 0 in each draw
      - 12,938
      - 11-eco1.rst
+   * - fast grade, first layout of the merged RTL at 0.833 ns
+     - f7b26f1, with the fast grade's constraints then uncommitted
+     - layout, sign-off slack, electrical and clocks of citadelle_ldpc_1200 only
+     - +25.5 (sign-off, 0.833 ns)
+     - 0
+     - +13.0 (sign-off)
+     - not read
+     - not run
+     - not read
+     - 12-fast-grade-first-layout.rst
+   * - fast grade, U's third step and the output unit's next beat
+     - 9ba772a (RTL), constraints of 030edbe
+     - layout and path classes, flow only
+     - +29.7 (flow, routed, 0.833 ns)
+     - 0
+     - +13.5 (flow, FF)
+     - not read
+     - not run
+     - not read
+     - 13-fast-grade-fixes.rst
+   * - both grades, first sign-off
+     - a56912d
+     - full sign-off of both configurations, SIGNOFF FAIL (crossings, test-mode reset copies)
+     - +42.9 (sign-off, 0.833 ns)
+     - 0
+     - +11.0 (sign-off)
+     - 0
+     - 0
+     - 12,842
+     - 13-fast-grade-fixes.rst
+   * - both grades, recorded
+     - 660906d
+     - full sign-off of both configurations, SIGNOFF PASS (30 checks each)
+     - +29.1 (sign-off, 0.833 ns); +136.1 (0.940 ns)
+     - 0
+     - +10.3 (sign-off)
+     - 0
+     - 0
+     - 12,896
+     - 13-fast-grade-fixes.rst
+   * - release 2.0, clean checkout, release bars, both grades
+     - edf8aea
+     - full sign-off of both configurations, SIGNOFF PASS (31 checks each, record compared)
+     - +29.1 (sign-off, 0.833 ns); +136.1 (0.940 ns)
+     - 0
+     - +10.3 (sign-off)
+     - 0
+     - 0
+     - 12,896
+     - 14-release-2.0.rst
 
 The mutant survivors and the tests added for them are in 05-mutant-survivors.rst.
 
@@ -347,7 +398,9 @@ scripts/layout_image.tcl and scaled down to 600 pixels. citadelle_ldpc_eco1.png 
 citadelle_ldpc_eco1_cells.png are the pictures of ECO 1's final layout at commit f3b5dac, drawn by
 flow/eco1_image.tcl with the ECO's cells highlighted (the whole die, and the box of the new cells)
 and scaled down to 600 pixels. signoff.csv holds the figures that the sign-off command recorded
-with ``--record``: under citadelle_ldpc in the clean-checkout sign-off of commit 35728dc, which the
-release 1.0 run compared with, and under citadelle_ldpc_eco1 in ``make eco1-signoff`` at commit
-f3b5dac, which the release 1.1 run compared with. release-1.0.sha256 holds the checksums of
+with ``--record``: under citadelle_ldpc and citadelle_ldpc_1200 in ``make signoff`` at commit
+660906d, which the release 2.0 run compared with, and under citadelle_ldpc_eco1 in ``make
+eco1-signoff`` at commit f3b5dac, which the release 1.1 run compared with. Release 1.0's run
+compared with figures recorded under citadelle_ldpc at commit 35728dc, which commit 82fb932 keeps.
+citadelle_ldpc_2.0.png is the final layout of release 2.0, drawn the same way as release 1.0's. release-1.0.sha256 holds the checksums of
 release 1.0's synthesised netlist, final DEF and final netlist from its release run.
