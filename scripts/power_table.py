@@ -76,7 +76,7 @@ def read_run(folder, macro_mw):
             report = json.load(stream)
         name = report["name"]
         power_mw = float(report["figures"]["power_mw"])
-        period_ns = float(report["figures"]["period_ns"])
+        period_ns = workload_period(report)
     except OSError as error:
         raise ReportError(str(error))
     except json.JSONDecodeError as error:
@@ -178,6 +178,18 @@ def list_table(title, columns, body):
         lines.append(f"   * - {line[0]}")
         lines.extend(f"     - {cell}" for cell in line[1:])
     return "\n".join(lines)
+
+
+def workload_period(report):
+    # A run of the power check alone reports no timing figures, so the period comes from the
+    # check's own line on the workload's clock.
+    if "period_ns" in report["figures"]:
+        return float(report["figures"]["period_ns"])
+    for item in report.get("checks", {}).get("power", {}).get("items", []):
+        match = re.search(r"runs clk at ([0-9.]+) ns", item.get("text", ""))
+        if item.get("name") == "period/clk" and match:
+            return float(match.group(1))
+    raise KeyError("period_ns")
 
 
 def describe(run):

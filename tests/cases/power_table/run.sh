@@ -24,6 +24,7 @@ accept() {
 accept good "$here/good/expected.tsv" "$here/good/expected.txt" "$here/good"
 accept "good as list-table" "$here/good/expected.tsv" "$here/good/expected.rst" --rst "$here/good"
 accept "good before margin" "$here/change.tsv" "" "$here/good" "$here/margin"
+accept "power check alone" "$here/good/expected.tsv" "$here/good/expected.txt" "$here/power_only"
 
 # BAD CASES
 reject() {
