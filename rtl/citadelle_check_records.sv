@@ -38,6 +38,7 @@ module citadelle_check_records
     citadelle_sram even_record (
       .clk        (gated_clk),
       .reset_n    (reset_n),
+      .scan_en    (scan_en),
       .enable     (even_enable),
       .write      (even_write),
       .address    (even_address),
@@ -48,6 +49,7 @@ module citadelle_check_records
     citadelle_sram odd_record (
       .clk        (gated_clk),
       .reset_n    (reset_n),
+      .scan_en    (scan_en),
       .enable     (odd_enable),
       .write      (odd_write),
       .address    (odd_address),

@@ -3,6 +3,9 @@ module citadelle_lane
   import citadelle_pkg::*;
 (
   input  logic       clk,
+  input  logic       sign_clk,                       // gated to the sign planes
+  input  logic       record_clk,                     // gated to the boundaries
+  input  logic       head_clk,                       // gated to the boundaries and head shifts
 
   // STROBES
   input  logic [5:0] plane,                          // one-hot, subtract plane of the lane cycle
@@ -65,7 +68,7 @@ module citadelle_lane
   assign old_min2 = head_active[RECORD_MIN2_PLANE +: MAGNITUDE_WIDTH];
   assign old_index = head_active[RECORD_INDEX_PLANE +: INDEX_WIDTH];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sign_clk) begin
     if (plane[5]) begin
       old_sign <= sign_in;
     end
@@ -226,13 +229,18 @@ module citadelle_lane
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge record_clk) begin
     if (boundary) begin
       new_min1 <= min1_offset;
       new_min2 <= min2_offset;
       new_index <= index;
       new_sign_product <= sign_product;
       head_active <= head_shadow;
+    end
+  end
+
+  always_ff @(posedge head_clk) begin
+    if (boundary) begin
       head_shadow[RECORD_MIN1_PLANE +: MAGNITUDE_WIDTH] <= min1_offset;
       head_shadow[RECORD_MIN2_PLANE +: MAGNITUDE_WIDTH] <= min2_offset;
       head_shadow[RECORD_INDEX_PLANE +: INDEX_WIDTH] <= index;
@@ -312,7 +320,7 @@ module citadelle_lane
   logic                  parity_hold;
   logic                  flip;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sign_clk) begin
     if (plane[5]) begin
       old_signs <= {old_signs[SIGN_DELAY-2:0], posterior_in};
     end

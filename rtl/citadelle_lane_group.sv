@@ -89,12 +89,43 @@ module citadelle_lane_group
     end
   end
 
+  // LANE CLOCK GATES
+  // Below the group's gate, each for the registers that load only on its strobes. The lanes keep
+  // the strobes as load enables, so that the forced-on gates of shift mode change nothing.
+  logic sign_clk;
+  logic record_clk;
+  logic head_clk;
+
+  citadelle_clock_gate sign_gate (
+    .clk         (gated_clk),
+    .enable      (group_plane[5]),
+    .test_enable (scan_en),
+    .gated_clk   (sign_clk)
+  );
+
+  citadelle_clock_gate record_gate (
+    .clk         (gated_clk),
+    .enable      (group_boundary),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  citadelle_clock_gate head_gate (
+    .clk         (gated_clk),
+    .enable      (group_boundary || group_head_shift),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
   // LANES
   logic [WIDTH-1:0] lane_dirty;
 
   for (genvar lane = 0; lane < WIDTH; lane++) begin : lanes
     citadelle_lane check_lane (
       .clk                 (gated_clk),
+      .sign_clk            (sign_clk),
+      .record_clk          (record_clk),
+      .head_clk            (head_clk),
       .plane               (group_plane),
       .subtract_valid      (group_subtract_valid),
       .subtract_slot       (group_subtract_slot),

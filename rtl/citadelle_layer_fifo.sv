@@ -4,6 +4,7 @@ module citadelle_layer_fifo
 (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             scan_en,
 
   // REQUESTS
   input  logic             even_enable,
@@ -28,6 +29,7 @@ module citadelle_layer_fifo
     citadelle_sram ping (
       .clk        (clk),
       .reset_n    (reset_n),
+      .scan_en    (scan_en),
       .enable     (even_enable),
       .write      (even_write),
       .address    (even_address),
@@ -38,6 +40,7 @@ module citadelle_layer_fifo
     citadelle_sram pong (
       .clk        (clk),
       .reset_n    (reset_n),
+      .scan_en    (scan_en),
       .enable     (odd_enable),
       .write      (odd_write),
       .address    (odd_address),

@@ -266,6 +266,7 @@ module citadelle_ldpc
   citadelle_posterior posterior (
     .clk                 (clk),
     .reset_n             (reset_n),
+    .scan_en             (scan_en),
     .load_lo_valid       (load_lo_valid),
     .load_lo_bank        (load_lo_bank),
     .load_lo_address     (load_lo_address),
@@ -318,6 +319,7 @@ module citadelle_ldpc
   citadelle_layer_fifo layer_fifo (
     .clk          (clk),
     .reset_n      (reset_n),
+    .scan_en      (scan_en),
     .even_enable  (fifo_even_enable),
     .even_write   (fifo_even_write),
     .even_address (fifo_even_address),

@@ -4,6 +4,7 @@ module citadelle_posterior
 (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             scan_en,
 
   // LOADER CHANNELS
   input  logic             load_lo_valid,
@@ -143,6 +144,7 @@ module citadelle_posterior
       citadelle_sram macro (
         .clk        (clk),
         .reset_n    (reset_n),
+        .scan_en    (scan_en),
         .enable     (enable[bank][half]),
         .write      (write[bank][half]),
         .address    (address[bank][half]),
