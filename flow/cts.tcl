@@ -56,22 +56,25 @@ puts "port buffers added: $buffered"
 detailed_placement
 connect_supplies
 
-# SRAM CLOCK PINS
-# The tree builder would put the macros on a tree of their own, clocked well ahead of the flops
-# they talk to. Their clock pins are taken off before the tree and hung on its leaves after it.
-set macro_clocks {}
+# SRAM CLOCK GATES
+# Each macro's clock gate stands beside its clock pin, so that the tree builder takes it as a sink
+# of the upper levels, with the macro behind it, and the wire from gate to pin stays short.
 foreach inst [find_macros] {
     set pin [$inst findITerm clk]
-    set net [$pin getNet]
-    set driver ""
-    foreach iterm [$net getITerms] {
+    set gate ""
+    foreach iterm [[$pin getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
+            set gate [$iterm getInst]
         }
     }
-    lappend macro_clocks [list $inst $driver [$net getName]]
-    $pin disconnect
+    if {$gate eq "" || ![regexp {^ICG} [[$gate getMaster] getName]]} {
+        error "the clock pin of [$inst getName] is not driven by a clock gate"
+    }
+    lassign [$pin getAvgXY] found pin_x pin_y
+    $gate setLocation $pin_x $pin_y
+    $gate setPlacementStatus PLACED
 }
+detailed_placement
 
 # TREE
 # Sink clusters span at most clock_cluster_diameter. Left free, the builder hung four lane-group
@@ -103,39 +106,6 @@ proc clock_nets {} {
     return $nets
 }
 
-# Nets on which a clock leaves a tree buffer or gate for registers, with their driver.
-proc leaf_nets {root_net} {
-    set leaves {}
-    set queue [list $root_net]
-    set seen [dict create]
-    while {[llength $queue] > 0} {
-        set queue [lassign $queue net]
-        if {[dict exists $seen [$net getName]]} {
-            continue
-        }
-        dict set seen [$net getName] 1
-        set sinks 0
-        foreach iterm [$net getITerms] {
-            if {[is_sink $iterm]} {
-                incr sinks
-            } elseif {[$iterm isInputSignal]} {
-                set inst [$iterm getInst]
-                if {[regexp {^BUF} [[$inst getMaster] getName]]} {
-                    foreach output [$inst getITerms] {
-                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                            lappend queue [$output getNet]
-                        }
-                    }
-                }
-            }
-        }
-        if {$sinks > 0} {
-            lappend leaves $net
-        }
-    }
-    return $leaves
-}
-
 # TRUNK RULE
 # The width tables of M4 to M7 go from 24 nm straight to 120 nm, so a double width is not legal
 # there and the router would drop the whole rule. The trunk keeps the least width at double spacing.
@@ -154,57 +124,6 @@ foreach net [clock_nets] {
     }
 }
 puts "clock trunk nets with $clock_trunk_rule: $trunks"
-
-# MACROS ON THE TREE
-# Each macro gets a buffer of its own beside the leaf buffer, behind its former driver, that stands
-# nearest its pin. Fed from the same net, it gives the macro the flops' latency without loading
-# their leaf, whose slew the macro's clock pin would spoil. The buffer is sized for the macro's
-# clock pin, because a copy of a small leaf's cell clocked some SRAMs 20 ps late at SS.
-set index 0
-foreach entry $macro_clocks {
-    lassign $entry inst driver net_name
-    set pin [$inst findITerm clk]
-    lassign [$pin getAvgXY] found pin_x pin_y
-    if {$driver eq ""} {
-        set root [$block findNet $net_name]
-    } else {
-        set root "NULL"
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set root [$iterm getNet]
-            }
-        }
-    }
-    set best ""
-    set best_distance 0
-    foreach leaf [leaf_nets $root] {
-        foreach iterm [$leaf getITerms] {
-            if {[$iterm isOutputSignal]} {
-                lassign [$iterm getAvgXY] found x y
-                set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-                if {$best eq "" || $distance < $best_distance} {
-                    set best [$iterm getInst]
-                    set best_distance $distance
-                }
-            }
-        }
-    }
-    if {$best eq ""} {
-        error "no clock leaf found for [$inst getName] behind $net_name"
-    }
-    set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] clkbuf_macro_$index]
-    set net [odb::dbNet_create $block clknet_macro_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    puts [format "macro %s on %s beside %s, %.1f um away" [$inst getName] [$buffer getName] \
-        [$best getName] [microns $best_distance]]
-    incr index
-}
-detailed_placement
 
 # TIMING BEHIND THE TREE
 # The SDC is read again on the estimated wires, so that port budgets count from the tree's mean

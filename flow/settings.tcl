@@ -104,7 +104,6 @@ set clock_max_skew 20                            ;# ps
 set clock_cluster_diameter 50                    ;# um, about 4 ps of M5 wire at SS
 set clock_max_slew 70                            ;# ps at SS, for 60 ps at TT
 set clock_trunk_rule clock_trunk                 ;# double spacing
-set macro_clock_buffer BUFx8_ASAP7_75t_L         ;# for the SRAM's 25 fF clock pin
 set hold_margin 10                               ;# ps at FF
 set hold_setup_reserve 30                        ;# ps of setup that hold repair keeps on placement
 

@@ -259,13 +259,35 @@ foreach interface {reg_in reg_out} {
     } $interface $interface]]
 }
 
-lappend lines "" "SRAM clock pins with their buffers" \
-    [format "%-44s %-18s %-12s %8s %8s" sram buffer region latency ff]
+# SRAM SINKS
+# Each SRAM clock pin with the cell that drives it, its latency after the clk flops' mean, and the
+# worst hold slack at FF on its inputs.
+set flop_slow {}
+set flop_fast {}
 foreach sink $sinks {
-    if {[lindex $sink 1] eq "sram"} {
-        lappend lines [format "%-44s %-18s %-12s %8.1f %8.1f" [string map {\\ {}} [lindex $sink 2]] \
-            [lindex $sink 6] [lindex $sink 5] [lindex $sink end-1] [lindex $sink end]]
+    if {[lindex $sink 0] eq "clk" && [lindex $sink 1] eq "flop"} {
+        lappend flop_slow [lindex $sink end-1]
+        lappend flop_fast [lindex $sink end]
     }
+}
+set flop_slow_mean [lindex [statistics $flop_slow] 1]
+set flop_fast_mean [lindex [statistics $flop_fast] 1]
+lappend lines "" "SRAM clock pins: driver, latency, latency after the clk flops' mean, worst input hold at FF" \
+    [format "%-44s %-44s %-12s %8s %8s %8s %8s %8s" sram driver region latency ff after after_ff hold_ff]
+foreach sink $sinks {
+    if {[lindex $sink 1] ne "sram"} {
+        continue
+    }
+    set name [string map {\\ {}} [lindex $sink 2]]
+    set inputs [get_pins -of_objects [get_cells [lindex $sink 2]] -filter "direction == input"]
+    set paths [find_timing_paths -corner fast -path_delay min -to $inputs -group_path_count 1]
+    if {[llength $paths] == 0} {
+        error "no hold path into the inputs of $name"
+    }
+    lappend lines [format "%-44s %-44s %-12s %8.1f %8.1f %8.1f %8.1f %8.1f" $name \
+        [string map {\\ {}} [lindex $sink 6]] [lindex $sink 5] [lindex $sink end-1] [lindex $sink end] \
+        [expr {[lindex $sink end-1] - $flop_slow_mean}] [expr {[lindex $sink end] - $flop_fast_mean}] \
+        [expr {[[lindex $paths 0] slack] * 1e12}]]
 }
 
 # LEAF BUFFERS
