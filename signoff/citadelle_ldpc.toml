@@ -65,6 +65,13 @@ name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 3.0]
 
+# POWER
+# The workload's power at TT holds the specification's fixed 36.0 mW for the twelve SRAMs. The
+# goal is a cut of 15% of the rest against the 109.5 mW of release 2.0.
+[[goal]]
+figure = "power_mw"
+max = 98.5
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"

@@ -70,6 +70,13 @@ name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 3.0]
 
+# POWER
+# The workload's power at TT holds the specification's fixed 40.8 mW for the twelve SRAMs. The
+# goal is a cut of 15% of the rest against the 123.4 mW of release 2.0.
+[[goal]]
+figure = "power_mw"
+max = 111.0
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
