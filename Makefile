@@ -14,7 +14,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-.PHONY: all synth equiv constraints place bench bench-fast early check clean model-check function-signoff ci signoff release design-grade FORCE
+.PHONY: all synth equiv constraints place bench bench-fast early check clean model-check function-signoff ci signoff release design-grade power-table FORCE
 all: synth
 
 # SOURCES
@@ -177,6 +177,20 @@ signoff:
 	    grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$$config.log || failed=1; \
 	done; \
 	exit $$failed
+
+# POWER BY UNIT
+# Each grade's sign-off power summed by unit from its per-instance table, with the specification's
+# fixed SRAM figure on a line of its own. POWER_BEFORE names a folder that holds the sign-off
+# folders of an earlier run, to print before and after.
+POWER_MACRO_MW := $(TOP):3.0 $(TOP)_1200:3.4
+POWER_BEFORE ?=
+power-table:
+	sh tests/cases/power_table/run.sh
+	for entry in $(POWER_MACRO_MW); do \
+	    config=$${entry%%:*}; \
+	    python3 scripts/power_table.py --macro-mw $${entry##*:} $(if $(POWER_BEFORE),$(POWER_BEFORE)/$$config) \
+	        $(BUILD)/signoff/$$config --tsv $(BUILD)/signoff/$$config.power.tsv || exit 1; \
+	done
 
 # RELEASE
 # The full sign-off of both grades with the release bars, under which nothing may be open.
