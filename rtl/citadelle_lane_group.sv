@@ -90,29 +90,31 @@ module citadelle_lane_group
   end
 
   // LANE CLOCK GATES
-  // Below the group's gate, each for the registers that load only on its strobes. The lanes keep
-  // the strobes as load enables, so that the forced-on gates of shift mode change nothing.
+  // Each for the registers that load only on its strobes. They sit beside the group's gate and AND
+  // its decoding flag in, since a gate below it put those registers a gate deeper than the rest and
+  // spread the tree. The lanes keep the strobes as load enables, so that the forced-on gates of
+  // shift mode change nothing.
   logic sign_clk;
   logic record_clk;
   logic head_clk;
 
   citadelle_clock_gate sign_gate (
-    .clk         (gated_clk),
-    .enable      (group_plane[5]),
+    .clk         (clk),
+    .enable      (active && group_plane[5]),
     .test_enable (scan_en),
     .gated_clk   (sign_clk)
   );
 
   citadelle_clock_gate record_gate (
-    .clk         (gated_clk),
-    .enable      (group_boundary),
+    .clk         (clk),
+    .enable      (active && group_boundary),
     .test_enable (scan_en),
     .gated_clk   (record_clk)
   );
 
   citadelle_clock_gate head_gate (
-    .clk         (gated_clk),
-    .enable      (group_boundary || group_head_shift),
+    .clk         (clk),
+    .enable      (active && (group_boundary || group_head_shift)),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
