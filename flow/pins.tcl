@@ -106,6 +106,29 @@ set llr [ports_of {llr_tdata llr_tvalid llr_tlast llr_tready}]
 set llr_span [expr {[llength $llr] * $pin_pitch}]
 place_pin_group llr wall $llr [expr {($notch_y + $die_y1 - $llr_span) / 2.0}]
 
+# The top reaches these pins from the notch, so the abstract leaves each a corridor from the pin to
+# the wall on its layer, which no other net's metal may enter. Obstructions on the pin's layer take
+# the track either side of the pin, so that the router's spacing rules keep other metal out of the
+# corridor beside it. They stop short of the pin's end-of-line keep-out (0.048 um on M4 and M6),
+# which already bars other metal there, and which an obstruction would break. Between the pin's end
+# and the wall, two tracks, the spacing to the notch's obstruction leaves no room for other metal.
+# Without them the router once dropped a via beside a neighbour's pin.
+set keep_out [database_units $pin_end_keep_out]
+foreach name [ports_of {llr_tdata llr_tvalid llr_tlast llr_tready}] {
+    foreach bpin [[$block findBTerm $name] getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            set spacing [$layer getSpacing]
+            set width [$layer getWidth]
+            set west [expr {[$box xMin] - [$layer getPitch]}]
+            set above [expr {[$box yMax] + $spacing}]
+            set below [expr {[$box yMin] - $spacing}]
+            odb::dbObstruction_create $block $layer $west $above [expr {[$box xMax] - $keep_out}] [expr {$above + $width}]
+            odb::dbObstruction_create $block $layer $west [expr {$below - $width}] [expr {[$box xMax] - $keep_out}] $below
+        }
+    }
+}
+
 # ORDER
 set placed [llength $pin_order]
 set ports [llength [$block getBTerms]]

@@ -25,6 +25,7 @@ set pin_pitch 0.4
 set pin_edge_margin 5.0
 set pin_group_gap 2.0
 set horizontal_pin_layers {M4 M6}                ;# west edge and notch wall
+set pin_end_keep_out 0.05                        ;# um, beyond the end-of-line keep-out of M4 and M6
 set vertical_pin_layers {M5 M7}                  ;# south edge
 
 # MACROS
