@@ -308,3 +308,79 @@ Three points were suspected without a failing case, and each was checked:
 - Whether the SRAMs and rotators limit the fast grade rested on the SRAM output path alone. Every
   path class was read at the first placement; the posterior loop, the SRAM paths and the lane
   broadcast kept more than 100 ps at global route.
+
+Review of release 2.1
+---------------------
+
+Before release 2.1 the plan for cutting the block's power on the workload was read against the
+requirements, the specification, the SRAM wrapper, the record, FIFO and posterior units, the
+SRAM's view and model, the sign-off configurations and the SRAM map. The fixes are in the plan,
+both sign-off configurations and the RTL, and the runs are recorded under "Power recovery".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The SRAMs' 70.3 mW were taken as clock energy that gates could remove. Sign-off adds the
+       specification's 3.0 mW (3.4 mW) to each SRAM instance whatever its activity, so only the
+       view's 2.86 mW a macro can be gated, about 11 mW in all, and a cut of 15% of the whole
+       figure would rest on logic savings that had not been found.
+     - serious
+     - The fixed 36.0 and 40.8 mW stand apart, and the targets are a cut of 15% of the rest:
+       at most 98.5 and 111.0 mW.
+     - the power table by unit (scripts/power_table.py) with the fixed part on a line of its own,
+       before and after; a goal on ``power_mw`` in both sign-off configurations
+   * - P2
+     - One gate per SRAM pair: the two macros of a record or FIFO pair stand 258 to 291 um apart,
+       about 270 ps of wire and pin delay at SS from one gate, and the posterior halves are
+       enabled in different cycles while loading, so a gate on one half's enable drops the other
+       half's writes.
+     - serious
+     - A gate per macro beside its clock pin, enabled by that wrapper's registered enable; the
+       record gates below the records' gate.
+     - the clock report's SRAM sinks (insertion and spread); the bench's loads of every column
+       in all 12 runs, at both clocks, in each grade's sign-off
+   * - P3
+     - Gating the lanes in phase 1's idle slot loses slot 26's FIFO read and a sign shift, and
+       every later flip test reads a neighbour's sign.
+     - moderate
+     - The lane-group gates stay as they are. The gates added beside them serve only registers
+       that load on the sign plane, the boundary or a head shift, and the lanes keep those
+       strobes as load enables.
+     - the bench's stop decisions and its 168, 1,344 and 6,271 cycles in both grades
+   * - P4
+     - The loader's planes and the output unit's column buffer were named as savings, but both
+       are already gated, and the output register sits behind a port handshake.
+     - moderate
+     - Logic sources are taken from release 2.0's power table, each with its figure before it
+       counts. The lane groups' sign delay line, heads and new record drew 9.4 of their
+       18.1 mW while loading in at most one cycle in six.
+     - the power table by unit and by register group, before and after, in the run record
+   * - P5
+     - With the wrapper's request registers behind the new gate, a request after an idle cycle
+       reaches the macro with the old address, and a gated enable register never opens its gate
+       again.
+     - moderate
+     - The request registers stay on the gate's input clock, and the address register loads
+       with the unregistered enable, as the write data register does.
+     - the bench in both grades; sign-off's equivalence of the final netlist with the RTL
+
+Three points were suspected without a failing case, and each was checked:
+
+- An ICGx2 is slower than the BUFx8 that drove each SRAM clock pin (about 76 against 42 ps into
+  23 fF at SS), which could move the SRAMs 30 to 80 ps later and cost hold buffers on their
+  inputs. Each gate stands beside its SRAM and the tree builder balances it with a buffer after
+  it, and the SRAMs are clocked 8 ps after the flip-flops' mean at SS (release 2.0: 24 ps). Hold
+  into the SRAM inputs at FF reads 18.7 to 20.0 ps against 15.5 to 23.7 ps in release 2.0 (clock
+  report of both routed designs, run record "Power recovery").
+- A mutant that holds a new enable at 1 changes only power and may survive. One does in both
+  grades' sign-off: the enable of group 9's record gate stuck at 1 (survivor 8). It is listed in
+  the run record and the README, and the design was not changed for it.
+- The 1.6 mW of leakage is almost all the SRAMs' own: 1.55 of 1.56 mW at 0.94 ns, so no threshold
+  swap was made.

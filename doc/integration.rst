@@ -2,10 +2,44 @@ Citadelle-LDPC integration notes
 ================================
 
 These notes are for the team that places ``citadelle_ldpc`` in the controller, four copies in all.
-They list the views of release 2.0, which grade each one serves, how the L-shaped outline and its
+They list the views of release 2.1, which grade each one serves, how the L-shaped outline and its
 notch are meant to be used, and what the top must give the block at its pins. Figures come from
-the recorded sign-off of both grades (run record "Fast grade: fixes and sign-off") unless they name
-another run; the README names the release commit.
+the recorded sign-off of both grades at commit 428af21 (run record "Power recovery") unless they
+name another run; the README names the release commit.
+
+Release 2.1
+-----------
+
+Release 2.1 carries release 2.0's function, ports, pins, pin order, outline, the abstract's
+obstructions, port budgets, scan chain lengths and every cycle count, in a new database whose
+power on the workload is cut. Both grades are signed off from it as before, so the top takes it
+in place of release 2.0 without a change to its floorplan, its firmware or its test programs.
+
+What changes for the top, against release 2.0:
+
+- Power: 84.7 mW at 0.94 ns and 95.5 mW at 0.834 ns on the workload at TT, of which the
+  specification's fixed 36.0 and 40.8 mW for the twelve SRAMs are unchanged (release 2.0:
+  109.5 and 123.4 mW). For four engines that is about 99 mW less at 1.064 GHz. The
+  table under Power gives the SRAMs' share and the IR drop.
+- Clock tree: every SRAM clock pin is now behind a clock gate of its own, enabled by its
+  wrapper's registered request, and three gates in each lane group stop the clock of the
+  registers that load in at most one cycle of six. The gates are balanced into the block's tree,
+  so the top still sees one insertion delay at ``clk`` (figures under Clock and reset at the
+  pins). ``scan_en`` forces every gate on, as before.
+- SRAM clock insertion: the SRAMs are clocked 261 to 269 ps after ``clk`` at SS, 8 ps after the
+  flip-flops' mean (release 2.0: 268 to 282 ps, 24 ps after). Their paths stay inside the block.
+- Liberty views: every arc is rebuilt from the new database. At SS the internal minimum period
+  falls by 53 ps, ``dec_tready``'s setup by 19 ps and the LLR inputs' setup by up to 73 ps
+  (``llr_tvalid``); the clock-to-output of ``dec_tdata`` moves by -19 to +65 ps and that of the
+  scan outputs by -67 to +107 ps, far inside their budgets. These are the largest entries of each
+  arc's tables; at FF the moves are about half as large, but for ``dec_tdata[4]``, whose largest
+  entry rises by 161 ps.
+- Unchanged: pins and pin order, the outline, the LEF abstract (the same file, byte for byte),
+  the chain lengths and every port budget. The SDC views name a new reference register for the
+  port delays, the register nearest the new tree's mean arrival.
+
+Release 2.0 (commit edf8aea) rebuilds from a fresh clone of its own commit with ``make release``,
+like releases 1.0 (82fb932) and 1.1 (f3b5dac, ``make eco1-release``).
 
 Release 2.0
 -----------
@@ -266,10 +300,10 @@ Clock and reset at the pins
 ---------------------------
 
 - ``clk`` and ``reg_clk`` each enter at one pin and drive the block's own tree. Insertion delay
-  from ``clk`` to the flip-flops is 244.4 to 261.1 ps at SS (mean 250.8 ps) and has a mean of
-  145.2 ps at FF; the SRAM clock pins are reached 268.1 to 281.7 ps after the pin at SS. From
-  ``reg_clk`` it is 73.2 to 74.7 ps at SS. These figures come from scripts/clock_report.tcl on the
-  routed design of the release build, with extracted parasitics.
+  from ``clk`` to the flip-flops is 247.5 to 264.2 ps at SS (mean 256.3 ps) and has a mean of
+  150.6 ps at FF; the SRAM clock pins, each behind its own gate, are reached 261.4 to 268.6 ps
+  after the pin at SS. From ``reg_clk`` it is 60.9 to 61.9 ps at SS. These figures come from
+  scripts/clock_report.tcl on the routed design of the release build, with extracted parasitics.
   The Liberty views carry these delays in their arcs. A top that balances its tree to the block
   should use the figures of the routed block, not those of an earlier stage.
 - The clock at each pin must meet the SDC's driving cell (a BUFx4 on a short net) or better; the
@@ -337,20 +371,21 @@ strap held at the supply, at TT on the workload:
      - Power on the workload
    * - base, 0.94 ns
      - 3.0 mW each
-     - 1.53%
-     - 0.94%
-     - 1.47%, 2.06%
-     - 109.5 mW, 70.3 mW of it in the SRAMs
+     - 1.33%
+     - 0.83%
+     - 1.67%, 2.17%
+     - 84.7 mW: 36.0 mW fixed for the SRAMs, 21.3 mW of the SRAMs' view, 27.4 mW the rest
    * - fast, 0.833 ns
      - 3.4 mW each
-     - 1.73%
-     - 1.06%
-     - 1.27%, 1.94%
-     - 123.4 mW, 79.3 mW of it in the SRAMs
+     - 1.50%
+     - 0.93%
+     - 1.50%, 2.07%
+     - 95.5 mW: 40.8 mW fixed for the SRAMs, 23.9 mW of the SRAMs' view, 30.8 mW the rest
 
 Each grade's power comes from the workload's activity at its own clock. The bench's clock has a
 whole number of picoseconds in each half period, so the fast grade's activity was taken at
-0.834 ns. Release 1.1 read 1.52% and 0.91% and drew 109.1 mW at 0.94 ns.
+0.834 ns. Release 2.0 drew 109.5 and 123.4 mW, with the same fixed parts, and read 1.53% and
+0.94% at 0.94 ns and 1.73% and 1.06% at 0.833 ns.
 
 SRAM map
 --------
@@ -373,10 +408,13 @@ are estimates:
 
 - every setup and hold slack of a path that starts or ends at an SRAM, in sign-off and in both
   Liberty views (in the flow's extracted view of the fast grade no SRAM path comes within 200 ps
-  of failing setup at SS; their hold was not read apart from the rest, of which the thinnest is
-  +10.3 ps at FF in sign-off);
+  of failing setup at SS, and hold into the SRAM inputs reads 18.7 ps or more at FF in the clock
+  report; the thinnest hold of the block is +12.8 ps at FF in sign-off);
 - the SRAM clock pins' insertion delay above;
-- the SRAMs' share of power (3 mW each, fixed by the specification, not computed from activity),
-  and with it the IR-drop figures and the margin left to the top;
+- the SRAMs' share of power: the specification's fixed 3 mW each (3.4 mW in the fast grade), not
+  computed from activity, and the view's own 1.345 pJ on every clock edge. The SRAM gates save
+  the view's clock energy on the edges without an access. A compiled memory with ``ce_in`` low
+  already draws less than on an access, so silicon would save less on the SRAMs than the view
+  says. The IR-drop figures and the margin left to the top rest on the same figures;
 - the GDS, in which the SRAMs are empty cells: density, DRC and connectivity inside an SRAM are not
   checked.

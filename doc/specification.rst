@@ -22,6 +22,10 @@ off twice: as the base grade at 1.064 GHz and as the fast grade at 1.2 GHz (833 
 grades). Outline, pins, pin order, ports, port budgets and every cycle count are those of release
 1.1, so either grade fits the same top.
 
+Release 2.1 keeps release 2.0's function, ports, pins, outline, port budgets and cycle counts in a
+new database whose power on the workload is cut by clock gates on the SRAMs and in the lane
+groups (sections Power and Clocks, resets and modes).
+
 Code
 ----
 
@@ -395,7 +399,11 @@ All twelve SRAMs are fakeram_256x64: 16.72 x 42.0 um, pins on one edge on M4, re
 after the access and undefined when the SRAM is not enabled, no write mask. The kit's Verilog
 model ORs each write into the old word and fills the array with X on an unknown address, so the
 project keeps its own model of the macro, in which a write replaces the word. The wrapper
-registers enable, write, address and data, and holds the enable low in reset.
+registers enable, write, address and data, and holds the enable low in reset. The address and
+data registers load only with a request. The wrapper also gates the macro's clock with the
+registered enable, so the macro sees exactly the edges of its accesses. Its request registers
+stay on the gate's input clock, because behind the gate a request after an idle cycle would reach
+the macro with the old address, and the enable register could never open the gate again.
 
 .. list-table::
    :header-rows: 1
@@ -453,9 +461,10 @@ directly.
 ``llr_tready``, ``dec_tvalid`` and ``reg_ack`` are ANDed with the same retimed reset. They then
 change only on their clock's rising edge, also when a reset starts, so a neighbour that keeps
 running never samples a handshake that moves inside its setup window. A transfer on one of the two
-edges before the reset acts is taken by logic that is not yet in reset. Every clock-gate enable is
-ORed with its domain's reset, so the synchronous reset reaches gated flip-flops. Flip-flops behind
-port handshakes are on the ungated clock.
+edges before the reset acts is taken by logic that is not yet in reset. Every clock gate with
+flip-flops that reset behind it has its enable ORed with its domain's reset, so the synchronous
+reset reaches them. The gates inside the lane groups and the SRAM gates need no such term, since
+nothing behind them resets. Flip-flops behind port handshakes are on the ungated clock.
 
 Register values cross between the domains by request and acknowledge handshakes through
 ``citadelle_sync``. The register side sees every core reset through a synchroniser of its own,
@@ -470,9 +479,45 @@ reset value of the core's copy.
 
 Scan has 16 chains on ``clk`` and one on ``reg_clk``, built from SDFH flip-flops (QN only, so the
 chains invert). Flip-flops are swapped and chains stitched by location after placement. The
-synchronisers and the SRAMs are not on chains. Clock gates are the ICG cell through the wrapper:
-16 lane-group gates and one each for the loader, the output unit and the records, with the test
-enable on ``scan_en``.
+synchronisers and the SRAMs are not on chains. Clock gates are the ICG cell through the wrapper,
+with the test enable on ``scan_en``, 79 in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Count
+     - Enable
+     - Behind it
+   * - lane group
+     - 16
+     - decoding, or reset
+     - the group's strobe copy, lane inputs, adders, search, parity and flip
+   * - sign, beside each lane group's gate
+     - 16
+     - decoding and the sign plane strobe
+     - the 29-stage sign delay line and the old sign of each lane (240 flip-flops)
+   * - record, beside each lane group's gate
+     - 16
+     - decoding and the layer boundary
+     - the new record and the active head of each lane (216 flip-flops)
+   * - head, beside each lane group's gate
+     - 16
+     - decoding and the layer boundary or a head shift
+     - the shadow head of each lane (104 flip-flops)
+   * - loader, output unit, records
+     - 3
+     - an accepted beat, an arriving plane and decoding, each ORed with reset
+     - the loader's planes, the column buffer, the record wrappers
+   * - SRAM, the four record gates below the records' gate
+     - 12
+     - the wrapper's registered enable
+     - the macro's clock pin
+
+The lanes keep their strobes as load enables behind the lane gates, so the gates forced on in
+shift mode change nothing but the clock. The lane gates take the ungated clock and AND the group's
+strobe with the decoding flag that enables the group's gate. They pass exactly the edges that a
+gate below the group's gate would, and every flip-flop of the block stays one gate from the tree.
 
 Speed grades
 ------------
@@ -572,7 +617,11 @@ needs a reason from a sign-off report, a design review finding or a failing test
 with that reason in runs/. Release 2.0 made three: the third step of U's count (design review,
 "Review of release 2.0", G2), the output unit's next beat (G1), and the test-mode hold of the
 cross-domain reset copies (the bench at 0.833 ns), all in the run record "Fast grade: fixes and
-sign-off".
+sign-off". Release 2.1 made two for power, both named by lines of release 2.0's power table in
+the run record "Power recovery": a clock gate per SRAM with the address register's load enable
+(the SRAM view lines, design review "Review of release 2.1", P2 and P5), and the three gates in
+each lane group (the lane-group line, of which the sign delay line, the heads and the new record
+drew 9.4 of 18.1 mW at 0.94 ns while loading in at most one cycle in six).
 
 Size and outline
 ----------------
@@ -587,7 +636,8 @@ The outline is derived from the first complete netlist and frozen with the RTL.
    * - cells in the synthesised netlist
      - 71,762 when the outline was derived (commit a40a06d), 71,645 at the sign-off of commit
        35728dc, of which 18,604 flip-flops; 72,347 in release 2.0 (recorded sign-off at commit
-       660906d), of which 18,874 flip-flops
+       660906d) and 72,960 in release 2.1 (recorded sign-off at commit 428af21), of which 18,874
+       flip-flops
    * - standard-cell area
      - 10,568 um2, and 11,923 um2 after the scan swap
    * - SRAM area
@@ -606,7 +656,7 @@ The outline is derived from the first complete netlist and frozen with the RTL.
    * - free area
      - 23,882 um2
    * - starting utilisation
-     - 49.9% of the free area; 50.7% in release 2.0
+     - 49.9% of the free area; 50.7% in release 2.0, 50.8% in release 2.1
 
 The plan estimated 50,000 cells and 13,500 flip-flops. The flip-flop count is higher because each
 lane keeps the sign of every edge's old posterior for the flip test, about 173 cycles later, in a
@@ -617,16 +667,28 @@ Clock trees
 -----------
 
 Both trees are rooted at their pins and built from LVT buffers (BUFx12f down to BUFx4f), with
-their wires estimated on M5 and the trunk on a double-spacing rule. Each SRAM clock pin gets a
-BUFx8 of its own next to the nearest leaf buffer, fed from the same net, so that the SRAM's 25 fF
-pin load does not slow the leaf's flip-flops.
+their wires estimated on M5 and the trunk on a double-spacing rule. Each SRAM's clock gate is
+placed beside the SRAM's clock pin before the tree is built. The builder then balances the gate
+as a sink of the upper levels with the SRAM behind it, and puts a buffer between gate and pin,
+because an ICGx2 alone reaches the 25 fF pin in about 76 ps at SS against 42 ps for a BUFx8. The
+four record gates hang below the records' gate in the same way. Every flip-flop is at most one
+gate from the tree, so the lane gates stand beside their group's gate and not below it.
+
+Three other ways were tried and dropped (run record "Power recovery"). Hanging the SRAM gates on
+the finished tree, one level above the nearest leaf, loaded nets that whole subtrees hang on, and
+the flip-flops spread 33.3 ps at SS. Beside the nearest leaf with a BUFx8 after the gate, as the
+SRAM buffers of release 2.0 were hung, they spread 29.6 ps, because the gate's clock pin has
+2.1 fF against the BUFx8's 0.8 fF and the leaves that share its net came 10 to 16 ps late. With
+the SRAM gates in the tree but the lane gates below their group's gate, the builder's own tree
+spread 20.3 ps, and the routed one 20.3 ps at SS and 17.8 ps at FF.
 
 The tree builder is given a skew target of 20 ps at SS and sink clusters of at most 50 um across.
 Both follow from the floorplan:
 
 - A leaf drives up to 64 flip-flops within a few microns, and its own sinks spread by up to 4 ps.
-- The 19 clock gates are sinks of the upper levels, spread over the whole L. Left free, the
-  builder hung four of them on one net of 157 um. On M5 (19 ohm/um, 0.17 fF/um) such a net has
+- The 75 clock gates of the upper levels (16 lane groups and their 48 lane gates, loader, output
+  unit, records and eight SRAMs) are spread over the whole L. Left free, the builder hung four lane-group gates on one
+  net of 157 um. On M5 (19 ohm/um, 0.17 fF/um) such a net has
   about 40 ps of RC delay at SS, and the builder's own estimate of the spread fell 13 ps short of
   the routed tree (16.9 ps estimated, 29.8 ps routed). A cluster of 50 um keeps that delay near
   4 ps.
@@ -637,8 +699,9 @@ Both follow from the floorplan:
 
 The balanced tree costs about 25 ps of insertion delay and 1 mW of clock power against the tree of
 commit 63a3ba7, because the near branches are delayed to match the far ones. The figures below are
-measured by scripts/clock_report.tcl on the routed design of release 2.0 (recorded sign-off at
-commit 660906d), with extracted parasitics.
+measured by scripts/clock_report.tcl on the routed design of commit f704547 (the recorded sign-off
+of release 2.1), with extracted parasitics. The builder reported its own tree at 16.5 ps before
+routing.
 
 .. list-table::
    :header-rows: 1
@@ -650,24 +713,25 @@ commit 660906d), with extracted parasitics.
      - Spread at FF (ps)
    * - ``clk``
      - 18,768 flip-flops
-     - 244 to 261, mean 251
-     - 16.6
-     - 11.9
+     - 248 to 264, mean 256
+     - 16.7
+     - 14.5
    * - ``clk``
      - 12 SRAMs
-     - 268 to 282, mean 275
-     - 13.6
-     - 8.2
+     - 261 to 269, mean 265
+     - 7.2
+     - 6.9
    * - ``reg_clk``
      - 106 flip-flops
-     - 73 to 75, mean 74
-     - 1.4
-     - 2.5
+     - 61 to 62, mean 62
+     - 0.9
+     - 0.8
 
-The SRAMs are clocked 24 ps after the flip-flops' mean at SS and 12 ps after it at FF, which their
-paths absorb: at 0.833 ns no SRAM path comes within 200 ps of failing setup in the flow's extracted
-view. Sign-off puts the clock network's power at 9.2 mW at 0.94 ns and 10.4 mW at 0.833 ns, at TT
-on the workload.
+The SRAMs are clocked 8 ps after the flip-flops' mean at SS and 5 ps after it at FF, against 24 and
+12 ps in release 2.0. Hold on the SRAM inputs at FF is 18.7 ps or more on every SRAM, against
+15.5 ps or more in release 2.0 (the clock report of both designs). At 0.833 ns no SRAM path comes
+within 200 ps of failing setup in the flow's extracted view. Sign-off's figures for the clock
+network's power are in the section Power.
 
 Timing repair margins
 ---------------------
@@ -702,3 +766,45 @@ Power
 One supply pair, VDD and VSS: M1 and M2 rails, M5 and M6 straps that also cross every SRAM to
 reach its M4 pins, M7 straps, and M8 and M9 straps that carry the block pins. Static IR drop must
 stay within 3% per rail at 3 mW per SRAM, fed over the M9 pins.
+
+Power is sign-off's figure at TT on the locked workload, the whole run at the grade's clock, with
+the activity of the final netlist and its extracted parasitics. It holds a fixed part: the
+specification's 3.0 mW per SRAM (3.4 mW in the fast grade), which sign-off adds to each SRAM
+instance for the IR drop whatever its activity, 36.0 and 40.8 mW in all. The SRAM's timing view
+counts its own power on top, 1.345 pJ on every clock edge, whether ``ce_in`` is high or not.
+
+Release 2.1 cuts the rest, the activity-dependent part, by at least 15% against release 2.0 in
+both grades, so the targets follow from release 2.0's recorded figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base grade, 0.94 ns
+     - Fast grade, 0.834 ns
+   * - release 2.0, whole figure
+     - 109.5 mW
+     - 123.4 mW
+   * - fixed SRAM part
+     - 36.0 mW
+     - 40.8 mW
+   * - release 2.0, activity-dependent part
+     - 73.5 mW
+     - 82.6 mW
+   * - target: fixed part plus 85% of 73.5 and 82.6 mW
+     - at most 98.5 mW
+     - at most 111.0 mW
+   * - release 2.1, recorded sign-off at commit 428af21
+     - 84.7 mW (48.7 mW without the fixed part)
+     - 95.5 mW (54.7 mW without the fixed part)
+
+The fast grade's activity is taken at 0.834 ns, because the bench's half period is a whole number
+of picoseconds. Both configurations hold the targets as goals on ``power_mw``.
+
+The cut comes from clock gates (section "Clocks, resets and modes" lists them all): one per SRAM,
+which keeps the view's clock energy to the edges of an access, and three in each lane group for
+the registers that load in at most one cycle of six. The SRAM saving is a saving of the timing
+view's clock energy. A compiled memory with ``ce_in`` low already draws less than on an access, so
+silicon would save less on the SRAMs than the view shows. Glitch power is not counted. Leakage is
+1.6 mW, almost all of it the SRAMs' own, so no threshold swap is made. The run record "Power
+recovery" gives the power of each unit before and after.
