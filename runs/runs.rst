@@ -4,8 +4,8 @@ Runs
 Every run that decided something, with its record. Timing is at SS for setup and FF for hold, in
 ps. Flow figures come from the flow's own timer with both corners loaded, sign-off figures from
 the sign-off command. A flow figure leaves out the path from ``rst_n`` to the handshake outputs,
-which only the flow times. Area is standard-cell area without fill and taps. Rows of release 2.0
-give the fast grade's timing at 0.833 ns unless they name 0.940 ns.
+which only the flow times. Area is standard-cell area without fill and taps. Rows of releases 2.0
+and 2.1 give the fast grade's timing at 0.833 ns unless they name 0.940 ns.
 
 .. list-table::
    :header-rows: 1
@@ -390,6 +390,36 @@ give the fast grade's timing at 0.833 ns unless they name 0.940 ns.
      - 0
      - 12,896
      - 14-release-2.0.rst
+   * - release 2.1 layout 3, SRAM gates in the tree, lane gates below the group's gate, clean checkout
+     - b23e8f7
+     - full sign-off of the base grade, SIGNOFF PASS, 85.1 mW; fast grade stopped
+     - +146.0 (sign-off, 0.940 ns)
+     - 0
+     - +12.9 (sign-off)
+     - 0
+     - 0
+     - 13,063
+     - 15-power-recovery.rst
+   * - release 2.1 layout 4, lane gates beside the group's gate, clean checkout
+     - f704547
+     - abstract stage: metal of ``llr_tdata[62]`` in a pin corridor
+     - +48.9 (flow)
+     - 0
+     - +12.9 (flow)
+     - 0
+     - 0
+     - 13,122
+     - 15-power-recovery.rst
+   * - release 2.1 recorded sign-off, clean checkout, both grades
+     - 428af21
+     - full sign-off of both configurations with ``--record``, SIGNOFF PASS (30 checks each), 84.7 and 95.5 mW
+     - +47.9 (sign-off, 0.833 ns); +154.9 (0.940 ns)
+     - 0
+     - +12.8 (sign-off)
+     - 0
+     - 0
+     - 13,122
+     - 15-power-recovery.rst
 
 The mutant survivors and the tests added for them are in 05-mutant-survivors.rst.
 
@@ -398,9 +428,11 @@ scripts/layout_image.tcl and scaled down to 600 pixels. citadelle_ldpc_eco1.png 
 citadelle_ldpc_eco1_cells.png are the pictures of ECO 1's final layout at commit f3b5dac, drawn by
 flow/eco1_image.tcl with the ECO's cells highlighted (the whole die, and the box of the new cells)
 and scaled down to 600 pixels. signoff.csv holds the figures that the sign-off command recorded
-with ``--record``: under citadelle_ldpc and citadelle_ldpc_1200 in ``make signoff`` at commit
-660906d, which the release 2.0 run compared with, and under citadelle_ldpc_eco1 in ``make
-eco1-signoff`` at commit f3b5dac, which the release 1.1 run compared with. Release 1.0's run
-compared with figures recorded under citadelle_ldpc at commit 35728dc, which commit 82fb932 keeps.
-citadelle_ldpc_2.0.png is the final layout of release 2.0, drawn the same way as release 1.0's. release-1.0.sha256 holds the checksums of
-release 1.0's synthesised netlist, final DEF and final netlist from its release run.
+with ``--record``: under citadelle_ldpc and citadelle_ldpc_1200 in ``make signoff`` on a clean
+clone of commit 428af21, which the release 2.1 run compared with, and under citadelle_ldpc_eco1 in
+``make eco1-signoff`` at commit f3b5dac, which the release 1.1 run compared with. Release 2.0's run
+compared with the figures recorded at commit 660906d, which commit edf8aea keeps, and release
+1.0's with those recorded at commit 35728dc, which commit 82fb932 keeps. citadelle_ldpc_2.0.png
+and citadelle_ldpc_2.1.png are the final layouts of releases 2.0 and 2.1, drawn the same way as
+release 1.0's. release-1.0.sha256 holds the checksums of release 1.0's synthesised netlist, final
+DEF and final netlist from its release run.
