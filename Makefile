@@ -14,7 +14,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-.PHONY: all synth equiv constraints place bench bench-fast early check clean model-check function-signoff ci signoff release design-grade power-table FORCE
+.PHONY: all synth equiv constraints place bench bench-fast early check clean model-check function-signoff ci signoff release design-grade power-table gate-check FORCE
 all: synth
 
 # SOURCES
@@ -136,13 +136,14 @@ function-signoff:
 
 # CONTINUOUS INTEGRATION
 # Function checks with coverage and mutants, the bench's workload and reset runs at the fast clock,
-# the flow through placement at the fast grade's constraints with its constraint, macro and supply
+# the clock-gate activity check, the flow through placement at the fast grade's constraints with its constraint, macro and supply
 # checks, equivalence of the placed netlist, the early sign-off of both grades, the floorplan check,
 # and the hand-off tables and the fast grade's design file against their sources.
 ci:
 	$(MAKE) model-check
 	$(MAKE) function-signoff
 	$(MAKE) bench-fast
+	$(MAKE) gate-check
 	$(MAKE) synth constraints
 	$(MAKE) place
 	$(MAKE) check
@@ -177,6 +178,39 @@ signoff:
 	    grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$$config.log || failed=1; \
 	done; \
 	exit $$failed
+
+# CLOCK-GATE ACTIVITY
+# The workload with a check bound into every lane group and SRAM wrapper, which fails on a gated
+# clock edge without its load condition. Such a fault changes only power, so the bench alone cannot
+# see it. The check must also fail on a copy of the RTL whose record gates are always on.
+GATE_CHECK_DIR := $(BUILD)/gate_check
+GATE_CHECK_RUN := +test=workload +period_ns=$(BENCH_PERIOD_NS)
+gate-check:
+	rm -rf $(GATE_CHECK_DIR)
+	mkdir -p $(GATE_CHECK_DIR)/fault
+	cp -r rtl $(GATE_CHECK_DIR)/fault/rtl
+	patch -s -p1 -d $(GATE_CHECK_DIR)/fault < tests/cases/faults/record_gate_stuck.patch
+	for variant in design fault; do \
+	    rtl_files="$(BENCH_RTL)"; \
+	    if [ $$variant = fault ]; then rtl_files=$$(printf '$(GATE_CHECK_DIR)/fault/%s ' $(BENCH_RTL)); fi; \
+	    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	        --top-module $(BENCH_TOP) -j 4 --Mdir $(GATE_CHECK_DIR)/$$variant -o bench \
+	        $$rtl_files $(BENCH_MODELS) $(BENCH_FILES) tb/gate_activity.sv > $(GATE_CHECK_DIR)/$$variant.build.log 2>&1 \
+	        || { grep -m 5 '%Error' $(GATE_CHECK_DIR)/$$variant.build.log; exit 1; }; \
+	    $(GATE_CHECK_DIR)/$$variant/bench $(GATE_CHECK_RUN) > $(GATE_CHECK_DIR)/$$variant.log 2>&1; \
+	    echo $$? > $(GATE_CHECK_DIR)/$$variant.status; \
+	done
+	if [ $$(cat $(GATE_CHECK_DIR)/design.status) != 0 ] || ! grep -q '^BENCH PASS$$' $(GATE_CHECK_DIR)/design.log \
+	    || grep -q 'GATE CHECK FAIL' $(GATE_CHECK_DIR)/design.log; then \
+	    grep -m 3 -E 'GATE CHECK FAIL|BENCH FAIL|ERROR' $(GATE_CHECK_DIR)/design.log; echo "GATE CHECK FAIL"; exit 1; fi
+	for kind in lane sram; do \
+	    edges=$$(awk -v kind=$$kind '$$1 == "GATE" && $$4 == kind { sum += $$5; count++ } END { print count + 0, sum + 0 }' $(GATE_CHECK_DIR)/design.log); \
+	    echo "$$kind gates checked, gated edges: $$edges"; \
+	    case "$$edges" in 0\ *|*\ 0) echo "GATE CHECK FAIL: no $$kind gate was checked"; exit 1;; esac; \
+	done
+	if ! grep -q 'GATE CHECK FAIL: .*record_gate\|GATE CHECK FAIL: .*record clock' $(GATE_CHECK_DIR)/fault.log; then \
+	    echo "the always-on record gates passed the gate check"; exit 1; fi
+	echo "GATE CHECK PASS (and the always-on record gates fail it)"
 
 # POWER BY UNIT
 # Each grade's sign-off power summed by unit from its per-instance table, with the specification's
