@@ -381,6 +381,7 @@ Three points were suspected without a failing case, and each was checked:
   report of both routed designs, run record "Power recovery").
 - A mutant that holds a new enable at 1 changes only power and may survive. One does in both
   grades' sign-off: the enable of group 9's record gate stuck at 1 (survivor 8). It is listed in
-  the run record and the README, and the design was not changed for it.
+  the run record and the README, and the design was not changed for it. The clock-gate activity
+  check (``make gate-check``) fails on that fault, but sign-off's mutants do not run it.
 - The 1.6 mW of leakage is almost all the SRAMs' own: 1.55 of 1.56 mW at 0.94 ns, so no threshold
   swap was made.

@@ -603,8 +603,13 @@ What failed or went unchecked
   the recorded run.
 - A fifth mutant survives sign-off's proof in both grades: survivor 8, the enable of group 9's
   record gate stuck at 1. It adds clock edges to registers whose load enable is the same
-  boundary strobe, so no output can change; it costs about 0.2 mW, which no functional test and
-  no goal can see. It is listed here and in the README, and the design was not changed for it.
+  boundary strobe, so no output can change; it costs about 0.2 mW, which the locked bench and the
+  goals cannot see. It is listed here and in the README, and the design was not changed for it.
+  The clock-gate activity check added after the recorded run (``make gate-check``, in CI) binds a
+  check into every lane group and SRAM wrapper that fails on a gated edge without its load
+  condition: on the design it judged 139,744 lane-gate and 237,192 SRAM-gate edges of the workload
+  without a fault, and on a copy of the RTL whose record gates are always on it fails at the second
+  edge. Sign-off's mutant score does not count this check.
   The other four survivors (14, 23, 103 and 108) are those of release 1.0 (run record "Mutant
   survivors"). All mutants caught: 90%, 27 of 30 (release 2.0: 93%); control: 90%, 18 of 20.
 - Branch coverage is 98.7%, 309 of 313 (release 2.0: 100%). The four branches not taken are the
