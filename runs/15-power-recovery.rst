@@ -266,6 +266,30 @@ The routed tree's spread, which the clock report measures apart, is 16.7 ps at S
 against 16.6 ps (specification, "Clock trees"). The worst clock slew at TT rose by 7 ps, to 45.4 ps
 at a lane register of group 9, inside the limit of 60 ps; its cause was not looked into.
 
+Release run
+-----------
+
+``make release`` on a clean clone of commit 4cd744f, with an empty build folder and an empty HOME,
+rebuilt synthesis, the layout, the GDS and the views, ran ``signoff run --release`` on both
+configurations and then the project's own checks, in 58 minutes on 8 threads, with a
+CI run beside it for 15 minutes.
+
+- citadelle_ldpc: **SIGNOFF PASS**, 31 checks passed (frozen, antenna and levels not applicable),
+  the record compared 18 of 18 figures with those recorded at 428af21.
+- citadelle_ldpc_1200: **SIGNOFF PASS**, 31 checks passed (the same three not applicable), record
+  18 of 18.
+- Own checks: the same lines as the recorded run (``SCAN PASS: 17 chains, longest 1173 flops``,
+  ``RESET X PASS`` on the RTL and on the final netlist, ``slvt_share_pct 0.09``,
+  ``withdrawn_references 0``, ``ABSTRACT PASS``, floorplan check 23 of 23).
+- The synthesised netlist, the final DEF and the layout picture equal those of the recorded run
+  byte for byte, and every sign-off figure of both grades is the same.
+
+A first release run of the same commit failed: sign-off's faults check of the base grade could
+not copy the project five times for its planted faults, because old build folders had filled the
+disk (``[Errno 28] No space left on device``), and reported ``SIGNOFF FAIL`` on faults alone. The
+old folders were removed and the whole run was repeated from a fresh clone; the run above is the
+repeat.
+
 Power by unit
 -------------
 

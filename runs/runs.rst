@@ -420,6 +420,16 @@ and 2.1 give the fast grade's timing at 0.833 ns unless they name 0.940 ns.
      - 0
      - 13,122
      - 15-power-recovery.rst
+   * - release 2.1, clean checkout, release bars, both grades
+     - 4cd744f
+     - full sign-off of both configurations, SIGNOFF PASS (31 checks each, record compared); a first run failed the faults check on a full disk
+     - +47.9 (sign-off, 0.833 ns); +154.9 (0.940 ns)
+     - 0
+     - +12.8 (sign-off)
+     - 0
+     - 0
+     - 13,122
+     - 15-power-recovery.rst
 
 The mutant survivors and the tests added for them are in 05-mutant-survivors.rst.
 

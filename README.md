@@ -10,41 +10,54 @@ specification is doc/specification.rst, the ports and registers are in doc/inter
 design review is doc/design_review.rst, and the integration notes for the top are
 doc/integration.rst.
 
-<img src="runs/citadelle_ldpc_2.0.png" alt="Routed layout of release 2.0" width="360">
+<img src="runs/citadelle_ldpc_2.1.png" alt="Routed layout of release 2.1" width="360">
 
-The routed layout of release 2.0: the L-shaped block (222.4 x 185.5 um bounding box, north-east
+The routed layout of release 2.1: the L-shaped block (222.4 x 185.5 um bounding box, north-east
 notch left to the hard-decision decoder), the twelve SRAMs in green and the notch in purple.
-runs/citadelle_ldpc.png shows release 1.0, and runs/citadelle_ldpc_eco1.png release 1.1's ECO.
+runs/citadelle_ldpc_2.0.png shows release 2.0, runs/citadelle_ldpc.png release 1.0, and
+runs/citadelle_ldpc_eco1.png release 1.1's ECO.
 
-**Release 2.0 is commit edf8aea.** It carries release 1.1's function, with U (the number of failed
-row tests over the last eight layers, status bits 31:21) merged into the RTL, in a database built
-afresh at the fast grade's constraints. Ports, pins, pin order, outline, port budgets and every
-cycle count are those of release 1.1, so either grade fits the same top. The RTL changed in three
-places, each for a named finding: a third registered step in U's count (design review, "Review of
-release 2.0", G2), the output unit's next beat prepared from registers so that `dec_tready` only
-selects it (G1), and a test-mode hold of the cross-domain reset copies, which the bench found at
-0.833 ns (run record "Fast grade: fixes and sign-off"). `make release` on a clean checkout of
-edf8aea, with an empty build folder and an empty HOME, gave **SIGNOFF PASS** for citadelle_ldpc
-and for citadelle_ldpc_1200 under the release bars (31 checks each, the record compared; antenna,
-frozen and levels not applicable), with every own check passing, in 61 minutes on 8 threads
-(run record "Release 2.0: one database, two grades"). Later commits change documents only.
+**Release 2.1 is commit 4cd744f.** It carries release 2.0's function, ports, pins, pin order,
+outline, port budgets and every cycle count, in a new database whose power on the workload is cut
+by a quarter: 84.7 mW at 1.064 GHz and 95.5 mW at 1.2 GHz, against 109.5 and 123.4 mW, of which
+the specification's fixed 36.0 and 40.8 mW for the twelve SRAMs are unchanged (targets 98.5 and
+111.0 mW). The RTL changed in two places, each named by a line of release 2.0's power table: a
+clock gate for every SRAM, enabled by its wrapper's registered request (design review, "Review of
+release 2.1", P2 and P5), and three clock gates in each lane group for the registers that load in
+at most one cycle of six (the sign delay line, the heads and the new record). The layout gained
+obstructions beside the LLR pins, which keep the abstract's corridors clear (run record "Power
+recovery"). `make release` on a clean checkout of 4cd744f, with an empty build folder and an empty
+HOME, gave **SIGNOFF PASS** for citadelle_ldpc and for citadelle_ldpc_1200 under the release bars
+(31 checks each, the record compared with the figures recorded at 428af21; antenna, frozen and
+levels not applicable), with every own check passing, in 58 minutes on 8 threads (run record
+"Power recovery"). A first release run of the same commit had failed sign-off's faults check on a
+full disk and was repeated from a fresh clone. Later commits add the clock-gate activity check and
+change documents only; the RTL, constraints, flow and sign-off configurations are those of
+4cd744f.
 
-Releases 1.0 and 1.1 are rebuilt from a fresh clone of their own commit, as their release runs
-were, because the current lock holds files that their checkouts lack:
+Release 2.0 (commit edf8aea) carried release 1.1's function with U merged into the RTL, built
+afresh and signed off as both grades (run record "Release 2.0: one database, two grades").
 
-    git clone <this repository> r1.0 && cd r1.0 && git checkout 82fb932 && make release        # release 1.0
+Releases 2.0, 1.1 and 1.0 are rebuilt from a fresh clone of their own commit, as their release
+runs were, because later commits change the RTL, the flow or the lock's files:
+
+    git clone <this repository> r2.0 && cd r2.0 && git checkout edf8aea && make release        # release 2.0
     git clone <this repository> r1.1 && cd r1.1 && git checkout f3b5dac && make eco1-release   # release 1.1
+    git clone <this repository> r1.0 && cd r1.0 && git checkout 82fb932 && make release        # release 1.0
 
-Release 1.0's run gave SIGNOFF PASS in 29 minutes (run record "Release 1.0"), release 1.1's in 42
-(run record "ECO 1").
+Release 2.0's run gave SIGNOFF PASS in 61 minutes (run record "Release 2.0: one database, two
+grades"), release 1.1's in 42 (run record "ECO 1") and release 1.0's in 29 (run record "Release
+1.0").
 
 Hand-off
 --------
 
-`make layout-views` builds the views of release 2.0 into build/views from a clean checkout, with
+`make layout-views` builds the views of release 2.1 into build/views from a clean checkout, with
 their checksums in build/views/SHA256SUMS; `make signoff` and `make release` build them too.
 doc/integration.rst ("Citadelle-LDPC integration notes") says which grade each file serves and what
-changed against release 1.1. Every view serves both grades but the SDC.
+changed against release 2.0 (power, the SRAM clock gates and their insertion delay, the Liberty
+arcs; pins, pin order, outline, abstract, chains and budgets are unchanged). Every view serves both
+grades but the SDC.
 
 | View | File under build/views |
 |---|---|
@@ -61,56 +74,58 @@ changed against release 1.1. Every view serves both grades but the SDC.
 Targets and results
 -------------------
 
-Every figure comes from the release run of commit edf8aea (`make release` on a clean checkout):
+Every figure comes from the release run of commit 4cd744f (`make release` on a clean checkout):
 from the sign-off report of the grade's configuration where the source says "sign-off", and from
-the project's own checks in the same run otherwise. The own checks run once on the shared
-database. Bench figures are those of sign-off's bench check on the sustained workload run
+the project's own checks and reports in the same run otherwise. The own checks run once on the
+shared database. Bench figures are those of sign-off's bench check on the sustained workload run
 (`+test=workload`), which each grade runs at its own clock. Timing that involves the SRAMs rests
-on their typical-only view (derated by 10%) and is an estimate. Run record "Release 2.0: one
-database, two grades" compares the figures with release 1.1's.
+on their typical-only view (derated by 10%) and is an estimate. Run record "Power recovery"
+compares the figures with release 2.0's.
 
 | Target | Base grade (citadelle_ldpc) | Fast grade (citadelle_ldpc_1200) | Source |
 |---|---|---|---|
 | core clock, `func` | 940 ps | 833 ps | limits |
+| power at TT on the workload, activity at the grade's clock | 84.7 mW (at most 98.5): 36.0 fixed for the SRAMs, 21.3 SRAM view, 5.4 clock network, 22.0 the rest; at 0.94 ns | 95.5 mW (at most 111.0): 40.8 fixed for the SRAMs, 23.9 SRAM view, 6.1 clock network, 24.8 the rest; at 0.834 ns | sign-off, power and goals; make power-table |
 | layer | 168 cycles (at most 180) | 168 cycles (at most 168) | sign-off, bench and goals |
 | iteration | 1,344 cycles (at most 1,440) | 1,344 cycles (at most 1,344) | sign-off, bench and goals |
 | codeword at four iterations, load and unload included | 6,271 cycles (at most 6,500) | 6,271 cycles (at most 6,271) | sign-off, bench and goals |
 | U in every status beat and `STATUS` read equals the model's | 12 of 12 runs | 12 of 12 runs | sign-off, bench |
-| setup at SS 0.63 V 100 C, 5% OCV, 28 ps, at least 0 | +136.1 ps (`dec_tready`) | +29.1 ps (`dec_tready`) | sign-off, slack |
-| `dec_tready` path inside the block, with 470 ps outside and 28 ps of uncertainty | 306 ps of 442 | 306 ps of 335 | sign-off, slack |
-| hold at every corner, 8 ps | +10.3 ps (FF) | +10.3 ps (FF) | sign-off, slack |
+| setup at SS 0.63 V 100 C, 5% OCV, 28 ps, at least 0 | +154.9 ps (`dec_tready`) | +47.9 ps (`dec_tready`) | sign-off, slack |
+| hold at every corner, 8 ps | +12.8 ps (FF) | +12.8 ps (FF) | sign-off, slack |
 | register-port clock 200 MHz | met | met | sign-off, slack |
-| shift mode 100 MHz, setup / hold / removal | +674.5 / +10.3 / +12.4 ps | +567.5 / +10.3 / +12.4 ps | sign-off, slack |
-| clock skew; port registers against the mean arrival, func (5% of the period) and shift | 16.0 ps; 5.1 ps (at most 47), 10.3 ps | 16.0 ps; 5.1 ps (at most 41.7), 10.3 ps | sign-off, clocks |
-| clock tree skew target | 20 ps at SS: 16.6 ps flip-flop spread | the same tree | make clock-report |
+| shift mode 100 MHz, setup / hold / removal | +697.9 / +12.8 / +24.2 ps | +590.9 / +12.8 / +24.2 ps | sign-off, slack |
+| clock skew; port registers against the mean arrival, func (5% of the period) and shift | 15.7 ps; 5.7 ps (at most 47), 8.1 ps | 15.7 ps; 5.7 ps (at most 41.7), 8.1 ps | sign-off, clocks |
+| clock slew at TT, at most 60 ps | 45.4 ps | 45.4 ps | sign-off, clocks |
+| clock tree skew target | 20 ps at SS: 16.7 ps flip-flop spread (14.5 ps at FF) | the same tree | make clock-report |
+| SRAM clock pins after the flip-flops' mean; hold into the SRAMs at FF | 8 ps at SS; 18.7 ps or more | the same tree | make clock-report |
 | port budgets (330, 470, 2,500 ps; 3.0 ns in shift) | held | held | sign-off, sdc and slack |
-| SLVT share | 0.05% (at most 32%) | the same cells | scripts/check_slvt.py |
+| SLVT share | 0.09% (at most 32%) | the same cells | scripts/check_slvt.py |
 | signal layers | M2 to M7 (M1 to M7 allowed) | the same | sign-off, routing |
-| static IR drop per rail, at most 3% | 1.53% VDD, 0.94% VSS at 3.0 mW per SRAM | 1.73% VDD, 1.06% VSS at 3.4 mW per SRAM | sign-off, ir |
+| static IR drop per rail, at most 3% | 1.33% VDD, 0.83% VSS at 3.0 mW per SRAM | 1.50% VDD, 0.93% VSS at 3.4 mW per SRAM | sign-off, ir |
 | no 256x128 in netlist, DEF, GDS or abstract | none | the same files | scripts/check_withdrawn.py |
 | router and DRC violations | 0, 0 | 0, 0 | sign-off, routing and drc |
 | LVS | clean | clean | sign-off, lvs |
-| line and branch coverage, at least 90% | 100%, 100% | 100%, 100% | sign-off, coverage |
-| mutants caught (all, control; bars 85%, 70%) | 93%, 90% | 93%, 90% | sign-off, mutants |
-| cells (locked limit 100,000) | 72,347 synthesised, 80,522 placed | the same | sign-off, size |
+| line and branch coverage, at least 90% | 100%, 98.7% | 100%, 98.7% | sign-off, coverage |
+| mutants caught (all, control; bars 85%, 70%) | 90%, 90% | 90%, 90% | sign-off, mutants |
+| cells (locked limit 100,000) | 72,960 synthesised, 83,748 placed | the same | sign-off, size |
 | die area, at most 41,248 um2 (frozen outline) | 41,248 um2 bounding box (the L is 35,470 um2) | the same | sign-off, goals |
-| starting utilisation in the floorplan check's band | 50.7% (50 +/- 2%) | the same | make check-floorplan |
+| starting utilisation in the floorplan check's band | 50.8% (50 +/- 2%) | the same | make check-floorplan |
 | scan chains shift end to end | 17 chains, longest 1,173 | the same | scan-shift simulation |
 | four-state reset, RTL and final netlist | no unknown | the same | reset simulation |
 | abstract leaves the notch free, pins as laid out | 249 pins as in the pin order | the same | scripts/check_abstract.py |
 | pin order, SRAM map and design_1200.json equal to the build | 3 of 3 | 3 of 3 | sign-off, rebuilt |
-| power at TT on the workload, activity at the grade's clock | 109.5 mW (SRAMs 70.3, clock 9.2) at 0.94 ns | 123.4 mW (SRAMs 79.3, clock 10.4) at 0.834 ns | sign-off, power |
 
 What is closed and what is open
 -------------------------------
 
-Closed for release 2.0: every check of the sign-off command under the release bars in both grades,
-the project's own checks on the shared database (scan shift through all 17 chains, four-state reset
-on the RTL and on the final netlist, SLVT share, withdrawn shape, abstract against the final DEF
-and pin order, floorplan check), each of which sign-off also sees fail on a planted fault in both
-grades, the release 2.0 review's findings G1 to G5 and its three suspected points (design review,
-"Review of release 2.0"), and the ECO 1 review's findings, whose tests stay in the bench. The
-pending list is empty.
+Closed for release 2.1: every check of the sign-off command under the release bars in both grades,
+the power goals of both grades (84.7 mW against 98.5, 95.5 mW against 111.0), the project's own
+checks on the shared database (scan shift through all 17 chains, four-state reset on the RTL and
+on the final netlist, SLVT share, withdrawn shape, abstract against the final DEF and pin order,
+floorplan check), each of which sign-off also sees fail on a planted fault in both grades, the
+release 2.1 review's findings P1 to P5 and its three suspected points (design review, "Review of
+release 2.1"), the release 2.0 review's findings G1 to G5, and the ECO 1 review's findings, whose
+tests stay in the bench. The pending list is empty.
 
 The review's E1 test runs at limit 3, not at limit 1 as the review wrote it: in the first
 iteration a row that reads even sends every edge a message of the edge's own sign, so no sign can
@@ -118,9 +133,17 @@ flip, and the case cannot occur at limit 1 (design review, "Review of ECO 1").
 
 Open, or judged only in part:
 
-- `dec_tready` keeps 29.1 ps at 0.833 ns, the least of any path in either grade, and 41 ps of its
-  budget goes to the clock: the output register is clocked ahead of the port's reference register
-  once the 5% derate is counted. No useful skew was tried.
+- A fifth mutant survives sign-off in both grades: the enable of group 9's record gate stuck at
+  1, which adds clock edges to registers whose load enable is the same strobe. It changes no output
+  and about 0.2 mW of power, which the locked bench and the goals cannot see. The project's
+  clock-gate activity check (`make gate-check`, in CI) fails on that fault, but sign-off's mutant
+  score does not count it. The design was not changed for it (run record "Power recovery").
+- Branch coverage is 98.7%: the hold branches of the four lane register groups behind the new
+  gates are only reachable with the gates forced on in shift mode, which the bench does not run.
+- The SRAM saving (13.0 mW at 0.94 ns) is a saving of the timing view's clock energy. A compiled
+  memory with `ce_in` low already draws less than on an access, so silicon would save less.
+- `dec_tready` keeps 47.9 ps at 0.833 ns, the least of any path in either grade. No useful skew
+  was tried.
 - The fast grade's power was taken with the bench's clock at 0.834 ns, because the bench's half
   period is a whole number of picoseconds. Its SRAM power for IR drop is the specification's
   3.4 mW, scaled with the clock, not a measured figure.
@@ -142,21 +165,24 @@ Open, or judged only in part:
 - The flow, which leaves `test_mode` free, times the reset pins through the test-mode bypass at the
   core period, and bounds their paths to output ports by the 10 ns shift period; no functional
   sign-off mode has these paths.
-- Four mutants survive (two of 30 overall, two of 20 in control logic), the same four as in
-  release 1.0 and within the bars. We argue in the run record "Mutant survivors" that they cannot
-  change an output, but that is reasoning, not a proof.
+- Four further mutants survive (two of 30 overall, two of 20 in control logic), the same four as
+  in release 1.0 and within the bars. We argue in the run record "Mutant survivors" that they
+  cannot change an output, but that is reasoning, not a proof.
 
 Building and testing
 --------------------
 
-The test command, which CI runs on every landing (`.ci/run` took 16.2 minutes on a clean clone of
-commit edf8aea with an empty HOME, while the release run shared the machine):
+The test command, which CI runs on every landing (`.ci/run` took 15.3 minutes on a clean clone of
+commit 6add54a with an empty HOME, while the release run shared the machine):
 
     make ci
 
 It runs the schedule check of the code table (and shows it failing on two broken tables), the
 model's self-test, the sign-off groups lock, design, bench, coverage and mutants, the bench's
-workload and both reset runs again at the fast grade's 0.833 ns, synthesis at the fast grade's
+workload and both reset runs again at the fast grade's 0.833 ns, the clock-gate activity check
+(the workload with a check bound into every lane group and SRAM wrapper that fails on a gated edge
+without its load condition, and must fail on a copy of the RTL whose record gates are always on),
+synthesis at the fast grade's
 constraints with a constraint check of every mode of both grades, the layout through detailed
 placement with the floorplan check (and shows it refusing copies with an SRAM turned R90 or R270),
 equivalence of the placed netlist with the RTL, the early sign-off of the placed DEF in both
@@ -174,7 +200,11 @@ a 256x128 SRAM, a 40% SLVT share, an abstract whose obstructions cover the notch
 there (tests/cases/faults). It passes only if both configurations give SIGNOFF PASS and every own
 check passes. `make release` is the same with sign-off's release bars, under which nothing may be
 open. `make clock-report` breaks the routed tree's insertion delay down by region, clock gate, port
-interface, SRAM buffer and leaf, and `make path-classes PATH_CLASS_STAGE=11_global_route` sorts the
+interface, SRAM clock pin (with its latency after the flip-flops' mean and the worst hold into it
+at FF) and leaf. `make power-table` sums each grade's sign-off power by unit from sign-off's
+per-instance table, with the fixed SRAM figure on its own line (`POWER_BEFORE=<folder of earlier
+sign-off folders>` prints before and after), after running its script's cases in
+tests/cases/power_table. `make path-classes PATH_CLASS_STAGE=11_global_route` sorts the
 worst path of every endpoint into the plan's closure classes at a stage (with
 `LAYOUT_SDC=constraints/flow.sdc` at the base grade's period).
 
@@ -196,11 +226,11 @@ Layout of the repository
 |---|---|
 | rtl/ | SystemVerilog, one module per file; citadelle_code_pkg.sv is generated by model/construct_code.py |
 | model/ | code construction and schedule check, bit-exact reference model, vector generator |
-| tests/cases/ | generated test vectors, the broken code tables that the schedule check must reject, and the planted faults of sign-off (faults/) |
-| tb/ | top-level testbench, the SRAM and clock-gate models, scan shift and four-state reset benches, and the pending list (empty) |
+| tests/cases/ | generated test vectors, the broken code tables that the schedule check must reject, the planted faults of sign-off (faults/), and the power table's hand-written cases (power_table/) |
+| tb/ | top-level testbench, the SRAM and clock-gate models, scan shift and four-state reset benches, the clock-gate activity check, and the pending list (empty) |
 | constraints/ | SDC by mode (func, shift) for each grade (the fast grade's files end in _1200), and the flow's own |
 | flow/ | layout stages, one Tcl script each, the path-class report, and their make fragment |
-| scripts/ | floorplan, SLVT, withdrawn-shape and abstract checks, clock report, path classes, GDS merge, pictures, and design_grade.py |
+| scripts/ | floorplan, SLVT, withdrawn-shape and abstract checks, clock report, path classes, power table, GDS merge, pictures, and design_grade.py |
 | signoff/ | sign-off configurations of both grades and their locked limits |
 | design.json, design_1200.json | the design for sign-off; the second is generated from the first by scripts/design_grade.py, with clk at 0.833 ns |
 | tools/ | everything that names the team's tools |
