@@ -18,10 +18,10 @@ runs/citadelle_ldpc_2.0.png shows release 2.0, runs/citadelle_ldpc.png release 1
 runs/citadelle_ldpc_eco1.png release 1.1's ECO.
 
 **Release 2.1 is commit 4cd744f.** It carries release 2.0's function, ports, pins, pin order,
-outline, port budgets and every cycle count, in a new database whose power on the workload is cut
-by a quarter: 84.7 mW at 1.064 GHz and 95.5 mW at 1.2 GHz, against 109.5 and 123.4 mW, of which
-the specification's fixed 36.0 and 40.8 mW for the twelve SRAMs are unchanged (targets 98.5 and
-111.0 mW). The RTL changed in two places, each named by a line of release 2.0's power table: a
+outline, port budgets and every cycle count, in a new database that draws 84.7 mW at 1.064 GHz and
+95.5 mW at 1.2 GHz on the workload, against 109.5 and 123.4 mW (targets 98.5 and 111.0 mW). The
+specification's fixed 36.0 and 40.8 mW for the twelve SRAMs are part of each figure and unchanged,
+so the activity-dependent part fell by a third (from 73.5 to 48.7 mW, and from 82.6 to 54.7 mW). The RTL changed in two places, each named by a line of release 2.0's power table: a
 clock gate for every SRAM, enabled by its wrapper's registered request (design review, "Review of
 release 2.1", P2 and P5), and three clock gates in each lane group for the registers that load in
 at most one cycle of six (the sign delay line, the heads and the new record). The layout gained
