@@ -172,8 +172,8 @@ Open, or judged only in part:
 Building and testing
 --------------------
 
-The test command, which CI runs on every landing (`.ci/run` took 15.3 minutes on a clean clone of
-commit 6add54a with an empty HOME, while the release run shared the machine):
+The test command, which CI runs on every landing (`.ci/run` took 15.6 minutes on a clean clone of
+commit aaebddc with an empty HOME, the machine otherwise idle):
 
     make ci
 
