@@ -52,7 +52,7 @@ reject() {
 while read -r case reason; do
     reject "$case" "$reason" $(inputs "$case")
 done <<'CASES'
-floating_input floating input spare_00_nand0 A
+floating_input floating input spare_01_xor B
 loaded_output loaded output spare_01_nor1 Y
 moved_spare spare_01_aoi22 is at (44.712, 27.000) FS, the map has (44.658, 27.000) FS
 unfixed_spare spare_00_dff1 is PLACED, not FIXED

@@ -70,7 +70,7 @@ END SPECIALNETS
 NETS 11 ;
     - spare_00_lo ( spare_00_tielo L ) ( spare_00_dff0 D ) ( spare_00_dff0 SI ) ( spare_00_dff0 SE ) ( spare_00_dff0 CLK )
       ( spare_00_dff1 D ) ( spare_00_dff1 SI ) ( spare_00_dff1 SE ) ( spare_00_dff1 CLK ) ( spare_00_inv0 A )
-      ( spare_00_nand0 B ) ( spare_00_nor0 A ) ( spare_00_nor0 B ) ( spare_00_aoi22 A1 )
+      ( spare_00_nand0 A ) ( spare_00_nand0 B ) ( spare_00_nor0 A ) ( spare_00_nor0 B ) ( spare_00_aoi22 A1 )
       ( spare_00_aoi22 A2 ) ( spare_00_aoi22 B1 ) ( spare_00_aoi22 B2 ) ( spare_00_xor A ) ( spare_00_xor B ) + USE SIGNAL
       + ROUTED M2 ( 10125 10395 ) ( 15903 * )
       NEW M1 ( 10125 10395 ) VIA12
@@ -82,7 +82,7 @@ NETS 11 ;
     - spare_01_lo ( spare_01_tielo L ) ( spare_01_dff0 D ) ( spare_01_dff0 SI ) ( spare_01_dff0 SE ) ( spare_01_dff0 CLK )
       ( spare_01_dff1 D ) ( spare_01_dff1 SI ) ( spare_01_dff1 SE ) ( spare_01_dff1 CLK ) ( spare_01_inv0 A )
       ( spare_01_nand0 A ) ( spare_01_nand0 B ) ( spare_01_nor0 A ) ( spare_01_nor0 B ) ( spare_01_aoi22 A1 )
-      ( spare_01_aoi22 A2 ) ( spare_01_aoi22 B1 ) ( spare_01_aoi22 B2 ) ( spare_01_xor A ) ( spare_01_xor B ) + USE SIGNAL ;
+      ( spare_01_aoi22 A2 ) ( spare_01_aoi22 B1 ) ( spare_01_aoi22 B2 ) ( spare_01_xor A ) + USE SIGNAL ;
     - spare_01_hi ( spare_01_tiehi H ) ( spare_01_inv1 A ) ( spare_01_nand1 A ) ( spare_01_nand1 B ) ( spare_01_nor1 A )
       ( spare_01_nor1 B ) ( spare_01_oai22 A1 ) ( spare_01_oai22 A2 ) ( spare_01_oai22 B1 ) ( spare_01_oai22 B2 )
       ( spare_01_ao22 A1 ) ( spare_01_ao22 A2 ) ( spare_01_ao22 B1 ) ( spare_01_ao22 B2 ) ( spare_01_buf A ) + USE SIGNAL ;
