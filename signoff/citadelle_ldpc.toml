@@ -131,3 +131,10 @@ build = "python3 tests/cases/faults/cover_notch.py"
 command = "make check-abstract ABSTRACT_LEF=$(ls build/faults/abstract_notch/citadelle_ldpc.lef 2>/dev/null || echo build/views/citadelle_ldpc.lef)"
 says = "covers part of the notch"
 needs = ["build/views/citadelle_ldpc.lef", "build/layout/final/citadelle_ldpc.def", "build/layout/03_pins/pin_order.tsv"]
+
+[[fault]]
+name = "spare_input_floating"
+build = "python3 tests/cases/faults/float_spare_input.py"
+command = "make check-spares SPARES_DEF=$(ls build/faults/spare_input_floating/citadelle_ldpc.def 2>/dev/null || echo build/layout/final/citadelle_ldpc.def)"
+says = "floating input spare_00_nand0 A"
+needs = ["build/layout/final/citadelle_ldpc.def", "build/layout/08_scan_stitch/scan_chains.tsv"]
