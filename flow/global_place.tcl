@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 06_scan_swap
+load_stage 06_spares
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density

@@ -14,7 +14,7 @@ export LAYOUT_DIR LAYOUT_PLATFORM LAYOUT_NETLIST LAYOUT_SDC LAYOUT_DIE_SIZE
 
 LAYOUT_SCRIPTS := flow/common.tcl flow/settings.tcl
 
-.PHONY: layout-platform layout-floorplan layout-place check-floorplan check-floorplan-bad layout-cts layout-global-route layout-route layout-eco layout-final layout-gds layout-views hand-off-tables check-abstract clock-report
+.PHONY: layout-platform layout-floorplan layout-place check-floorplan check-floorplan-bad layout-cts layout-global-route layout-route layout-eco layout-final layout-gds layout-views hand-off-tables spare-map check-abstract check-spares clock-report
 
 # TECHNOLOGY
 $(LAYOUT_PLATFORM)/.ready: flow/platform.tcl
@@ -52,7 +52,10 @@ $(LAYOUT_DIR)/05_power/$(LAYOUT_TOP).odb: $(LAYOUT_DIR)/04_macros/$(LAYOUT_TOP).
 $(LAYOUT_DIR)/06_scan_swap/$(LAYOUT_TOP).odb: $(LAYOUT_DIR)/05_power/$(LAYOUT_TOP).odb flow/scan_swap.tcl
 	$(call run_stage,flow/scan_swap.tcl)
 
-$(LAYOUT_DIR)/07_global_place/$(LAYOUT_TOP).odb: $(LAYOUT_DIR)/06_scan_swap/$(LAYOUT_TOP).odb flow/global_place.tcl
+$(LAYOUT_DIR)/06_spares/$(LAYOUT_TOP).odb: $(LAYOUT_DIR)/06_scan_swap/$(LAYOUT_TOP).odb flow/spares.tcl
+	$(call run_stage,flow/spares.tcl)
+
+$(LAYOUT_DIR)/07_global_place/$(LAYOUT_TOP).odb: $(LAYOUT_DIR)/06_spares/$(LAYOUT_TOP).odb flow/global_place.tcl
 	$(call run_stage,flow/global_place.tcl)
 
 $(LAYOUT_DIR)/08_scan_stitch/$(LAYOUT_TOP).odb: $(LAYOUT_DIR)/07_global_place/$(LAYOUT_TOP).odb flow/scan_stitch.tcl
@@ -61,7 +64,7 @@ $(LAYOUT_DIR)/08_scan_stitch/$(LAYOUT_TOP).odb: $(LAYOUT_DIR)/07_global_place/$(
 $(LAYOUT_DIR)/09_detail_place/$(LAYOUT_TOP).odb: $(LAYOUT_DIR)/08_scan_stitch/$(LAYOUT_TOP).odb flow/detail_place.tcl
 	$(call run_stage,flow/detail_place.tcl)
 
-layout-floorplan: $(LAYOUT_DIR)/06_scan_swap/$(LAYOUT_TOP).odb
+layout-floorplan: $(LAYOUT_DIR)/06_spares/$(LAYOUT_TOP).odb
 
 layout-place: $(LAYOUT_DIR)/09_detail_place/$(LAYOUT_TOP).odb
 
@@ -168,6 +171,10 @@ hand-off-tables: $(LAYOUT_DIR)/04_macros/$(LAYOUT_TOP).odb
 	cp $(LAYOUT_DIR)/03_pins/pin_order.tsv doc/pin_order.tsv
 	cp $(LAYOUT_DIR)/04_macros/sram_map.tsv doc/sram_map.tsv
 
+# The spare map in doc/ is the spare stage's table, renewed the same way.
+spare-map: $(LAYOUT_DIR)/06_spares/$(LAYOUT_TOP).odb
+	cp $(LAYOUT_DIR)/06_spares/spare_map.tsv doc/spare_map.tsv
+
 # ABSTRACT CHECK
 # Holds the LEF abstract to the final DEF and the pin order. It has no prerequisites, so that it
 # never starts the layout; a missing file fails it.
@@ -176,6 +183,17 @@ ABSTRACT_DEF ?= $(LAYOUT_DIR)/final/$(LAYOUT_TOP).def
 ABSTRACT_PIN_ORDER ?= $(LAYOUT_DIR)/03_pins/pin_order.tsv
 check-abstract:
 	python3 scripts/check_abstract.py $(ABSTRACT_LEF) $(ABSTRACT_DEF) $(ABSTRACT_PIN_ORDER)
+
+# SPARE CHECK
+# Holds the spare modules of the final DEF to the spare map and the scan chains, and every
+# flip-flop outside the lanes to a nearby spare. The check's own cases run first. Like the
+# abstract check it has no prerequisites, so that it never starts the layout.
+SPARES_DEF ?= $(LAYOUT_DIR)/final/$(LAYOUT_TOP).def
+SPARES_MAP ?= doc/spare_map.tsv
+SPARES_CHAINS ?= $(LAYOUT_DIR)/08_scan_stitch/scan_chains.tsv
+check-spares:
+	sh tests/cases/spares/run.sh
+	python3 scripts/check_spares.py $(SPARES_DEF) $(SPARES_MAP) $(SPARES_CHAINS)
 
 $(addprefix $(LAYOUT_DIR)/final/$(LAYOUT_TOP),.v .sdc .spef .def): $(LAYOUT_DIR)/final/$(LAYOUT_TOP).odb ;
 

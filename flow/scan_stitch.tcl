@@ -67,7 +67,7 @@ set curve_order 10
 set cell_size [expr {max([$die dx], [$die dy]) / double(1 << $curve_order) + 1}]
 set flops [dict create $core_clock_port {} $register_clock_port {}]
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match $spare_instances [$inst getName]]} {
         continue
     }
     set clock [clock_port [[$inst findITerm CLK] getNet]]

@@ -94,6 +94,19 @@ set timing_corners {slow SS fast FF}
 # SLVT is kept out of repairs, so that it stays well under its share of the cells.
 set repair_dont_use {*_ASAP7_75t_SL}
 
+# SPARE CELLS
+# Modules of spare gates and flops for metal-only changes. The lo group's inputs are held by the
+# module's TIELO, the hi group's by its TIEHI. A module takes one row, or two with the lo group below.
+set spare_instances spare_*
+set spare_modules 60
+set spare_flavour R
+set spare_lo_group {dff0 SDFHx1 inv0 INVx1 nor0 NOR2x1 tielo TIELOx1 xor XOR2x1 buf BUFx4 nor1 NOR2x1 inv1 INVx1 dff1 SDFHx1}
+set spare_hi_group {nand0 NAND2x1 aoi22 AOI22x1 tiehi TIEHIx1 oai22 OAI22x1 ao22 AO22x1 nand1 NAND2x1}
+set spare_cell_gap 1                             ;# sites between cells, for pin access
+set spare_pin_keep_out 5.0                       ;# um around each edge's pins, for port buffers
+set spare_register_anchors {{9.0 21.0} {9.0 29.0}}  ;# register file of release 2.1, for reg_clk changes
+set spare_search 6.0                             ;# um around a target for a free place
+
 # PORT BUFFERS
 set port_buffer BUFx4_ASAP7_75t_L
 

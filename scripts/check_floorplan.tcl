@@ -29,7 +29,7 @@ set layout_dir [environment LAYOUT_DIR build/layout]
 set platform_dir [environment LAYOUT_PLATFORM build/platform/asap7]
 set settings_file [environment CHECK_SETTINGS flow/settings.tcl]
 set placed_def [environment CHECK_PLACED_DEF $layout_dir/09_detail_place/citadelle_ldpc.def]
-set start_def [environment CHECK_START_DEF $layout_dir/06_scan_swap/citadelle_ldpc.def]
+set start_def [environment CHECK_START_DEF $layout_dir/06_spares/citadelle_ldpc.def]
 foreach path [list $settings_file $placed_def $start_def] {
     if {![file readable $path]} {
         give_up "cannot read $path"
@@ -482,8 +482,8 @@ dict for {group boxes} $groups {
 verdict "macros $port_keepout um from ports" [expr {[llength $keepout_problems] == 0}] [lrange $keepout_problems 0 3]
 
 # UTILISATION
-# Cells of the netlist as placement starts (after the scan swap, before any repair), taps and end
-# caps left out, over the core less the notch and the macros with their halos.
+# Cells of the netlist as placement starts (after the scan swap and the spare cells, before any
+# repair), taps and end caps left out, over the core less the notch and the macros with their halos.
 proc cell_area_of {masters} {
     set area 0.0
     foreach {master count} $masters {
@@ -614,10 +614,14 @@ proc trace_clock {net} {
     return ""
 }
 
+# Spare flops have their inputs tied and stay off the chains.
 set scan_flops [dict create]
+set spare_flops [dict create]
 set excluded_scan {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [string match $spare_instances [$inst getName]]} {
+        dict set spare_flops [$inst getName] 1
+    } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
         dict set scan_flops [$inst getName] 0
         foreach pattern $scan_excluded_flops {
             if {[string match $pattern [$inst getName]]} {
@@ -654,6 +658,10 @@ for {set index 0} {$index < $chain_count} {incr index} {
         }
         set flop [lindex $flops 0]
         set name [$flop getName]
+        if {[dict exists $spare_flops $name]} {
+            lappend chain_problems "chain $index meets spare $name"
+            break
+        }
         if {[dict get $scan_flops $name]} {
             lappend chain_problems "chain $index meets $name again"
             break
@@ -692,6 +700,14 @@ dict for {name visited} $scan_flops {
 verdict "$chain_count scan chains" [expr {[llength $chain_problems] == 0}] [lrange $chain_problems 0 3]
 verdict "every scan flop on a chain" [expr {[llength $stray] == 0}] \
     "[dict size $scan_flops] scan flops, [llength $stray] off chain [lrange $stray 0 2]"
+set enabled_spares {}
+foreach name [dict keys $spare_flops] {
+    if {[dict exists $enabled $name]} {
+        lappend enabled_spares $name
+    }
+}
+verdict "spare flops off scan" [expr {[llength $enabled_spares] == 0}] \
+    "[dict size $spare_flops] spare flops[expr {[llength $enabled_spares] ? ", on scan enable [lrange $enabled_spares 0 2]" : ""}]"
 set balanced 1
 set summary {}
 dict for {clock values} $lengths {

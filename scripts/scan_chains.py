@@ -5,6 +5,7 @@ import sys
 from collections import Counter
 
 CHAINS = 17
+SPARE_PREFIX = "spare_"
 SCAN_FLOP = re.compile(r"^\s*SDF\w+_ASAP7_75t_(?:R|L|SL)\s+(\\\S+|\w+)", re.M)
 
 
@@ -25,6 +26,7 @@ def main():
             rows = [line.rstrip("\n").split("\t") for line in stream if line.strip()]
         with open(arguments.netlist) as stream:
             netlist_flops = {plain(name) for name in SCAN_FLOP.findall(stream.read())}
+        netlist_flops = {name for name in netlist_flops if not name.startswith(SPARE_PREFIX)}
     except OSError as error:
         print(f"scan_chains: {error}", file=sys.stderr)
         return 1
