@@ -11,6 +11,7 @@ HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w
 REGISTER_CELL = re.compile(r"^(ASYNC_DFF|DFF|SDF|DHL|DLL)")
 FILL_CELL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 SYNTHESIS_NAME = re.compile(r"^_\d+_$")
+SPARE_PREFIX = "spare_"
 
 # TABLE LINES
 LINES = [
@@ -26,6 +27,7 @@ LINES = [
     "Loader",
     "Output unit",
     "Registers, crossings, reset",
+    "Spare cells",
     "Repair, hold and port buffers",
     "Logic with synthesis names",
     "Fill, tap and edge cells",
@@ -55,6 +57,8 @@ def classify(instance, cell):
         return LINES.index("Fill, tap and edge cells")
     if cell == MACRO_CELL:
         return MACRO_LINES.get(top)
+    if instance.startswith(SPARE_PREFIX):
+        return LINES.index("Spare cells")
     if cell.startswith("ICG") or instance.startswith("clkbuf_"):
         return LINES.index("Clock network")
     if "." in instance:
