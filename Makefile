@@ -137,8 +137,9 @@ function-signoff:
 # CONTINUOUS INTEGRATION
 # Function checks with coverage and mutants, the bench's workload and reset runs at the fast clock,
 # the clock-gate activity check, the flow through placement at the fast grade's constraints with its constraint, macro and supply
-# checks, equivalence of the placed netlist, the early sign-off of both grades, the floorplan check,
-# and the hand-off tables and the fast grade's design file against their sources.
+# checks, the floorplan check, the spare check on the placed database, equivalence of the placed
+# netlist with its spare cells, the early sign-off of both grades, and the hand-off tables and the
+# fast grade's design file against their sources.
 ci:
 	$(MAKE) model-check
 	$(MAKE) function-signoff
@@ -147,6 +148,7 @@ ci:
 	$(MAKE) synth constraints
 	$(MAKE) place
 	$(MAKE) check
+	$(MAKE) check-spares SPARES_DEF=$(PLACED_DEF)
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) design-grade
@@ -173,6 +175,7 @@ signoff:
 	$(MAKE) check-slvt SLVT_INPUT=$(FINAL_DIR)/$(TOP).def || failed=1; \
 	$(MAKE) check-withdrawn || failed=1; \
 	$(MAKE) check-abstract || failed=1; \
+	$(MAKE) check-spares || failed=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    echo "$$config: $$(tail -1 $(BUILD)/signoff/$$config.log)"; \
 	    grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$$config.log || failed=1; \

@@ -89,6 +89,11 @@ built = "build/layout/03_pins/pin_order.tsv"
 committed = "doc/sram_map.tsv"
 built = "build/layout/04_macros/sram_map.tsv"
 
+# The spare map in doc/ is the spare stage's table of every spare cell's module, place and tie net.
+[[rebuilt]]
+committed = "doc/spare_map.tsv"
+built = "build/layout/06_spares/spare_map.tsv"
+
 # The fast grade's design file is design.json with clk at 0.833 ns, written by scripts/design_grade.py.
 [[rebuilt]]
 committed = "design_1200.json"
