@@ -14,7 +14,7 @@ export LAYOUT_DIR LAYOUT_PLATFORM LAYOUT_NETLIST LAYOUT_SDC LAYOUT_DIE_SIZE
 
 LAYOUT_SCRIPTS := flow/common.tcl flow/settings.tcl
 
-.PHONY: layout-platform layout-floorplan layout-place check-floorplan check-floorplan-bad layout-cts layout-global-route layout-route layout-eco layout-final layout-gds layout-views hand-off-tables spare-map check-abstract check-spares clock-report
+.PHONY: layout-platform layout-floorplan layout-place check-floorplan check-floorplan-bad layout-cts layout-global-route layout-route layout-eco layout-final layout-gds layout-views hand-off-tables spare-map spare-picture check-abstract check-spares clock-report
 
 # TECHNOLOGY
 $(LAYOUT_PLATFORM)/.ready: flow/platform.tcl
@@ -114,6 +114,16 @@ layout-eco: $(LAYOUT_DIR)/13_eco/$(LAYOUT_TOP).odb
 layout-final: $(LAYOUT_DIR)/final/$(LAYOUT_TOP).odb
 
 layout-gds: $(LAYOUT_DIR)/final/$(LAYOUT_TOP).gds
+
+# SPARE PICTURE
+# The final layout with the spare cells highlighted. Selection needs the viewer's GUI, run offscreen.
+$(LAYOUT_DIR)/final/$(LAYOUT_TOP)_spares.png: $(LAYOUT_DIR)/final/$(LAYOUT_TOP).odb scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_IMAGE_HIGHLIGHT='spare_*' \
+	    LAYOUT_IMAGE_DEF=$(LAYOUT_DIR)/final/$(LAYOUT_TOP).def LAYOUT_IMAGE=$@ \
+	    $(LAYOUT_VIEWER) -gui -no_splash -exit -threads 4 scripts/layout_image.tcl > $(LAYOUT_DIR)/final/spares_image.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/final/spares_image.log; exit 1; }
+
+spare-picture: $(LAYOUT_DIR)/final/$(LAYOUT_TOP)_spares.png
 
 # HAND-OFF VIEWS
 # build/views holds what the top takes: the routed database, DEF and GDS, the netlist, the LEF

@@ -23,6 +23,10 @@ foreach {control visible} [list \
     "Blockages/*" true] {
     lappend options -display_option [list $control $visible]
 }
+# Instances whose names match LAYOUT_IMAGE_HIGHLIGHT stand out in the first highlight colour.
+if {[info exists ::env(LAYOUT_IMAGE_HIGHLIGHT)] && $::env(LAYOUT_IMAGE_HIGHLIGHT) ne ""} {
+    select -type Inst -name $::env(LAYOUT_IMAGE_HIGHLIGHT) -highlight 0
+}
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set microns [$block getDbUnitsPerMicron]
