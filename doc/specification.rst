@@ -808,3 +808,91 @@ view's clock energy. A compiled memory with ``ce_in`` low already draws less tha
 silicon would save less on the SRAMs than the view shows. Glitch power is not counted. Leakage is
 1.6 mW, almost all of it the SRAMs' own, so no threshold swap is made. The run record "Power
 recovery" gives the power of each unit before and after.
+
+Spare cells
+-----------
+
+Release 2.2 carries spare cells in its base layers, so that a fix found after tape-out can be made
+by a change to the metal layers alone. The spares are not in the RTL. The spare stage of the
+layout places them after the macros, pins, taps and grid and before global placement, fixes them
+there, and writes the spare map (Citadelle-LDPC integration notes, section Spare map).
+
+Each module holds 15 cells at x1 drive in RVT, the flavour with the lowest leakage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per module
+     - Inputs held by
+     - Serves
+   * - SDFHx1
+     - 2
+     - TIELO (D, SI, SE and CLK)
+     - a register added or held, a strobe delayed by a cycle; the design's own flip-flop, QN only
+   * - INVx1
+     - 2
+     - TIELO
+     - an inverted term, the polarity of a spare flip-flop's QN
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - TIEHI (NAND2), TIELO (NOR2)
+     - an added term in a condition
+   * - AOI22x1, OAI22x1
+     - 1 each
+     - TIEHI
+     - a two-level term, or a load enable with its hold path
+   * - XOR2x1
+     - 1
+     - TIELO
+     - a conditional inversion, a compare
+   * - AO22x1
+     - 1
+     - TIEHI
+     - a two-input multiplexer, with a spare inverter for the select
+   * - BUFx4
+     - 1
+     - TIELO
+     - drive for a rerouted net, such as a strobe to a lane group's eight lanes
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     - none
+     - hold the module's inputs; a bus bit held at a constant
+
+This is the plan's mix, unchanged. A module is 7.24 um of cells, and 7.99 um of row with one site
+between cells for pin access. Where no such stretch of row is free, it takes two rows: the
+TIELO group (5.29 um) below and the TIEHI group (2.65 um) above.
+
+- Count: 60 modules, 900 cells and 117.2 um2, about 1% of the placed cells and one module per
+  398 um2 of the free area. 120 of the cells are flip-flops.
+- Places: chosen by query from the free rows, which are the rows left by the macros' halos and
+  the notch, less taps, end caps and a keep-out of 5 um around each edge's pins, where the port
+  buffers stand. The two modules for ``reg_clk`` changes come first, at the register file's place
+  in release 2.1. Every further module goes to the free place nearest to the row point farthest
+  from every module placed so far. 38 modules take one row and 22 take two.
+- Ties: the inputs of the TIELO group go to the module's net ``spare_NN_lo``, those of the TIEHI
+  group to ``spare_NN_hi``. Each input is a pin of its own on that net, so a metal change cuts one
+  input alone. No output drives a net. The spare flip-flops' clock pins are tied low like every
+  other input, so the clock tree is built without them and they draw no clock power. The tie cells,
+  gates and tie nets are held from timing repair; the spare flip-flops are not, since the clock
+  tree builder stops on a held flip-flop.
+- Scan: the spare flip-flops are on no chain. The scan stitch, the floorplan check and the scan
+  shift simulation leave out ``spare_*``, so the 17 chains keep their lengths.
+
+A metal change can invert a term or add one to a condition, delay a strobe by a cycle, add or hold
+a register (its load enable made from spare gates), take a status or register bit from another
+source, or hold a bus bit at a constant. A change to a lane group's shared strobes fits, since each
+of the 16 groups has a module within reach. A change inside every one of the 128 lanes does not:
+it would need 128 copies of its cells, more than the 60 modules hold. A metal change cannot add
+ports, move pins, touch the SRAMs or change a cell's threshold.
+
+A spare flip-flop taken into use has its clock pin connected to the nearest leaf net of its
+domain: the ungated ``clk`` tree, the output of a lane group's gate, or the ``reg_clk`` tree near
+the two modules beside the register file. Skew and hold are then read at that pin, and the flip-flop
+joins no scan chain unless the change stitches it.
+
+The project's spare check (``make check-spares``, in ``make signoff``, ``make release`` and CI)
+holds the database to this plan: the count of each cell type, every spare input on its module's tie
+net and every tie net on its own tie cell, no spare output loaded, the spare flip-flops' clock pins
+tied and off the chains, every spare fixed at its place in the map, and the distance from every
+flip-flop outside the lanes to its nearest spare, which must be at most 25 um.
