@@ -385,3 +385,69 @@ Three points were suspected without a failing case, and each was checked:
   check (``make gate-check``) fails on that fault, but sign-off's mutants do not run it.
 - The 1.6 mW of leakage is almost all the SRAMs' own: 1.55 of 1.56 mW at 0.94 ns, so no threshold
   swap was made.
+
+Review of release 2.2
+---------------------
+
+Before release 2.2 the plan for spare cells was read against the requirements, the
+specification, the integration notes, the SRAM map, the layout stages, the floorplan and scan
+scripts, the power table script, the sign-off configurations and the run record of release 2.1.
+The fixes are in the layout stages, the floorplan check, the scan-shift check, the power table and
+both sign-off configurations, and the runs are recorded under "Spare cells".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The scan stitch takes every SDFH instance by cell type, so the spare flip-flops would join
+       the chains. A spare's QN has no net, so the stitch stops, and with a net a spare with SE
+       tied low captures 0 on every shift and breaks its chain. Left out of the stitch alone, the
+       floorplan check fails "scan enable reaches every flop" and "every scan flop on a chain",
+       and the scan shift simulation, which sign-off's faults check runs, stops on 120 flip-flops
+       in no chain.
+     - serious
+     - The scan stitch, the floorplan check's scan set and the scan shift simulation's netlist
+       set leave out ``spare_*``, and the floorplan check gains "spare flops off scan". The spare
+       check holds the spare flip-flops off the chains.
+     - CI's floorplan check (17 chains, 16 of 1,172 to 1,173 and one of 94 flip-flops, as in
+       release 2.1); ``make scan-shift`` in ``make signoff``; sign-off's faults check in both
+       grades; the spare check
+   * - S2
+     - The power table puts every instance without a unit prefix on the line for repair, hold and
+       port buffers, so the spares' cost would be mixed with the change in repair buffers of a new
+       database.
+     - minor
+     - The power table gains a line for the spare cells, keyed on ``spare_``.
+     - ``make power-table``, release 2.1 against release 2.2, in the run record
+   * - S3
+     - CI proves the placed netlist equal to the RTL with the project's equivalence job, which
+       would meet 120 registers that the RTL lacks, and only sign-off's logic checks were planned
+       for the trial.
+     - moderate
+     - The trial at placement ran the project's equivalence job as well as sign-off's logic and
+       constraint checks. No check flagged the spares, so no allowance was needed.
+     - ``make equiv`` in CI on the placed netlist with the spares; the trial in the run record
+   * - S4
+     - A module in one row is 7.24 um long, and the gaps that records_even_lo, fifo_ping_lo and
+       records_odd_hi face leave 6.1 um between halos, so a 20 um lattice cannot reach both upper
+       gaps and wrapper flip-flops deep in them would be 21 to 45 um from a module.
+     - moderate
+     - Modules may take two rows, and the spare stage chooses places by query from the free rows,
+       each at the free place nearest to the row point farthest from every module so far.
+     - the spare check's distance table on the placed and the final database (at most 25 um, in
+       CI and in ``make signoff``)
+   * - S5
+     - The tree had 3.3 ps left of its 20 ps target. Spare flip-flops clocked from the tree would
+       add about 120 lone sinks spread over the lane regions.
+     - moderate
+     - The spare flip-flops' clock pins are tied like every other input. Sign-off's logic and
+       constraint checks take an unclocked spare flip-flop (trial at placement), so none is
+       clocked.
+     - the trial; ``make clock-report`` spread at SS and FF; the spare check's "spare clock pins
+       tied"
