@@ -116,12 +116,16 @@ layout-final: $(LAYOUT_DIR)/final/$(LAYOUT_TOP).odb
 layout-gds: $(LAYOUT_DIR)/final/$(LAYOUT_TOP).gds
 
 # SPARE PICTURE
-# The final layout with the spare cells highlighted. Selection needs the viewer's GUI, run offscreen.
-$(LAYOUT_DIR)/final/$(LAYOUT_TOP)_spares.png: $(LAYOUT_DIR)/final/$(LAYOUT_TOP).odb scripts/layout_image.tcl
+# The final layout with the spare cells highlighted and a ring round each module. Selection needs
+# the viewer's GUI, run offscreen.
+$(LAYOUT_DIR)/final/$(LAYOUT_TOP)_spares.png: $(LAYOUT_DIR)/final/$(LAYOUT_TOP).odb scripts/layout_image.tcl \
+		scripts/mark_spares.py doc/spare_map.tsv
 	QT_QPA_PLATFORM=offscreen LAYOUT_IMAGE_HIGHLIGHT='spare_*' \
-	    LAYOUT_IMAGE_DEF=$(LAYOUT_DIR)/final/$(LAYOUT_TOP).def LAYOUT_IMAGE=$@ \
+	    LAYOUT_IMAGE_DEF=$(LAYOUT_DIR)/final/$(LAYOUT_TOP).def LAYOUT_IMAGE=$(LAYOUT_DIR)/final/highlighted.png \
 	    $(LAYOUT_VIEWER) -gui -no_splash -exit -threads 4 scripts/layout_image.tcl > $(LAYOUT_DIR)/final/spares_image.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/final/spares_image.log; exit 1; }
+	python3 scripts/mark_spares.py $(LAYOUT_DIR)/final/highlighted.png doc/spare_map.tsv $@ \
+	    --def $(LAYOUT_DIR)/final/$(LAYOUT_TOP).def
 
 spare-picture: $(LAYOUT_DIR)/final/$(LAYOUT_TOP)_spares.png
 
