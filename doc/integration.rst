@@ -2,10 +2,46 @@ Citadelle-LDPC integration notes
 ================================
 
 These notes are for the team that places ``citadelle_ldpc`` in the controller, four copies in all.
-They list the views of release 2.1, which grade each one serves, how the L-shaped outline and its
-notch are meant to be used, and what the top must give the block at its pins. Figures come from
-the recorded sign-off of both grades at commit 428af21 (run record "Power recovery") unless they
-name another run; the README names the release commit.
+They list the views of release 2.2, which grade each one serves, how the L-shaped outline and its
+notch are meant to be used, what the top must give the block at its pins, and what a later change
+in metal may touch. Figures come from the recorded sign-off of both grades at commit c14dc92 (run
+record "Spare cells") unless they name another run; the README names the release commit.
+
+Release 2.2
+-----------
+
+Release 2.2 is the tape-out database. It carries release 2.1's function, RTL, ports, pins, pin
+order, outline, port budgets, chain lengths and cycle counts, in a new database whose base layers
+hold 60 modules of spare cells (specification, "Spare cells"). Both grades are signed off from it
+as before, so the top takes it in place of release 2.1 without a change to its floorplan, its
+firmware or its test programs.
+
+A later fix may be made in metal alone on this database. Such a change may touch every signal
+layer, M1 to M7, and their vias: it cuts a spare input off its tie net, wires it to the signals it
+needs, and wires the spare output to its loads. The cells, their places, the taps and the fill
+stay as they are, and so do M8, M9 and the supply grid. The spare map below lists every spare
+with its module, place and tie net.
+
+What changes for the top, against release 2.1:
+
+- Cells: 900 spare cells more, 85,298 placed cells in all (release 2.1: 83,748). They draw
+  leakage only, 0.1 uW in all at TT. The power on the workload is 84.8 mW at 0.94 ns and
+  95.6 mW at 0.834 ns (release 2.1: 84.7 and 95.5 mW), with the same fixed SRAM parts.
+- Placement, clock tree and repair are new, because the database is rebuilt. The clock reaches
+  the flip-flops 270 ps after ``clk`` on average at SS, 14 ps later than in release 2.1, and the
+  SRAM clock pins 269 to 278 ps after it (figures under Clock and reset at the pins).
+- Liberty views: every arc is rebuilt. At SS the internal minimum period rises by 44 ps, to
+  797 ps, inside the fast grade's 833 ps. ``dec_tready``'s setup falls by 1 ps and the LLR
+  inputs' setup moves by -33 to +10 ps. The clock-to-output of ``dec_tdata`` moves by -38 to
+  +31 ps and that of the scan outputs by -76 to +78 ps, far inside their budgets. These are the
+  largest entries of each arc's tables; at FF the moves are smaller, but for ``dec_tdata[4]``,
+  whose largest entry falls by 61 ps.
+- Unchanged: pins and pin order, the outline, the LEF abstract (the same file, byte for byte),
+  the chain lengths and every port budget. The SDC views name a new reference register for the
+  port delays, the register nearest the new tree's mean arrival.
+
+Release 2.1 (commit 4cd744f) rebuilds from a fresh clone of its own commit with ``make release``,
+like releases 2.0 (edf8aea), 1.0 (82fb932) and 1.1 (f3b5dac, ``make eco1-release``).
 
 Release 2.1
 -----------
@@ -300,9 +336,10 @@ Clock and reset at the pins
 ---------------------------
 
 - ``clk`` and ``reg_clk`` each enter at one pin and drive the block's own tree. Insertion delay
-  from ``clk`` to the flip-flops is 247.5 to 264.2 ps at SS (mean 256.3 ps) and has a mean of
-  150.6 ps at FF; the SRAM clock pins, each behind its own gate, are reached 261.4 to 268.6 ps
-  after the pin at SS. From ``reg_clk`` it is 60.9 to 61.9 ps at SS. These figures come from
+  from ``clk`` to the flip-flops is 259.3 to 277.1 ps at SS (mean 270.4 ps) and has a mean of
+  158.8 ps at FF; the SRAM clock pins, each behind its own gate, are reached 269.0 to 277.7 ps
+  after the pin at SS. From ``reg_clk`` it is 74.2 to 75.2 ps at SS. The spare flip-flops' clock
+  pins are tied and are not sinks of either tree. These figures come from
   scripts/clock_report.tcl on the routed design of the release build, with extracted parasitics.
   The Liberty views carry these delays in their arcs. A top that balances its tree to the block
   should use the figures of the routed block, not those of an earlier stage.
@@ -326,7 +363,8 @@ Scan
 ``scan_en`` and ``test_mode`` are 0 in functional mode and 1 in shift mode, where both clocks run
 at 100 MHz. Each chain shifts from ``scan_in[i]`` to ``scan_out[i]``, one bit per rising edge of
 its clock, and inverts its data at each flip-flop (SDFH has QN only), so a chain of odd length
-returns the complement of what it was given. Synchroniser flip-flops and the SRAMs are on no chain.
+returns the complement of what it was given. Synchroniser flip-flops, the spare flip-flops and the
+SRAMs are on no chain.
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +383,8 @@ returns the complement of what it was given. Synchroniser flip-flops and the SRA
      - 94
 
 18,850 flip-flops are on chains; a full load of the core chains takes 1,173 shifts, 11.73 us at
-100 MHz. Release 1.1 had 18,819 (1,170 or 1,171 per core chain), and release 1.0 18,580.
+100 MHz, as in releases 2.0 and 2.1. Release 1.1 had 18,819 (1,170 or 1,171 per core chain), and
+release 1.0 18,580.
 
 The lengths are those of the stitch stage's report of the build
 (build/layout/08_scan_stitch/scan_chains.tsv), which the scan-shift simulation of the final
@@ -372,20 +411,20 @@ strap held at the supply, at TT on the workload:
    * - base, 0.94 ns
      - 3.0 mW each
      - 1.33%
-     - 0.83%
-     - 1.67%, 2.17%
-     - 84.7 mW: 36.0 mW fixed for the SRAMs, 21.3 mW of the SRAMs' view, 27.4 mW the rest
+     - 0.86%
+     - 1.67%, 2.14%
+     - 84.8 mW: 36.0 mW fixed for the SRAMs, 21.4 mW of the SRAMs' view, 27.5 mW the rest
    * - fast, 0.833 ns
      - 3.4 mW each
      - 1.50%
-     - 0.93%
-     - 1.50%, 2.07%
-     - 95.5 mW: 40.8 mW fixed for the SRAMs, 23.9 mW of the SRAMs' view, 30.8 mW the rest
+     - 0.96%
+     - 1.50%, 2.04%
+     - 95.6 mW: 40.8 mW fixed for the SRAMs, 23.9 mW of the SRAMs' view, 31.0 mW the rest
 
 Each grade's power comes from the workload's activity at its own clock. The bench's clock has a
 whole number of picoseconds in each half period, so the fast grade's activity was taken at
-0.834 ns. Release 2.0 drew 109.5 and 123.4 mW, with the same fixed parts, and read 1.53% and
-0.94% at 0.94 ns and 1.73% and 1.06% at 0.833 ns.
+0.834 ns. Release 2.1 drew 84.7 and 95.5 mW, with the same fixed parts, and read 1.33% and 0.83% at
+0.94 ns and 1.50% and 0.93% at 0.833 ns; release 2.0 drew 109.5 and 123.4 mW.
 
 SRAM map
 --------
@@ -399,6 +438,18 @@ generated by the macro stage and held equal to every build by sign-off:
 
 Instances are given without the escape characters that the DEF puts before brackets. The origin
 is the placed lower-left corner of the macro in um.
+
+Spare map
+---------
+
+The block carries 60 modules of 15 spare cells each in its base layers (specification, "Spare
+cells"). The map, generated by the spare stage and held equal to every build by sign-off, gives each
+spare's instance, cell, module, origin in um, orientation and the tie net on its inputs (for a tie
+cell, the net it drives). A metal change that uses a spare cuts the input's branch off that net.
+Modules spare_00 and spare_01 stand beside the register file, for changes on ``reg_clk``.
+
+.. include:: spare_map.tsv
+   :literal:
 
 Figures that rest on the SRAM's typical-only view
 --------------------------------------------------

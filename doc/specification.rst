@@ -636,8 +636,9 @@ The outline is derived from the first complete netlist and frozen with the RTL.
    * - cells in the synthesised netlist
      - 71,762 when the outline was derived (commit a40a06d), 71,645 at the sign-off of commit
        35728dc, of which 18,604 flip-flops; 72,347 in release 2.0 (recorded sign-off at commit
-       660906d) and 72,960 in release 2.1 (recorded sign-off at commit 428af21), of which 18,874
-       flip-flops
+       660906d) and 72,960 in releases 2.1 and 2.2 (recorded sign-offs at commits 428af21 and
+       c14dc92), of which 18,874 flip-flops; 85,298 placed cells in release 2.2, of which 900 are
+       spare cells
    * - standard-cell area
      - 10,568 um2, and 11,923 um2 after the scan swap
    * - SRAM area
@@ -656,7 +657,8 @@ The outline is derived from the first complete netlist and frozen with the RTL.
    * - free area
      - 23,882 um2
    * - starting utilisation
-     - 49.9% of the free area; 50.7% in release 2.0, 50.8% in release 2.1
+     - 49.9% of the free area; 50.7% in release 2.0, 50.8% in release 2.1, 51.3% in release 2.2
+       with the spare cells
 
 The plan estimated 50,000 cells and 13,500 flip-flops. The flip-flop count is higher because each
 lane keeps the sign of every edge's old posterior for the flip test, about 173 cycles later, in a
@@ -699,9 +701,9 @@ Both follow from the floorplan:
 
 The balanced tree costs about 25 ps of insertion delay and 1 mW of clock power against the tree of
 commit 63a3ba7, because the near branches are delayed to match the far ones. The figures below are
-measured by scripts/clock_report.tcl on the routed design of commit f704547 (the recorded sign-off
-of release 2.1), with extracted parasitics. The builder reported its own tree at 16.5 ps before
-routing.
+measured by scripts/clock_report.tcl on the routed design of release 2.2's recorded sign-off
+(commit c14dc92), with extracted parasitics; release 2.1's are in brackets. The spare flip-flops'
+clock pins are tied, so they are not sinks.
 
 .. list-table::
    :header-rows: 1
@@ -713,23 +715,26 @@ routing.
      - Spread at FF (ps)
    * - ``clk``
      - 18,768 flip-flops
-     - 248 to 264, mean 256
-     - 16.7
-     - 14.5
+     - 259 to 277, mean 270 (248 to 264, mean 256)
+     - 17.8 (16.7)
+     - 11.6 (14.5)
    * - ``clk``
      - 12 SRAMs
-     - 261 to 269, mean 265
-     - 7.2
-     - 6.9
+     - 269 to 278, mean 273 (261 to 269, mean 265)
+     - 8.7 (7.2)
+     - 4.5 (6.9)
    * - ``reg_clk``
      - 106 flip-flops
-     - 61 to 62, mean 62
-     - 0.9
-     - 0.8
+     - 74 to 75, mean 75 (61 to 62, mean 62)
+     - 1.0 (0.9)
+     - 1.4 (0.8)
 
-The SRAMs are clocked 8 ps after the flip-flops' mean at SS and 5 ps after it at FF, against 24 and
-12 ps in release 2.0. Hold on the SRAM inputs at FF is 18.7 ps or more on every SRAM, against
-15.5 ps or more in release 2.0 (the clock report of both designs). At 0.833 ns no SRAM path comes
+The SRAMs are clocked 2.5 ps after the flip-flops' mean at SS (8 ps in release 2.1, 24 ps in
+release 2.0). Hold on the SRAM inputs at FF is 19.0 ps or more on every SRAM (18.7 ps in release
+2.1, 15.5 ps in release 2.0). The builder loads a leaf up to its slew target of 70 ps at SS, which
+puts sign-off's worst clock slew at 48.4 ps at TT (limit 60 ps). A target of 45 ps, or clusters of
+at most 30 sinks, gave smaller leaves but a spread of 20.8 ps at SS, over the target, so neither is
+used (run record "Spare cells"). At 0.833 ns no SRAM path comes
 within 200 ps of failing setup in the flow's extracted view. Sign-off's figures for the clock
 network's power are in the section Power.
 
@@ -797,6 +802,9 @@ both grades, so the targets follow from release 2.0's recorded figures:
    * - release 2.1, recorded sign-off at commit 428af21
      - 84.7 mW (48.7 mW without the fixed part)
      - 95.5 mW (54.7 mW without the fixed part)
+   * - release 2.2, recorded sign-off at commit c14dc92
+     - 84.8 mW (48.8 mW without the fixed part)
+     - 95.6 mW (54.8 mW without the fixed part)
 
 The fast grade's activity is taken at 0.834 ns, because the bench's half period is a whole number
 of picoseconds. Both configurations hold the targets as goals on ``power_mw``.
@@ -895,4 +903,6 @@ The project's spare check (``make check-spares``, in ``make signoff``, ``make re
 holds the database to this plan: the count of each cell type, every spare input on its module's tie
 net and every tie net on its own tie cell, no spare output loaded, the spare flip-flops' clock pins
 tied and off the chains, every spare fixed at its place in the map, and the distance from every
-flip-flop outside the lanes to its nearest spare, which must be at most 25 um.
+flip-flop outside the lanes to its nearest spare, which must be at most 25 um. In the recorded
+sign-off of commit c14dc92 the farthest of these 4,025 flip-flops is 17.3 um from a spare, and the
+900 spare cells draw 0.1 uW of leakage at TT and no other power.

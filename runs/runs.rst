@@ -4,8 +4,8 @@ Runs
 Every run that decided something, with its record. Timing is at SS for setup and FF for hold, in
 ps. Flow figures come from the flow's own timer with both corners loaded, sign-off figures from
 the sign-off command. A flow figure leaves out the path from ``rst_n`` to the handshake outputs,
-which only the flow times. Area is standard-cell area without fill and taps. Rows of releases 2.0
-and 2.1 give the fast grade's timing at 0.833 ns unless they name 0.940 ns.
+which only the flow times. Area is standard-cell area without fill and taps. Rows of releases 2.0,
+2.1 and 2.2 give the fast grade's timing at 0.833 ns unless they name 0.940 ns.
 
 .. list-table::
    :header-rows: 1
@@ -430,6 +430,36 @@ and 2.1 give the fast grade's timing at 0.833 ns unless they name 0.940 ns.
      - 0
      - 13,122
      - 15-power-recovery.rst
+   * - release 2.2 trial at placement: spares on the release 2.1 RTL, sign-off logic and constraint checks, equivalence
+     - bbc3939
+     - detailed placement; structure, equiv, rtl, crossings, gatesim, size, early sdc, constrained and exceptions all PASS with no allowance
+     - +66.3 (flow, ideal clocks)
+     - 0
+     - not timed
+     - 0 (trial global route)
+     - n/a
+     - 12,514 (placed, spares included)
+     - 16-spare-cells.rst
+   * - release 2.2 clock tree trials on a copy: slew target 45 ps, then clusters of 30 sinks
+     - c14dc92 with the setting changed
+     - final stage and clock report; flip-flop spread 20.8 ps at SS in both, over the 20 ps target, not kept
+     - +28.2 and +27.7 (flow)
+     - 0
+     - +14.3 (flow, first)
+     - n/a
+     - n/a
+     - n/a
+     - 16-spare-cells.rst
+   * - release 2.2 recorded sign-off, clean checkout, both grades
+     - c14dc92
+     - full sign-off of both configurations with ``--record``, SIGNOFF PASS (30 checks each), 84.8 and 95.6 mW, spare check PASS
+     - +24.1 (sign-off, 0.833 ns); +131.1 (0.940 ns)
+     - 0
+     - +13.2 (sign-off)
+     - 0
+     - 0
+     - 13,262
+     - 16-spare-cells.rst
 
 The mutant survivors and the tests added for them are in 05-mutant-survivors.rst.
 
@@ -439,10 +469,13 @@ citadelle_ldpc_eco1_cells.png are the pictures of ECO 1's final layout at commit
 flow/eco1_image.tcl with the ECO's cells highlighted (the whole die, and the box of the new cells)
 and scaled down to 600 pixels. signoff.csv holds the figures that the sign-off command recorded
 with ``--record``: under citadelle_ldpc and citadelle_ldpc_1200 in ``make signoff`` on a clean
-clone of commit 428af21, which the release 2.1 run compared with, and under citadelle_ldpc_eco1 in
+clone of commit c14dc92, which the release 2.2 run compared with (release 2.1's run compared with
+those recorded at commit 428af21, which commit 4cd744f keeps), and under citadelle_ldpc_eco1 in
 ``make eco1-signoff`` at commit f3b5dac, which the release 1.1 run compared with. Release 2.0's run
 compared with the figures recorded at commit 660906d, which commit edf8aea keeps, and release
 1.0's with those recorded at commit 35728dc, which commit 82fb932 keeps. citadelle_ldpc_2.0.png
 and citadelle_ldpc_2.1.png are the final layouts of releases 2.0 and 2.1, drawn the same way as
-release 1.0's. release-1.0.sha256 holds the checksums of release 1.0's synthesised netlist, final
+release 1.0's. citadelle_ldpc_2.2.png is the final layout of release 2.2's recorded run with the
+spare cells highlighted and a ring round each module (``make spare-picture``), scaled down to 600
+pixels. release-1.0.sha256 holds the checksums of release 1.0's synthesised netlist, final
 DEF and final netlist from its release run.
