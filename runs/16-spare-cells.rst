@@ -221,6 +221,25 @@ out, each a PASS with all its items)
 
 The 1,550 placed cells more are the 900 spares and 650 repair and tree cells of the new placement.
 
+Release run
+-----------
+
+``make release`` on a clean clone of commit a3bff20, with an empty build folder and an empty HOME,
+rebuilt synthesis, the layout, the GDS and the views, ran ``signoff run --release`` on both
+configurations and then the project's own checks, in 65 minutes on 8 threads. Old build folders were
+removed before it, leaving about 90 GB free.
+
+- citadelle_ldpc: **SIGNOFF PASS**, 31 checks passed (frozen, antenna and levels not applicable),
+  the record compared 18 of 18 figures with those recorded at c14dc92.
+- citadelle_ldpc_1200: **SIGNOFF PASS**, 31 checks passed (the same three not applicable), record
+  18 of 18.
+- Own checks: the same lines as the recorded run (``SCAN PASS: 17 chains, longest 1173 flops``,
+  ``RESET X PASS`` on the RTL and on the final netlist, ``slvt_share_pct 0.08``,
+  ``withdrawn_references 0``, ``ABSTRACT PASS``, ``SPARE PASS``, floorplan check 24 of 24), and
+  each grade's faults check 6 of 6.
+- The synthesised netlist, the final DEF and the layout picture equal those of the recorded run
+  byte for byte, and every sign-off figure of both grades is the same.
+
 Power by unit
 -------------
 

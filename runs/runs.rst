@@ -460,6 +460,16 @@ which only the flow times. Area is standard-cell area without fill and taps. Row
      - 0
      - 13,262
      - 16-spare-cells.rst
+   * - release 2.2, clean checkout, release bars, both grades
+     - a3bff20
+     - full sign-off of both configurations, SIGNOFF PASS (31 checks each, record compared), spare check PASS
+     - +24.1 (sign-off, 0.833 ns); +131.1 (0.940 ns)
+     - 0
+     - +13.2 (sign-off)
+     - 0
+     - 0
+     - 13,262
+     - 16-spare-cells.rst
 
 The mutant survivors and the tests added for them are in 05-mutant-survivors.rst.
 
