@@ -9,9 +9,10 @@ passed sign-off on it (recorded at commit c14dc92).
 .. image:: citadelle_ldpc_2.2.png
    :width: 600
 
-The routed layout of the recorded run with the spare cells highlighted in bright green
-(``make spare-picture``, scaled to 600 pixels): the twelve SRAMs in pale green, the notch in
-purple, the standard cells in grey. A module is 8 um long, so each shows as a short bar.
+The routed layout of the recorded run with the spare cells highlighted in bright green and a red
+ring round each module (``make spare-picture``, scaled to 600 pixels): the twelve SRAMs in pale
+green, the notch in purple, the standard cells in grey. A module is 8 um long and one or two rows
+tall, so it shows as a short bar inside its ring.
 
 Trial at placement
 ------------------
@@ -41,9 +42,9 @@ Every check passed, and none needed an allowance:
        no constant output, undriven net or unread input to list.
    * - equiv, rtl
      - 6 of 6 each
-     - 18,887 registers' next states and 18,874 registers' clocks proved, the same counts as
-       without spares: the 120 spare flip-flops drive nothing and are not among the compared
-       registers.
+     - 18,887 registers' next states and 18,874 registers' clocks proved, the same counts as in
+       release 2.1's sign-off: the 120 spare flip-flops drive nothing and are not among the
+       compared registers.
    * - crossings
      - 7 of 7
      - "0 registers whose clock pin can switch and takes no clock of the SDC": a tied clock pin
@@ -87,8 +88,8 @@ edge, south edge and the notch wall), where the port buffers are placed later. T
 ``reg_clk`` changes come first, at 9.0, 21.0 and 9.0, 29.0 um, where release 2.1 placed the
 register file. The stage then samples every fourth row every 1.08 um and puts each further module
 at the free place nearest to the sample farthest from every module so far, preferring one row by a
-micron of distance. The 60 modules (22 in two rows, most of them in the narrow gaps between the
-SRAMs' halos) left no sampled row point more than 20.9 um from a module. The stage fixes every
+micron of distance. The 60 modules (22 in two rows, 18 of these within 4 um of an SRAM's halo,
+where the rows are cut short) left no sampled row point more than 20.9 um from a module. The stage fixes every
 cell, ties its inputs, holds the gates and tie nets from repair, and writes the spare map, which
 ``make spare-map`` copies into doc/ and sign-off holds equal to every build.
 
@@ -126,10 +127,11 @@ The spare check (``make check-spares``) on the final DEF of the recorded run:
 
 Distances run from a flip-flop's origin to the origin of the nearest spare cell. No flip-flop
 outside the lanes is more than 17.3 um from a module, inside the plan's 20 um, so no module had to
-move. The SRAM wrappers' flip-flops in the gaps between the upper SRAMs (design review, S4) are at
-most 15.4 um from one. The check's own cases (tests/cases/spares, one good DEF and fourteen bad
-ones) run before it, and sign-off's faults check sees it fail in both grades on a copy of the final
-DEF in which spare_00_nand0's input A is taken off its tie net.
+move. The SRAM wrappers' flip-flops, those in the gaps between the upper SRAMs included (design
+review, S4), are at most 15.4 um (layer FIFO), 14.6 um (records) and 17.3 um (posterior) from one.
+The check's own cases (tests/cases/spares, one good case and fourteen that it must refuse) run
+before it, and sign-off's faults check sees it fail in both grades on a copy of the final DEF in
+which spare_00_nand0's input A is taken off its tie net.
 
 Recorded sign-off
 -----------------
