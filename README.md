@@ -185,8 +185,8 @@ Open, or judged only in part:
 Building and testing
 --------------------
 
-The test command, which CI runs on every landing (`.ci/run` took 18.8 minutes on a clean clone of
-commit 9397baf with an empty HOME, beside a full sign-off run):
+The test command, which CI runs on every landing (`.ci/run` took 18.9 minutes on a clean clone of
+commit 87ad079 with an empty HOME, the machine otherwise idle):
 
     make ci
 
