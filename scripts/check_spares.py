@@ -28,6 +28,8 @@ MODULE_NAME = re.compile(r"spare_\d\d")
 
 MAP_HEADER = ["instance", "cell", "module", "x_um", "y_um", "orientation", "tie_net"]
 CHAIN_HEADER = ["chain", "position", "clock", "instance"]
+ECO_HEADER = ["instance", "cell", "module", "pin", "net", "previous_net"]
+TIE_NET = re.compile(r"spare_\d\d_(hi|lo)")
 ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 
 # FLIP-FLOPS OUTSIDE THE LANES
@@ -47,6 +49,10 @@ class Failure(Exception):
     pass
 
 
+def plain(name):
+    return name.replace("\\", "")
+
+
 def unit_of(instance):
     top = instance.replace("\\", "").split(".", 1)[0]
     if LANE_GROUP.match(top):
@@ -59,7 +65,8 @@ def unit_of(instance):
 # DEF
 # One pass. Components keep the spares and the flip-flops outside the lanes; nets keep those that
 # touch a spare pin or carry a spare name. A net's connections run up to its first "+", and the
-# routing after it is skipped line by line.
+# routing after it is skipped line by line. The instances of an ECO table are kept as well, by
+# their names without escapes, with every net that touches them.
 def placement(words, where):
     for index, word in enumerate(words):
         if word in ("FIXED", "PLACED", "COVER") and words[index - 1] == "+":
@@ -74,13 +81,14 @@ def placement(words, where):
     raise Failure(f"{where}: no placement")
 
 
-def read_def(path):
+def read_def(path, named=frozenset()):
     units = None
     section = None
     declared = {}
     components = 0
     spares = {}
     flops = []
+    named_cells = {}
     nets = {}
     net_count = 0
     pending = []
@@ -100,7 +108,7 @@ def read_def(path):
             if opening != "(" or closing != ")":
                 raise Failure(f"{where}: connections of net {net_name} not understood")
             pins.append((instance, pin))
-            touches = touches or instance.startswith(SPARE_PREFIX)
+            touches = touches or instance.startswith(SPARE_PREFIX) or (named and plain(instance) in named)
         if touches:
             if net_name in nets:
                 raise Failure(f"{where}: net {net_name} appears twice")
@@ -145,6 +153,8 @@ def read_def(path):
                     raise Failure(f"{where}: component not understood")
                 components += 1
                 name, cell = statement[1], statement[2]
+                if named and plain(name) in named:
+                    named_cells[plain(name)] = cell
                 if name.startswith(SPARE_PREFIX):
                     spares[name] = (cell,) + placement(statement, where)
                 elif FLOP_CELL.match(cell) and ".lanes" not in name:
@@ -180,7 +190,7 @@ def read_def(path):
         raise Failure(f"{path}: COMPONENTS declares {declared['COMPONENTS']}, {components} read")
     if net_count != declared["NETS"]:
         raise Failure(f"{path}: NETS declares {declared['NETS']}, {net_count} read")
-    return units, components, net_count, spares, flops, nets
+    return units, components, net_count, spares, flops, nets, named_cells
 
 
 # SPARE MAP AND SCAN CHAINS
@@ -231,6 +241,37 @@ def read_chains(path):
     return members
 
 
+# ECO TABLE
+# One row for each pin the ECO touched, of a spare it took into use or of an existing cell.
+def read_eco(path):
+    with open(path) as stream:
+        lines = stream.read().splitlines()
+    if not lines or not lines[0].startswith("#"):
+        raise Failure(f"{path}: the first line is not a comment")
+    if len(lines) < 2 or lines[1].split("\t") != ECO_HEADER:
+        raise Failure(f"{path}: unexpected header")
+    rows = []
+    seen = set()
+    for number, line in enumerate(lines[2:], 3):
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        if len(fields) != len(ECO_HEADER):
+            raise Failure(f"{path}:{number}: {len(fields)} columns")
+        if any(field.split() != [field] for field in fields):
+            raise Failure(f"{path}:{number}: an empty field or a field with spaces")
+        instance, cell, module, pin, net, previous = fields
+        if module != "-" and not MODULE_NAME.fullmatch(module):
+            raise Failure(f"{path}:{number}: module {module} not understood")
+        if (plain(instance), pin) in seen:
+            raise Failure(f"{path}:{number}: {instance} {pin} appears twice")
+        seen.add((plain(instance), pin))
+        rows.append((f"{path}:{number}", instance, cell, module, pin, net, previous))
+    if not rows:
+        raise Failure(f"{path}: no row")
+    return rows
+
+
 # REPORT
 def verdict(label, problems):
     print(f"{label}: {'FAIL' if problems else 'PASS'}")
@@ -241,8 +282,101 @@ def verdict(label, problems):
     return not problems
 
 
+def plural(count, word):
+    return f"{count} {word}" if count == 1 else f"{count} {word}s"
+
+
 def percentile(ordered, share):
     return ordered[max(0, math.ceil(share * len(ordered)) - 1)]
+
+
+# ECO TABLE AGAINST THE DEF
+def check_eco(path, rows, used, spares, spare_map, nets, named_cells, pin_nets):
+    problems = []
+    clock_problems = []
+
+    named_nets = defaultdict(list)
+    for net, pins in nets.items():
+        for instance, pin in pins:
+            named_nets[(plain(instance), pin)].append(plain(net))
+
+    # Rows
+    rows_of = defaultdict(dict)
+    moved = 0
+    for where, instance, cell, module, pin, net, previous in rows:
+        if module == "-":
+            moved += 1
+            if instance.startswith(SPARE_PREFIX) or instance in spare_map:
+                problems.append(f"{where}: {instance} is a spare, yet the row names no module")
+                continue
+            found_cell = named_cells.get(plain(instance))
+            found = named_nets.get((plain(instance), pin), [])
+            if net == previous:
+                problems.append(f"{where}: {instance} {pin} has the same net before and after, {net}")
+        else:
+            if instance not in spare_map or spare_map[instance][1] != module:
+                problems.append(f"{where}: {instance} is not a spare of {module} in the map")
+                continue
+            rows_of[instance][pin] = net
+            found_cell = spares[instance][0] if instance in spares else None
+            found = [plain(name) for name in pin_nets.get((instance, pin), [])]
+            spare_cell, tie_net = spare_map[instance][0], spare_map[instance][5]
+            inputs, outputs = SPARE_CELLS.get(spare_cell, (0, (), ()))[1:]
+            before = tie_net if pin in inputs or spare_cell in TIE_CELLS else "-"
+            if pin not in inputs + outputs:
+                problems.append(f"{where}: {spare_cell} has no pin {pin}")
+            elif previous != before:
+                problems.append(f"{where}: {instance} {pin} was on {before}, the row has {previous}")
+        if found_cell is None:
+            problems.append(f"{where}: {instance} is not in the DEF")
+            continue
+        if found_cell != cell:
+            problems.append(f"{where}: {instance} is a {found_cell}, the row has {cell}")
+        wanted = [] if net == "-" else [plain(net)]
+        if found != wanted:
+            problems.append(f"{where}: {instance} {pin} is on {' '.join(found) or 'no net'}, the row has {net}")
+
+    # Used spares
+    for instance in sorted(used):
+        cell = spare_map[instance][0]
+        inputs, outputs = SPARE_CELLS.get(cell, (0, (), ()))[1:]
+        for pin in inputs + outputs:
+            if pin not in rows_of[instance]:
+                problems.append(f"used spare {instance} has no row for pin {pin}")
+        for pin in outputs:
+            for net in pin_nets.get((instance, pin), []):
+                if not [entry for entry in nets[net] if entry != (instance, pin)]:
+                    problems.append(f"used spare {instance} {pin} drives {net}, which has no load")
+            if pin in rows_of[instance] and not pin_nets.get((instance, pin)):
+                problems.append(f"used spare {instance} {pin} drives no net")
+        if cell == SPARE_FLOP:
+            clock = rows_of[instance].get("CLK", "-")
+            if clock == "-" or TIE_NET.fullmatch(clock):
+                clock_problems.append(f"used spare flip-flop {instance} CLK is on {clock}, not a clock net")
+
+    # Summary
+    by_module = defaultdict(list)
+    for instance in sorted(used):
+        by_module[spare_map[instance][1]].append(f"{instance} {spare_map[instance][0]}")
+    totals = Counter(entry[0] for entry in spares.values())
+    taken = Counter(spare_map[instance][0] for instance in used)
+    print()
+    print(f"ECO table {path}: {plural(len(rows), 'row')}, {plural(len(used), 'spare')} used "
+          f"in {plural(len(by_module), 'module')}, {plural(moved, 'pin')} of existing cells moved")
+    print("used spares by module")
+    for module, cells in sorted(by_module.items()):
+        print(f"  {module}  {', '.join(cells)}")
+    if not by_module:
+        print("  none")
+    print(f"{'spare cells still free':<27}{'free':>5}   {'of':>5}")
+    for cell in sorted(totals):
+        print(f"  {cell:<24} {totals[cell] - taken[cell]:>5}   {totals[cell]:>5}")
+    print(f"  {'all':<24} {sum(totals.values()) - sum(taken.values()):>5}   {sum(totals.values()):>5}")
+    print()
+
+    used_flops = sum(1 for instance in used if spare_map[instance][0] == SPARE_FLOP)
+    return [verdict("ECO table rows match the DEF", problems),
+            verdict(f"used spare flip-flops on a clock net ({used_flops} used)", clock_problems)]
 
 
 def main():
@@ -251,11 +385,14 @@ def main():
     parser.add_argument("map_path", metavar="MAP")
     parser.add_argument("chains_path", metavar="CHAINS")
     parser.add_argument("--max-distance-um", type=float, default=25.0)
+    parser.add_argument("--eco", metavar="TABLE", help="ECO table of the spares taken into use")
     arguments = parser.parse_args()
     limit = arguments.max_distance_um
 
     try:
-        units, components, net_count, spares, flops, nets = read_def(arguments.def_path)
+        eco_rows = read_eco(arguments.eco) if arguments.eco else []
+        named = frozenset(plain(row[1]) for row in eco_rows if not row[1].startswith(SPARE_PREFIX))
+        units, components, net_count, spares, flops, nets, named_cells = read_def(arguments.def_path, named)
         spare_map = read_map(arguments.map_path, units)
         chains = read_chains(arguments.chains_path)
     except (Failure, OSError, UnicodeError) as error:
@@ -329,10 +466,20 @@ def main():
     results.append(verdict("spares fixed at the map's origins", problems))
 
     # TIED INPUTS AND TIE NETS
+    # The spares of an ECO table leave these rules, and a tie net may reach any pin that the table
+    # puts on it, since the rows themselves are held to the DEF further down.
     problems = []
     clock_problems = []
     scan_problems = []
     expected_on = defaultdict(set)
+    used = {row[1] for row in eco_rows if row[1] in spare_map and spare_map[row[1]][1] == row[3]}
+    listed = defaultdict(set)
+    for _, instance, _, _, pin, net, _ in eco_rows:
+        listed[plain(net)].add((plain(instance), pin))
+
+    def accepted(instance, pin, net):
+        return (instance, pin) in expected_on[net] or (plain(instance), pin) in listed[plain(net)]
+
     for instance, (cell, *_) in sorted(spares.items()):
         if cell not in SPARE_CELLS or instance not in spare_map:
             continue
@@ -340,6 +487,8 @@ def main():
         inputs, outputs = SPARE_CELLS[cell][1:]
         for pin in sorted(pins_of[instance] - set(inputs + outputs)):
             problems.append(f"{instance} has no pin {pin}, yet it is on net {pin_nets[(instance, pin)][0]}")
+        if instance in used:
+            continue
         if cell in TIE_CELLS:
             net = net_of(instance, outputs[0], problems)
             expected_on[f"{module}_{TIE_CELLS[cell]}"].add((instance, outputs[0]))
@@ -367,20 +516,20 @@ def main():
             if net not in nets:
                 problems.append(f"tie net {net} is missing")
                 continue
-            drivers = [pin for pin in nets[net] if pin in expected_on[net] and pin[1] in ("H", "L")]
+            drivers = [pin for pin in nets[net] if pin[1] in ("H", "L") and accepted(*pin, net)]
             if len(drivers) != 1:
                 problems.append(f"tie net {net} has {len(drivers)} drivers of its own module")
             for instance, pin in nets[net]:
                 if instance == "PIN":
                     problems.append(f"tie net {net} reaches port {pin}")
-                elif (instance, pin) not in expected_on[net]:
+                elif not accepted(instance, pin, net):
                     problems.append(f"tie net {net} reaches {instance} {pin}, not a spare input of {module}")
     results.append(verdict("spare inputs on their module's tie nets", problems))
 
     # UNLOADED OUTPUTS
     problems = []
     for instance, (cell, *_) in sorted(spares.items()):
-        if cell not in SPARE_CELLS or cell in TIE_CELLS:
+        if cell not in SPARE_CELLS or cell in TIE_CELLS or instance in used:
             continue
         for pin in SPARE_CELLS[cell][2]:
             for net in pin_nets.get((instance, pin), []):
@@ -391,7 +540,7 @@ def main():
     results.append(verdict("spare outputs unloaded", problems))
 
     # CLOCK AND SCAN OF THE SPARE FLOPS
-    spare_flops = sorted(name for name, entry in spares.items() if entry[0] == SPARE_FLOP)
+    spare_flops = sorted(name for name, entry in spares.items() if entry[0] == SPARE_FLOP and name not in used)
     results.append(verdict(f"spare clock pins tied ({len(spare_flops)} flops)", clock_problems))
     for instance in sorted(spares):
         if instance in chains:
@@ -443,6 +592,9 @@ def main():
         beyond = sorted((entry for entry in measured if entry[0] > limit), reverse=True)
         problems = [f"{name} is {distance:.2f} um from the nearest spare" for distance, name in beyond]
         results.append(verdict(f"flip-flops within {limit:g} um of a spare", problems))
+
+    if arguments.eco:
+        results.extend(check_eco(arguments.eco, eco_rows, used, spares, spare_map, nets, named_cells, pin_nets))
 
     print("SPARE PASS" if all(results) else "SPARE FAIL")
     return 0 if all(results) else 1

@@ -9,12 +9,20 @@ fail() {
     failures=$((failures + 1))
 }
 
-# A case folder holds only the files that differ from the good case. The script runs in this folder,
-# so that the report names the inputs as good/expected.txt does.
+# A case folder holds only the files that differ from the good case, or from eco_good for a case
+# whose name begins with eco_. eco_good takes the map and chain report of the good case. The script
+# runs in this folder, so that the report names the inputs as the expected reports do.
 inputs() {
+    base=good
+    case $1 in eco_*) base=eco_good ;; esac
     for file in citadelle_ldpc.def spare_map.tsv scan_chains.tsv; do
-        if [ -f "$here/$1/$file" ]; then echo "$1/$file"; else echo "good/$file"; fi
+        if [ -f "$here/$1/$file" ]; then echo "$1/$file"
+        elif [ -f "$here/$base/$file" ]; then echo "$base/$file"
+        else echo "good/$file"; fi
     done
+    if [ "$base" = eco_good ]; then
+        if [ -f "$here/$1/eco2_spares.tsv" ]; then echo "--eco $1/eco2_spares.tsv"; else echo "--eco eco_good/eco2_spares.tsv"; fi
+    fi
 }
 
 # GOOD CASES
@@ -32,6 +40,8 @@ accept() {
 }
 accept good good "$here/good/expected.txt"
 accept "far flop at 30 um" far_flop "" --max-distance-um 30
+accept eco_good eco_good "$here/eco_good/expected.txt"
+accept eco_clocked_flop eco_clocked_flop ""
 
 # BAD CASES
 reject() {
@@ -67,6 +77,22 @@ unread_net connections of net _000003_ not understood
 bad_map spare_map.tsv:30: 6 columns
 CASES
 reject "missing file" "No such file" good/citadelle_ldpc.def good/spare_map.tsv missing/scan_chains.tsv
+
+# ECO CASES
+while read -r case reason; do
+    reject "$case" "$reason" $(inputs "$case")
+done <<'CASES'
+eco_wrong_net eco_wrong_net/eco2_spares.tsv:6: spare_01_oai22 A2 is on _000002_, the row has _000003_
+eco_open_output used spare spare_01_oai22 Y drives eco2_read_data_3, which has no load
+eco_lost_tie floating input spare_01_nand0 B
+eco_unknown_instance posterior.read_data\[4\]$_DFF_P_ is not in the DEF
+eco_bad_line eco_bad_line/eco2_spares.tsv:5: 5 columns
+eco_missing_row used spare spare_01_oai22 has no row for pin B2
+eco_tied_clock used spare flip-flop spare_01_dff0 CLK is on spare_01_lo, not a clock net
+CASES
+reject "eco_good without its table" "loaded output spare_01_inv0 Y" \
+    eco_good/citadelle_ldpc.def good/spare_map.tsv good/scan_chains.tsv
+reject "missing ECO table" "No such file" $(inputs good) --eco missing/eco2_spares.tsv
 
 rm -r "$output"
 if [ "$failures" -eq 0 ]; then
