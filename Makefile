@@ -36,8 +36,10 @@ define content_stamp
 endef
 
 # STAGES
+include eco/eco2.mk
 include $(wildcard tools/*.mk)
 -include flow/layout.mk
+-include flow/eco2.mk
 -include tb/bench.mk
 
 # CONSTRAINT CHECK
