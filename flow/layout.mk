@@ -205,9 +205,10 @@ check-abstract:
 SPARES_DEF ?= $(LAYOUT_DIR)/final/$(LAYOUT_TOP).def
 SPARES_MAP ?= doc/spare_map.tsv
 SPARES_CHAINS ?= $(LAYOUT_DIR)/08_scan_stitch/scan_chains.tsv
+SPARES_ECO ?=
 check-spares:
 	sh tests/cases/spares/run.sh
-	python3 scripts/check_spares.py $(SPARES_DEF) $(SPARES_MAP) $(SPARES_CHAINS)
+	python3 scripts/check_spares.py $(SPARES_DEF) $(SPARES_MAP) $(SPARES_CHAINS) $(if $(SPARES_ECO),--eco $(SPARES_ECO))
 
 $(addprefix $(LAYOUT_DIR)/final/$(LAYOUT_TOP),.v .sdc .spef .def): $(LAYOUT_DIR)/final/$(LAYOUT_TOP).odb ;
 

@@ -6,7 +6,10 @@ source [file join [file dirname [info script]] corners.tcl]
 # its routes, and routed stages on extracted wires. Every endpoint within the window gets its worst path: slack, start and end pin.
 set stage $::env(PATH_CLASS_STAGE)
 set window $::env(PATH_CLASS_WINDOW_PS)
-scan [string range $stage 0 1] %d number
+# The final folder holds a routed database too.
+if {[scan [string range $stage 0 1] %d number] != 1} {
+    set number 99
+}
 set placed [expr {$number < 10}]
 
 load_corner_stage $stage [expr {!$placed}]

@@ -23,9 +23,12 @@ foreach {control visible} [list \
     "Blockages/*" true] {
     lappend options -display_option [list $control $visible]
 }
-# Instances whose names match LAYOUT_IMAGE_HIGHLIGHT stand out in the first highlight colour.
-if {[info exists ::env(LAYOUT_IMAGE_HIGHLIGHT)] && $::env(LAYOUT_IMAGE_HIGHLIGHT) ne ""} {
-    select -type Inst -name $::env(LAYOUT_IMAGE_HIGHLIGHT) -highlight 0
+# Instances whose names match a pattern of LAYOUT_IMAGE_HIGHLIGHT stand out in the first highlight
+# colour.
+if {[info exists ::env(LAYOUT_IMAGE_HIGHLIGHT)]} {
+    foreach pattern $::env(LAYOUT_IMAGE_HIGHLIGHT) {
+        select -type Inst -name $pattern -highlight 0
+    }
 }
 set block [ord::get_db_block]
 set die [$block getDieArea]
