@@ -19,10 +19,13 @@ EQUIV_LIBERTY = $(filter-out %fakeram_256x64.lib,$(SYNTH_LIBERTY)) \
     $(ASAP7_LIBRARY_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
     $(ASAP7_LIBRARY_DIR)/fakeram_256x64.lib
 
+# The synthesis stages guide eqcheck from the RTL to a netlist that synthesis made from it.
+EQUIV_HINTS ?= $(SYNTH_DIR)/stages
+
 EQUIV_INPUTS := $(RTL_FILES) $(EQUIV_NETLIST) tools/equiv.yaml.in tools/drop_ports.py tools/equiv.mk
 
 $(EQUIV_DIR)/inputs.sha256: $(EQUIV_INPUTS) FORCE
-	$(call content_stamp,$(shell $(GATESYN) --version) $(shell $(EQCHECK) --version) $(EQUIV_LIBERTY) $(EQUIV_BUDGET_S))
+	$(call content_stamp,$(shell $(GATESYN) --version) $(shell $(EQCHECK) --version) $(EQUIV_LIBERTY) $(EQUIV_BUDGET_S) $(EQUIV_HINTS))
 
 # eqcheck refuses paths through a link and inputs in its own folder, so it runs in the real folder
 # with its inputs one level below. The scan outputs are left out of both designs, and scan_en is held
@@ -35,12 +38,12 @@ $(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.sha256
 	    --findings $(EQUIV_DIR)/in/reference.findings -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) \
 	    > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 	python3 tools/drop_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v $(TOP) scan_out
-	if [ -d $(SYNTH_DIR)/stages ]; then cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages; fi
+	if [ -n "$(EQUIV_HINTS)" ] && [ -d $(EQUIV_HINTS) ]; then cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/stages; fi
 	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/reference.findings; \
 	    then golden_x=dont_care; else golden_x=free; fi; \
 	sed -e "s|@TOP@|$(TOP)|" -e "s|@GOLDEN_X@|$$golden_x|" \
 	    -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach file,$(EQUIV_LIBERTY),'$(file)'))|" \
-	    -e "s|@HINTS@|$(if $(wildcard $(SYNTH_DIR)/stages),'in/stages')|" \
+	    -e "s|@HINTS@|$(if $(and $(EQUIV_HINTS),$(wildcard $(EQUIV_HINTS))),'in/stages')|" \
 	    -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" \
 	    tools/equiv.yaml.in > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \

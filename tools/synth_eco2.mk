@@ -26,7 +26,10 @@ $(ECO2_SYNTH_NETLIST): $(ECO2_SYNTH_DIR)/synth.done
 eco2-synth: $(ECO2_SYNTH_NETLIST)
 
 # The project's equivalence job on an ECO netlist against the patched RTL, in a folder of its own.
+# It takes no hints: the release's stages describe another RTL, and neither synthesis made the
+# edited netlist. With the release's hints eqcheck ended INCONCLUSIVE (exit 2) after 14 minutes,
+# finding no relation between the registers; without them it proved the netlist in two.
 ECO2_EQUIV_NETLIST ?= $(BUILD)/eco2/layout/final/$(TOP).v
 eco2-equiv: $(ECO2_SRC)/.applied
-	$(MAKE) equiv EQUIV_NETLIST=$(ECO2_EQUIV_NETLIST) EQUIV_DIR=$(BUILD)/eco2/equiv \
+	$(MAKE) equiv EQUIV_NETLIST=$(ECO2_EQUIV_NETLIST) EQUIV_DIR=$(BUILD)/eco2/equiv EQUIV_HINTS= \
 	    RTL_FILES="$(ECO2_RTL_FILES)" -o $(ECO2_EQUIV_NETLIST)
