@@ -28,7 +28,7 @@ eco2-synth: $(ECO2_SYNTH_NETLIST)
 # The project's equivalence job on an ECO netlist against the patched RTL, in a folder of its own.
 # It takes no hints: the release's stages describe another RTL, and neither synthesis made the
 # edited netlist. With the release's hints eqcheck ended INCONCLUSIVE (exit 2) after 14 minutes,
-# finding no relation between the registers; without them it proved the netlist in two.
+# finding no relation between the registers; without them it proved the netlist in 33 s.
 ECO2_EQUIV_NETLIST ?= $(BUILD)/eco2/layout/final/$(TOP).v
 eco2-equiv: $(ECO2_SRC)/.applied
 	$(MAKE) equiv EQUIV_NETLIST=$(ECO2_EQUIV_NETLIST) EQUIV_DIR=$(BUILD)/eco2/equiv EQUIV_HINTS= \
