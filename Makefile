@@ -137,7 +137,8 @@ function-signoff:
 	signoff run signoff/$(TOP).toml --only $(SIGNOFF_FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/function
 
 # CONTINUOUS INTEGRATION
-# Function checks with coverage and mutants, the bench's workload and reset runs at the fast clock,
+# Function checks with coverage and mutants, ECO 2's patched copy with its model check and the lock,
+# design and bench checks of both its grades, the bench's workload and reset runs at the fast clock,
 # the clock-gate activity check, the flow through placement at the fast grade's constraints with its constraint, macro and supply
 # checks, the floorplan check, the spare check on the placed database, equivalence of the placed
 # netlist with its spare cells, the early sign-off of both grades, and the hand-off tables and the
@@ -145,6 +146,11 @@ function-signoff:
 ci:
 	$(MAKE) model-check
 	$(MAKE) function-signoff
+	$(MAKE) eco2-src eco2-model-check
+	for config in $(ECO2_CONFIGS); do \
+	    signoff run signoff/$$config.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/$$config-function \
+	        || exit 1; \
+	done
 	$(MAKE) bench-fast
 	$(MAKE) gate-check
 	$(MAKE) synth constraints
@@ -157,19 +163,30 @@ ci:
 	signoff run signoff/$(TOP)_1200.toml --only rebuilt --out $(BUILD)/signoff/rebuilt
 
 # FULL SIGN-OFF
-# Rebuilds every result from the sources, runs the sign-off command on the final layout in both
-# grades and then the project's own checks on the final netlist, DEF and GDS, which serve both.
-# Each own check runs even when an earlier one fails, and the target fails if any of them did.
+# Rebuilds every result from the sources: release 2.2's database and both its grades, then ECO 2 on
+# that database and both its grades. The two grades of a database run side by side. The project's
+# own checks then run on each database's netlist, DEF, views and GDS, which serve both grades. Each
+# own check runs even when an earlier one fails, and the target fails if any of them did.
 FINAL_DIR := $(LAYOUT_DIR)/final
 SIGNOFF_FLAGS ?=
+ECO2_CONFIGS := $(TOP)_eco2 $(TOP)_1200_eco2
+
+define signoff_grades
+	mkdir -p $(BUILD)/signoff
+	for config in $(1); do \
+	    signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config \
+	        > $(BUILD)/signoff/$$config.log 2>&1 & \
+	done; wait
+	cat $(foreach config,$(1),$(BUILD)/signoff/$(config).log)
+endef
+
 signoff:
 	$(MAKE) synth constraints $(BUILD)/design_1200.json
 	$(MAKE) layout-gds layout-views clock-report check-floorplan
-	mkdir -p $(BUILD)/signoff
-	for config in $(SIGNOFF_CONFIGS); do \
-	    signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config \
-	        | tee $(BUILD)/signoff/$$config.log || true; \
-	done
+	$(MAKE) eco2-src eco2-model-check eco2-synth
+	$(MAKE) eco2-gds eco2-views eco2-clock-report
+	$(call signoff_grades,$(SIGNOFF_CONFIGS))
+	$(call signoff_grades,$(ECO2_CONFIGS))
 	failed=0; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v || failed=1; \
 	$(MAKE) reset-x RESET_X_NETLIST= || failed=1; \
@@ -178,7 +195,16 @@ signoff:
 	$(MAKE) check-withdrawn || failed=1; \
 	$(MAKE) check-abstract || failed=1; \
 	$(MAKE) check-spares || failed=1; \
-	for config in $(SIGNOFF_CONFIGS); do \
+	$(MAKE) eco2-scan-shift || failed=1; \
+	$(MAKE) eco2-reset-x ECO2_RESET_X_NETLIST= || failed=1; \
+	$(MAKE) eco2-reset-x || failed=1; \
+	$(MAKE) check-slvt SLVT_INPUT=$(ECO2_FINAL)/$(TOP).def || failed=1; \
+	$(MAKE) eco2-check-withdrawn || failed=1; \
+	$(MAKE) eco2-check-abstract || failed=1; \
+	$(MAKE) eco2-check-spares || failed=1; \
+	$(MAKE) eco2-equiv || failed=1; \
+	$(MAKE) eco2-mask-list || failed=1; \
+	for config in $(SIGNOFF_CONFIGS) $(ECO2_CONFIGS); do \
 	    echo "$$config: $$(tail -1 $(BUILD)/signoff/$$config.log)"; \
 	    grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$$config.log || failed=1; \
 	done; \
