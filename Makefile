@@ -164,9 +164,10 @@ ci:
 
 # FULL SIGN-OFF
 # Rebuilds every result from the sources: release 2.2's database and both its grades, then ECO 2 on
-# that database and both its grades. The two grades of a database run side by side. The project's
-# own checks then run on each database's netlist, DEF, views and GDS, which serve both grades. Each
-# own check runs even when an earlier one fails, and the target fails if any of them did.
+# that database and both its grades. The configurations run one after another, because two side by
+# side took all 47 GB of the machine and one was stopped for memory. The project's own checks then
+# run on each database's netlist, DEF, views and GDS, which serve both grades. Each own check runs
+# even when an earlier one fails, and the target fails if any of them did.
 FINAL_DIR := $(LAYOUT_DIR)/final
 SIGNOFF_FLAGS ?=
 ECO2_CONFIGS := $(TOP)_eco2 $(TOP)_1200_eco2
@@ -175,9 +176,8 @@ define signoff_grades
 	mkdir -p $(BUILD)/signoff
 	for config in $(1); do \
 	    signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config \
-	        > $(BUILD)/signoff/$$config.log 2>&1 & \
-	done; wait
-	cat $(foreach config,$(1),$(BUILD)/signoff/$(config).log)
+	        | tee $(BUILD)/signoff/$$config.log || true; \
+	done
 endef
 
 signoff:
