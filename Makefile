@@ -147,10 +147,14 @@ ci:
 	$(MAKE) model-check
 	$(MAKE) function-signoff
 	$(MAKE) eco2-src eco2-model-check
+	mkdir -p $(BUILD)/signoff
+	pids=""; \
 	for config in $(ECO2_CONFIGS); do \
-	    signoff run signoff/$$config.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/$$config-function \
-	        || exit 1; \
-	done
+	    signoff run signoff/$$config.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/$$config-function \
+	        > $(BUILD)/signoff/$$config-function.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	cat $(foreach config,$(ECO2_CONFIGS),$(BUILD)/signoff/$(config)-function.log); exit $$failed
 	$(MAKE) bench-fast
 	$(MAKE) gate-check
 	$(MAKE) synth constraints
