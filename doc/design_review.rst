@@ -451,3 +451,74 @@ both sign-off configurations, and the runs are recorded under "Spare cells".
        clocked.
      - the trial; ``make clock-report`` spread at SS and FF; the spare check's "spare clock pins
        tied"
+
+Review of release 2.3
+---------------------
+
+Before release 2.3 the plan for ECO 2, status bit 3 made in metal alone on release 2.2, was read
+against the requirements, the interface, the specification's spare section, the output unit,
+register file, crossings and sequencer RTL, the spare-cell run record, the sign-off configurations
+and the spare map, and sign-off's own notes on frozen designs, equivalence and metal-only ECOs. The
+fixes are in the ECO patch, the ECO stage, the spare check and the two ECO configurations, and the
+runs are recorded under "ECO 2".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A "used by ECO 2" column in doc/spare_map.tsv would break release 2.2's ``rebuilt`` item,
+       which holds that file equal to the unchanged spare stage's output. The planted
+       floating-input fault cuts spare_00_nand0 A, and spare_00 is a module that the change uses,
+       so in the ECO configurations it would cut a logic net.
+     - serious
+     - doc/spare_map.tsv stays. The ECO stage writes its own table, doc/eco2_spares.tsv, held by
+       ``[[rebuilt]]`` in the ECO configurations only. Their floating-input fault is planted on
+       spare_59_nand0, a module that the change leaves tied.
+     - ``make release``: release 2.2's two configurations and the ECO's two, with ``rebuilt`` and
+       ``faults`` in each
+   * - C2
+     - Sign-off's equivalence compares register by register from matching start states. Setting
+       ``status_word[3]`` would keep three bit-3 registers in the patched synthesis that the metal
+       edit cannot add, and a patch built on ``failures_taken`` differs from an edit built on the
+       U register in the state length error = 1, limit reached = 1, U > 0.
+     - serious
+     - The patch adds no register. Bit 3 is set only in the output unit's prepared status beat,
+       from ``converged``, ``limit_reached`` and the sequencer's ``window_sum``, and in the
+       ``STATUS`` read, from ``status_register`` bits 0, 1 and 31:21. The edit builds exactly
+       these terms from the same registers' QN nets.
+     - sign-off ``equiv`` and ``rtl`` in both ECO configurations; the project's equivalence job on
+       the ECO netlist (``make eco2-equiv``)
+   * - C3
+     - The output unit's ``failures`` register loads on the same edge as the status beat, so it
+       still holds the previous codeword's U. A limit-reached codeword with U > 0 followed by a
+       clean one would report the wrong bit for both.
+     - moderate
+     - The core side reads the sequencer's U register, which holds the beat's U and is cleared at
+       the end of every codeword's load.
+     - the patched bench: limits.0 (U = 5) then limits.1 (U = 0), and noise.2 (U = 498) then
+       noise.3 (U = 0), with no reset between, bit 3 of each beat against the model
+   * - C4
+     - The router moves neighbours and clock trunks in an ECO, and the ``[frozen]`` clock_tree
+       item compares cells and sinks, not wires. Two modules stand between the output unit and
+       the decoded pins, where ``dec_tready``'s paths hold the fast grade's least slack.
+     - moderate
+     - Only the changed nets and the tie nets that lost a branch are routed, in a scratch design
+       in which every other net, the clock nets included, is special wiring. Their new wiring is
+       spliced into the edited DEF. No cell is added, moved or resized and no repair runs. The
+       clean term enters the output register's logic on the input with the most slack, whose
+       ``dec_tready`` path loses a gate and gains none.
+     - the ``nets_rerouted`` goal and ``frozen`` in both ECO configurations; the run record's clock
+       report and ``dec_tready`` paths before and after
+   * - C5
+     - A GDS comparison that passes or fails on the base layers and M8, M9 would be the project's
+       own copy of sign-off's ``[frozen]`` base_layers and layers items.
+     - minor
+     - ``[frozen] layers`` names M8, M9, V7 and V8. The mask list (``make eco2-mask-list``) only
+       lists the layers that differ, with shape counts, and fails only on a file it cannot read.
+     - sign-off ``frozen`` in both ECO configurations; the mask list in the integration notes

@@ -2,10 +2,59 @@ Citadelle-LDPC integration notes
 ================================
 
 These notes are for the team that places ``citadelle_ldpc`` in the controller, four copies in all.
-They list the views of release 2.2, which grade each one serves, how the L-shaped outline and its
+They list the views of release 2.3, which grade each one serves, how the L-shaped outline and its
 notch are meant to be used, what the top must give the block at its pins, and what a later change
-in metal may touch. Figures come from the recorded sign-off of both grades at commit c14dc92 (run
-record "Spare cells") unless they name another run; the README names the release commit.
+in metal may touch. Figures come from the recorded sign-off of both grades of release 2.2 at commit
+c14dc92 (run record "Spare cells") unless they name another run; the figures of release 2.3 come
+from its recorded sign-off (run record "ECO 2"). The README names the release commits.
+
+Release 2.3
+-----------
+
+Release 2.3 is a metal spin of release 2.2: status bit 3 becomes ``clean``, converged or limit
+reached with U = 0, in the status beat and in ``STATUS`` (Citadelle-LDPC interface, section Decoded
+stream). A buffer manager that reads only the low byte can then tell a clean codeword from a failed
+one, also with the stop enable at 0. Release 2.2 and earlier send 0 in bit 3. Nothing else at the
+ports, registers or cycle counts changes.
+
+The change is made from 29 of release 2.2's spare cells and new wires (specification, "ECO 2").
+Every cell, place, fill cell and base layer stays, and so do M8, M9 and the vias to them, the supply
+grid and the clock tree (sign-off's ``frozen`` in both grades). The masks to re-cut are M2 to M7
+and V1 to V6, twelve in all; the shapes of every other layer, M1 included, are release 2.2's
+(``make eco2-mask-list``, run record "ECO 2").
+
+What changes for the top, against release 2.2:
+
+- Function: bit 3 of the status beat and of ``STATUS``, as above. A top that ignored bit 3 needs
+  no change.
+- Abstract: the same file, byte for byte. Pins, pin order, the outline, the obstructions and every
+  port budget are unchanged.
+- Liberty views: rebuilt from the new extraction, which counts the new wires' coupling to their
+  neighbours. At SS the clock-to-output of ``dec_tdata`` moves by -0.5 to +7.2 ps and of the scan
+  outputs by -0.7 to +2.7 ps, ``dec_tready``'s setup by -1.2 ps and its hold by +7.5 ps, every
+  other arc by under 0.5 ps, and the ``reg_clk`` internal minimum period rises by 32 ps, to 657 ps,
+  through the new ``STATUS`` logic (the port runs at 5 ns). At FF the moves are about half as large.
+- SDC views: the same constraints. The port delays name another reference register,
+  ``posterior.banks[1].halves[0].macro.write_data_register[24]``, the one nearest the tree's
+  mean arrival, which the coupling moved by 0.1 ps.
+- SPEF: the 77 changed nets, and 3,074 unchanged nets whose capacitance moves through coupling to
+  the new wires.
+- Power: 84.842 mW at 0.94 ns and 95.626 mW at 0.834 ns on the workload at TT (release 2.2:
+  84.839 and 95.622 mW). The 29 used spares switch only when U or the status bits change.
+- Timing: sign-off's setup rises to +131.7 ps in the base grade and +24.7 ps in the fast grade,
+  still on ``dec_tready``, and hold stays +13.2 ps. No path from ``dec_tready`` gains a gate.
+
+After ECO 2, 871 of the 900 spare cells are free, in 52 untouched modules and in the unused cells of
+the 8 modules that the change used (spare_00, spare_01, spare_21, spare_31, spare_37, spare_46,
+spare_47 and spare_51). Of the two modules beside the register file, spare_00 keeps its two spare
+flip-flops, BUFx4, XOR2, OAI22, AO22, AOI22, NOR2 and both inverters, and spare_01 its flip-flops,
+BUFx4, XOR2, OAI22, AO22, both NOR2 and both inverters. doc/eco2_spares.tsv lists every used
+spare's pins and every moved pin of an existing cell with its nets, and the spare check holds the
+database to it and to the spare map.
+
+Release 2.2 rebuilds from the same checkout, since ``make signoff`` and ``make release`` build it
+before the ECO. Release 2.1 (commit 4cd744f) rebuilds from a fresh clone of its own commit with
+``make release``.
 
 Release 2.2
 -----------
@@ -114,7 +163,9 @@ built files and are not kept in the repository. Every view serves both grades bu
 comes once for each grade and mode.
 
 Each view is first written by the target in the third column, and ``make layout-views`` copies
-the routed database, DEF, GDS, netlist and SPEF from build/layout/final.
+the routed database, DEF, GDS, netlist and SPEF from build/layout/final. These are release 2.2's.
+``make eco2-views`` writes release 2.3's views, the same files, to build/eco2/views with their
+checksums, from the ECO's final folder build/eco2/layout/final (``make eco2-gds`` for the GDS).
 
 .. list-table::
    :header-rows: 1

@@ -157,6 +157,9 @@ decision of codeword bit 64b + i (1 where the posterior LLR is negative). Only t
    * - 2
      - length error
      - the codeword was not 576 beats and was not decoded
+   * - 3
+     - clean
+     - converged, or limit reached with U = 0
    * - 14:8
      - layers used
      - layers decoded (0 for a length error, at most 120)
@@ -169,7 +172,7 @@ decision of codeword bit 64b + i (1 where the posterior LLR is negative). Only t
    * - 31:21
      - failed tests (U)
      - row tests that failed in the last eight layers decoded
-   * - 63:32, 7:3, 15
+   * - 63:32, 7:4, 15
      - zero
      -
 
@@ -183,6 +186,12 @@ This is the test that the stop rule reads. U is 0 exactly when those eight layer
 converged codeword always reports 0. With the stop enable at 0, a codeword whose last eight layers
 were clean reports limit reached with U = 0. A length error runs no layer and reports U = 0.
 ``STATUS`` shows U with the rest of the word. Release 1.0 sent 0 in bits 31:21.
+
+Clean is 1 for every converged codeword and for a limit-reached codeword whose last eight layers
+were clean, so a buffer manager can tell a good codeword from the low byte alone, also with the
+stop enable at 0. It is 0 for a limit-reached codeword with U > 0 and for a length error, which
+reports neither converged nor limit reached. ``STATUS`` reads 0 after either reset and while
+``rst_n`` is asserted, bit 3 included. Release 2.2 and earlier send 0 in bit 3.
 
 U is not the syndrome weight of the hard decisions sent. The decisions come from the final
 posteriors, while each row in U is tested once, on the posteriors that its layer read. A row that read
