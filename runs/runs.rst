@@ -5,7 +5,7 @@ Every run that decided something, with its record. Timing is at SS for setup and
 ps. Flow figures come from the flow's own timer with both corners loaded, sign-off figures from
 the sign-off command. A flow figure leaves out the path from ``rst_n`` to the handshake outputs,
 which only the flow times. Area is standard-cell area without fill and taps. Rows of releases 2.0,
-2.1 and 2.2 give the fast grade's timing at 0.833 ns unless they name 0.940 ns.
+2.1, 2.2 and 2.3 give the fast grade's timing at 0.833 ns unless they name 0.940 ns.
 
 .. list-table::
    :header-rows: 1
@@ -470,6 +470,46 @@ which only the flow times. Area is standard-cell area without fill and taps. Row
      - 0
      - 13,262
      - 16-spare-cells.rst
+   * - release 2.3 (ECO 2) first edit: AO22 spares on both pins of the entry's sum, with the status beat's load condition
+     - uncommitted, before 4cf9cd0
+     - edit, ECO routing (0 violations after one refused spare) and final timing; dropped
+     - -41.3 (flow, 0.833 ns, ``dec_tready`` to ``dec_tdata[3]``)
+     - -41.3
+     - +13.3 (flow)
+     - n/a
+     - 0
+     - 13,262
+     - 17-eco2.rst
+   * - release 2.3 (ECO 2) trial before routing: the edit's database against the patched RTL
+     - bc74fd7
+     - edit; sign-off structure, equiv and rtl PASS (7, 6 and 6 items), the equivalence job EQUIVALENT
+     - not timed
+     - n/a
+     - not timed
+     - n/a
+     - n/a
+     - 13,262
+     - 17-eco2.rst
+   * - release 2.3 (ECO 2) layout: 77 changed nets routed in a scratch design, others held as special wiring
+     - bc74fd7
+     - final, GDS and views; frozen 11 of 11 on a trial run; abstract byte-equal to release 2.2's
+     - +22.5 (flow, 0.833 ns); +129.5 (0.940 ns)
+     - 0
+     - +13.3 (flow)
+     - 0 (changed nets only)
+     - 0
+     - 13,262
+     - 17-eco2.rst
+   * - release 2.3 (ECO 2) recorded sign-off, both grades
+     - 8231576
+     - full sign-off of both ECO configurations with ``--record``, SIGNOFF PASS (31 checks each), frozen with 0 cells added, removed, resized or moved and 77 nets rerouted, 84.842 and 95.626 mW, every own check PASS
+     - +24.7 (sign-off, 0.833 ns); +131.7 (0.940 ns)
+     - 0
+     - +13.2 (sign-off)
+     - 0
+     - 0
+     - 13,262
+     - 17-eco2.rst
 
 The mutant survivors and the tests added for them are in 05-mutant-survivors.rst.
 
@@ -487,5 +527,8 @@ compared with the figures recorded at commit 660906d, which commit edf8aea keeps
 and citadelle_ldpc_2.1.png are the final layouts of releases 2.0 and 2.1, drawn the same way as
 release 1.0's. citadelle_ldpc_2.2.png is the final layout of release 2.2's recorded run with the
 spare cells highlighted and a ring round each module (``make spare-picture``), scaled down to 600
-pixels. release-1.0.sha256 holds the checksums of release 1.0's synthesised netlist, final
+pixels. citadelle_ldpc_2.3.png is the final layout of release 2.3's recorded run with the 29
+spares that ECO 2 uses highlighted and a ring round each module that gave one (``make
+eco2-picture``), scaled down to 600 pixels. signoff.csv also holds the figures recorded under
+citadelle_ldpc_eco2 and citadelle_ldpc_1200_eco2 on the sources of commit 8231576. release-1.0.sha256 holds the checksums of release 1.0's synthesised netlist, final
 DEF and final netlist from its release run.
