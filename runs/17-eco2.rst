@@ -14,6 +14,53 @@ green and a red ring round each of the 8 modules that gave one (``make eco2-pict
 600 pixels). All of them stand in the south-west quarter, between the register file (west edge),
 the sequencer's U register and the output unit (south edge).
 
+The patch and the bench
+-----------------------
+
+eco/eco2.patch changes the output unit's prepared status beat and the register file's ``STATUS``
+read (specification, "ECO 2"), the model (bit 3 by the formula, with self-tests for each outcome),
+the vector generator (the noise set gains a clean codeword at limit 4 with the stop enable at 0,
+right after a codeword with U = 498), the regenerated vectors (only status beats gain bit 3) and
+the bench, which checks bit 3 in every status beat against the model and against the beat's own
+converged, limit reached and U, and in every ``STATUS`` read against the model's word. The cases,
+each printed as a ``CLEAN`` line in its run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Runs
+     - Bit 3
+   * - converged
+     - workload, limits, registers, malformed, backpressure, failures, reset_core, reset_reg
+     - 1
+   * - limit reached with U = 0, stop enable 0
+     - limits (limits.1, short.0), noise (noise.3)
+     - 1
+   * - limit reached with U > 0
+     - workload, limits, noise, rows, pattern, failures, reset_core, reset_reg
+     - 0
+   * - limit reached with U > 0, then U = 0, no reset between
+     - limits (U 5, then 0), noise (U 498, then 0)
+     - 0, then 1
+   * - length error
+     - malformed, backpressure-1 and -2, failures
+     - 0
+   * - ``STATUS`` during ``rst_n`` and in the first read after it (mid-load, mid-decode,
+       mid-unload), in the first read after ``reg_rst_n``, after both power-on resets
+     - reset_core, reset_reg, registers
+     - 0 (the whole word)
+
+Every run passes at 0.94 and 0.833 ns with 168, 1,344 and 6,271 cycles and U unchanged; the twelve
+runs take 6.3 s in all. Four breaks of a scratch copy of the patched RTL were each caught with a
+bit-3 message: the output unit reading ``failures`` instead of the sequencer's U (9 runs fail, at
+both clocks, the back-to-back pairs among them), its U test inverted (the same runs), the
+``STATUS`` read without the limit term (limits and noise) and without the converged term (9 runs).
+The breaks were not committed. Sign-off's mutant draw in both ECO grades caught 27 of 30 and 18 of
+20, with release 2.2's five survivors, and placed no mutant on the new bit-3 lines; the breaks above
+stand in for that. ``make eco2-reset-x ECO2_RESET_X_NETLIST=`` gave ``RESET X PASS`` on the patched
+RTL.
+
 The edit
 --------
 
@@ -214,6 +261,31 @@ all its items)
 
 The patched synthesis has 145 cells more than release 2.2's: it is only the reference of the
 equivalence check and of the size check, and the database keeps release 2.2's cells.
+
+Release run
+-----------
+
+``make release`` on a clean clone of commit 0de41ae, with an empty build folder and an empty HOME,
+rebuilt release 2.2's synthesis, layout, GDS and views, then the ECO 2 copy, its synthesis and the
+ECO stage on release 2.2's routed database, ran ``signoff run --release`` on the four
+configurations one after another and then the project's own checks on both databases, in 126
+minutes on 8 threads, with a CI run of 17.8 minutes beside it. Old build folders were removed
+before it, leaving 89 GB free.
+
+- citadelle_ldpc and citadelle_ldpc_1200: **SIGNOFF PASS**, 31 checks each (frozen, antenna and
+  levels not applicable), record 18 of 18 against the figures recorded at c14dc92.
+- citadelle_ldpc_eco2 and citadelle_ldpc_1200_eco2: **SIGNOFF PASS**, 32 checks each (antenna and
+  levels not applicable), frozen 11 of 11, goals 10 of 10, record 18 of 18 against the figures
+  recorded on the sources of 8231576.
+- Own checks on release 2.2's database and on the ECO's: ``SCAN PASS: 17 chains, longest 1173
+  flops``, ``RESET X PASS`` on the RTL and the final netlist of each (status word 0x140801 in
+  release 2.2's reset run, 0x140809 in release 2.3's, whose converged codeword now sets bit 3),
+  ``slvt_share_pct 0.08``, ``withdrawn_references 0``, ``ABSTRACT PASS``, ``SPARE PASS`` (with
+  ``ECO table rows match the DEF: PASS`` on the ECO), the equivalence job ``EQUIVALENT (exit 0)``
+  and the mask list with the same twelve layers, and each configuration's faults check 6 of 6.
+- Both synthesised netlists, both final DEFs, the ECO's final netlist, its abstract and its table of
+  used spares equal those of the recorded build byte for byte, and every sign-off figure of the
+  four configurations is the same.
 
 Timing before and after
 -----------------------
@@ -416,6 +488,6 @@ What failed or went unchecked
   assignment was tried.
 - The hand-off views other than the abstract change: extraction counts the new wires' coupling,
   so 3,074 unchanged nets' capacitance moves, the Liberty arcs move by up to 7.5 ps and the SDC
-  views name another reference register (integration notes, "Release 2.3").
+  views name other reference registers (integration notes, "Release 2.3").
 - No change needed a spare flip-flop, so a change that clocks one from the tree is still untried.
 - The equivalence job's hints: run without them for the ECO, as above.

@@ -510,6 +510,16 @@ which only the flow times. Area is standard-cell area without fill and taps. Row
      - 0
      - 13,262
      - 17-eco2.rst
+   * - release 2.3, clean checkout, release bars, four configurations (release 2.2 and ECO 2, both grades)
+     - 0de41ae
+     - full sign-off of all four configurations, SIGNOFF PASS (31 checks each for release 2.2, 32 for the ECO with frozen, record compared), every own check PASS on both databases
+     - +24.7 (sign-off, 0.833 ns); +131.7 (0.940 ns)
+     - 0
+     - +13.2 (sign-off)
+     - 0
+     - 0
+     - 13,262
+     - 17-eco2.rst
 
 The mutant survivors and the tests added for them are in 05-mutant-survivors.rst.
 
@@ -530,5 +540,7 @@ spare cells highlighted and a ring round each module (``make spare-picture``), s
 pixels. citadelle_ldpc_2.3.png is the final layout of release 2.3's recorded run with the 29
 spares that ECO 2 uses highlighted and a ring round each module that gave one (``make
 eco2-picture``), scaled down to 600 pixels. signoff.csv also holds the figures recorded under
-citadelle_ldpc_eco2 and citadelle_ldpc_1200_eco2 on the sources of commit 8231576. release-1.0.sha256 holds the checksums of release 1.0's synthesised netlist, final
+citadelle_ldpc_eco2 and citadelle_ldpc_1200_eco2 on the sources of commit 8231576, which the
+release 2.3 run of 0de41ae compared with, as it compared release 2.2's configurations with the
+figures recorded at c14dc92. release-1.0.sha256 holds the checksums of release 1.0's synthesised netlist, final
 DEF and final netlist from its release run.
