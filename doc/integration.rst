@@ -32,11 +32,12 @@ What changes for the top, against release 2.2:
 - Liberty views: rebuilt from the new extraction, which counts the new wires' coupling to their
   neighbours. At SS the clock-to-output of ``dec_tdata`` moves by -0.5 to +7.2 ps and of the scan
   outputs by -0.7 to +2.7 ps, ``dec_tready``'s setup by -1.2 ps and its hold by +7.5 ps, every
-  other arc by under 0.5 ps, and the ``reg_clk`` internal minimum period rises by 32 ps, to 657 ps,
+  other arc by at most 0.8 ps, and the ``reg_clk`` internal minimum period rises by 32 ps, to 657 ps,
   through the new ``STATUS`` logic (the port runs at 5 ns). At FF the moves are about half as large.
-- SDC views: the same constraints. The port delays name another reference register,
-  ``posterior.banks[1].halves[0].macro.write_data_register[24]``, the one nearest the tree's
-  mean arrival, which the coupling moved by 0.1 ps.
+- SDC views: the same constraints. The port delays name other reference registers, the ones
+  nearest each tree's mean arrival, which the coupling moved by 0.1 to 0.2 ps:
+  ``posterior.banks[1].halves[0].macro.write_data_register[24]`` on ``clk`` and
+  ``crossings.count_register[14]`` on ``reg_clk``.
 - SPEF: the 77 changed nets, and 3,074 unchanged nets whose capacitance moves through coupling to
   the new wires.
 - Power: 84.842 mW at 0.94 ns and 95.626 mW at 0.834 ns on the workload at TT (release 2.2:

@@ -30,7 +30,7 @@ rtl/, model/, tb/ and tests/ stay those of release 2.2. `make release` on a clea
 0de41ae, with an empty build folder and an empty HOME, rebuilt release 2.2 and then ECO 2 on its
 database and gave **SIGNOFF PASS** for citadelle_ldpc, citadelle_ldpc_1200, citadelle_ldpc_eco2
 and citadelle_ldpc_1200_eco2 under the release bars, with every own check passing on both
-databases, in 126 minutes on 8 threads (run record "ECO 2"). Later commits change the README only; the RTL, patch, constraints,
+databases, in 126 minutes on 8 threads (run record "ECO 2"). Later commits change documents only; the RTL, patch, constraints,
 flow and sign-off configurations are those of 0de41ae.
 
 The same checkout rebuilds release 2.2 (commit a3bff20, the tape-out database): `make signoff`
