@@ -26,12 +26,14 @@ release 2.2, becomes `clean`: converged, or limit reached with U = 0, in the sta
 to M7, with every cell, place, fill cell and base layer of release 2.2 unchanged, and signed off in
 both grades under sign-off's `[frozen]` table (specification, "ECO 2"; run record "ECO 2"). The
 change to the RTL, model, testbench and vectors is eco/eco2.patch, which make applies to a copy;
-rtl/, model/, tb/ and tests/ stay those of release 2.2. `make release` on a clean checkout of
-0de41ae, with an empty build folder and an empty HOME, rebuilt release 2.2 and then ECO 2 on its
-database and gave **SIGNOFF PASS** for citadelle_ldpc, citadelle_ldpc_1200, citadelle_ldpc_eco2
-and citadelle_ldpc_1200_eco2 under the release bars, with every own check passing on both
-databases, in 126 minutes on 8 threads (run record "ECO 2"). Later commits change documents only; the RTL, patch, constraints,
-flow and sign-off configurations are those of 0de41ae.
+the RTL, model, testbench and vectors on main stay those of release 2.2. `make release` on a clean
+checkout of 0de41ae, with an empty build folder and an empty HOME, rebuilt release 2.2 and then
+ECO 2 on its database and gave **SIGNOFF PASS** for citadelle_ldpc, citadelle_ldpc_1200,
+citadelle_ldpc_eco2 and citadelle_ldpc_1200_eco2 under the release bars, with every own check
+passing on both databases, in 126 minutes on 8 threads (run record "ECO 2"). Later commits change
+documents only; the RTL, patch, constraints, flow and sign-off configurations are those of
+0de41ae. Release 2.2's synthesised netlist and final DEF from this run equal those of its own
+release run byte for byte.
 
 The same checkout rebuilds release 2.2 (commit a3bff20, the tape-out database): `make signoff`
 and `make release` build and sign off its database before the ECO, and build/layout and build/views
