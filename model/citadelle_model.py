@@ -214,7 +214,12 @@ class Code:
         if result.unsatisfied >> c["FAILURES_WIDTH"]:
             raise ValueError(f"U of {result.unsatisfied} does not fit the status field")
         word |= result.unsatisfied << c["STATUS_FAILURES_LSB"]
+        word |= int(clean(result)) << c["STATUS_CLEAN"]
         return word
+
+
+def clean(result):
+    return result.converged or (result.limit_reached and result.unsatisfied == 0)
 
 
 # SELF-TEST
@@ -267,7 +272,8 @@ def selftest(code_package):
     check("U counts the two rows that read the broken bit before it flipped", result.unsatisfied == 2 == sum(counted),
           f"U = {result.unsatisfied}, failed rows by layer {counted}")
     word = code.status_word(result, limit=1, stop_enable=1)
-    check("status word carries U in bits 31:21", word == 2 << 21 | 1 << 20 | 1 << 16 | 8 << 8 | 1 << 1, f"{word:08x}")
+    check("status word carries U in bits 31:21 and no clean bit at the limit with U > 0",
+          word == 2 << 21 | 1 << 20 | 1 << 16 | 8 << 8 | 1 << 1, f"{word:08x}")
     result = code.decode(strong, limit=4, stop_enable=1)
     check("decoder corrects it within the limit", result.converged and np.array_equal(result.hard, info),
           f"L = {result.layers}")
@@ -280,6 +286,15 @@ def selftest(code_package):
     result = code.decode(noiseless, limit=2, stop_enable=0)
     check("stop enable 0 runs to the limit", result.layers == 16 and result.limit_reached and not result.converged)
     check("stop enable 0 with clean last layers gives U = 0", result.unsatisfied == 0, f"U = {result.unsatisfied}")
+    word = code.status_word(result, limit=2, stop_enable=0)
+    check("limit reached with U = 0 sets the clean bit", word == 16 << 8 | 2 << 16 | 1 << 1 | 1 << 3, f"{word:08x}")
+
+    # CLEAN BIT
+    result = code.decode(noiseless, limit=4, stop_enable=1)
+    word = code.status_word(result, limit=4, stop_enable=1)
+    check("a converged codeword sets the clean bit", word == 8 << 8 | 4 << 16 | 1 << 20 | 1 | 1 << 3, f"{word:08x}")
+    word = code.status_word(limit=4, stop_enable=1, length_error=True)
+    check("a length error leaves the clean bit at 0", word == 4 << 16 | 1 << 20 | 1 << 2, f"{word:08x}")
 
     cycles = (code.codeword_cycles(32), code.codeword_cycles(8))
     check("codeword cycles at L = 32 and 8", cycles == (6271, 2239), f"{cycles}")

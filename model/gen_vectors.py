@@ -311,11 +311,14 @@ def sets(generator):
     out["pattern"] = [generator.pattern_codeword()]
 
     # Far below the code's threshold the posteriors stay small for many iterations, so the
-    # message arithmetic of later iterations is seen without saturation.
+    # message arithmetic of later iterations is seen without saturation. The clean codeword follows
+    # the random LLRs back to back at the same settings. Its seed position is 4 so that the codewords
+    # around it keep their streams.
     out["noise"] = [
         generator.random_codeword(Target("noise", 2.0, 4, 0, limit_reached), 5, 0),
         generator.random_codeword(Target("noise", 3.0, 4, 0, limit_reached), 5, 1),
         generator.random_llr_codeword("random LLR", 5, 2, 4, 0),
+        generator.random_codeword(Target("clean", 11.0, 4, 0, lambda r: limit_reached(r) and r.unsatisfied == 0), 5, 4),
         generator.random_codeword(Target("noise", 3.5, 4, 1, limit_reached), 5, 3),
     ]
 
@@ -358,6 +361,19 @@ def failure_case_problems(kinds, words, window, upper):
         if word.name == "upper rows":
             problems += [f"codeword {position}: {text}" for text in upper_rows_problems(r, window, upper)]
     return problems
+
+
+def clean_pair_problems(words):
+    """The noise set must hold two limit-reached codewords in a row at one setting, U > 0 then U = 0."""
+    for before, after in zip(words, words[1:]):
+        if before.length_error or after.length_error:
+            continue
+        if (before.limit, before.stop_enable) != (after.limit, after.stop_enable):
+            continue
+        if (limit_reached(before.result) and limit_reached(after.result)
+                and before.result.unsatisfied > 0 and after.result.unsatisfied == 0):
+            return []
+    return ["no two limit-reached codewords in a row at one setting with U > 0 and then U = 0"]
 
 
 def failure_case_text(words, window):
@@ -418,7 +434,9 @@ Every set ``SET`` has four files:
 - ``SET.out.hex`` holds the expected decoded stream in the same form, with bit 64 as ``dec_tlast``.
   A decoded codeword gives 128 data beats and its status beat, and a codeword with a length error
   gives its status beat only. The status beat carries U, the failed row tests of the last eight
-  layers, in bits 31 to 21, and the table below gives it for every codeword.
+  layers, in bits 31 to 21, and the table below gives it for every codeword. Bit 3 of the status
+  beat is the clean flag. It is set for a converged codeword and for one that reached the limit
+  with U = 0, and it is 0 for a length error.
 - ``SET.meta.hex`` holds one line per codeword in 8 hex digits. Bits 15 to 0 are the expected
   codeword cycles without stalls (0 for a length error), bits 19 to 16 the iteration limit and
   bit 20 the stop enable to program before the codeword, and bits 31 to 24 the number of data beats.
@@ -443,9 +461,43 @@ iteration, because every message it sends agrees with the signs it read, so the 
 limit 3. The ``upper rows`` codeword is an all-zero codeword at +7
 with wrong bits whose rows all lie in lanes 64 to 127, no two in one row. It is kept only if its
 failed rows lie in those lanes alone and in all eight of their lane groups.
+
+The ``noise`` set runs back to back at limit 4 with the stop enable at 0 from its first codeword
+to its fourth. Its ``clean`` codeword comes right after the random LLRs (U above 0) and reaches the
+limit with U = 0, so its clean bit is 1 while the codeword before it has 0. A design that reads the
+previous codeword's U for the clean bit fails on this pair.
+
 ``model/gen_vectors.py --check`` decodes every stream again and prints these properties.
 
 {table}
+
+Fault inputs
+------------
+
+The folder ``faults`` holds the bad inputs with which sign-off shows that each of the project's own
+checks can fail. Three scripts read the final layout and write a damaged copy under
+``build/faults/``, and the patch takes a control register of the RTL off the reset. Each script
+stops with an error if its input is missing or the edit cannot be made. Given their input and output
+paths as arguments (the scan fault also the chain report), the scripts plant the same faults in the
+layout of ECO 1.
+
+======================  =========================================================  ========================  =========================
+Fault                   Change                                                     Check                     Printed on a catch
+======================  =========================================================  ========================  =========================
+``scan_input_tied``     SI of the middle flop of chain 0 tied to 0 in the netlist  ``make scan-shift``       ``SCAN FAIL``
+``loader_ready_reset``  the loader's ``ready`` flag no longer reset                ``make reset-x``          ``RESET X FAIL``
+``withdrawn_sram``      one SRAM of the DEF made a ``fakeram_256x128``             ``make check-withdrawn``  ``withdrawn shape``
+``slvt_share``          RVT and LVT cells of the DEF swapped to SLVT up to 40%     ``make check-slvt``       ``over the limit of 32%``
+======================  =========================================================  ========================  =========================
+
+Without a planted copy the same commands check the built files and must pass, which is how sign-off
+runs them in its clean copy of the project. Delete ``build/faults/`` after planting a fault outside
+sign-off, because a planted copy that is carried into that clean copy makes the clean run fail.
+
+``record_gate_stuck.patch`` is not a sign-off fault. ``make gate-check`` applies it to a copy of the
+RTL under ``build/gate_check/`` and must see the clock-gate activity check fail on it
+(``GATE CHECK FAIL``, record clock without a boundary): it holds every lane group's record gate on,
+which changes only power, as sign-off's surviving mutant 8 does in one group.
 """
 
 
@@ -512,6 +564,8 @@ def check_vectors(folder):
                             f"({len(decoded)} beats stored, {len(expected)} expected)")
         if name == "failures":
             problems += failure_case_problems(FAILURE_KINDS, words, window, upper)
+        if name == "noise" and not problems:
+            problems += clean_pair_problems(words)
         for problem in problems:
             print(f"FAIL {name}: {problem}")
         if not problems:
@@ -519,6 +573,8 @@ def check_vectors(folder):
             if name == "failures":
                 for line in failure_case_text(words, window):
                     print(f"PASS {name}: {line}")
+            if name == "noise":
+                print(f"PASS {name}: limit reached with U > 0 and then U = 0 in a row at one setting")
         faults += len(problems)
     return 1 if faults else 0
 
@@ -539,6 +595,7 @@ def main():
     summary = sets(generator)
     problems = failure_case_problems(FAILURE_KINDS, summary["failures"], generator.code.layers,
                                      generator.code.size // 2)
+    problems += clean_pair_problems(summary["noise"])
     if problems:
         raise RuntimeError("; ".join(problems))
     total = 0

@@ -197,6 +197,9 @@ module citadelle_output
   // NEXT BEAT
   // What the output register takes when it is free is prepared from registers alone, and
   // dec_tready only selects it, so that the port's path is one multiplexer and its fan-out.
+  // The beat's clean bit reads the sequencer's U, because failures loads on the same edge as the
+  // beat and still holds the previous codeword's U. A length error needs no term of its own: it
+  // reports neither converged nor limit reached.
   logic [7:0]  beats_left;                           // data beats not yet in the output register
   logic        next_valid;
   logic        next_status;
@@ -213,6 +216,7 @@ module citadelle_output
       next_data = unload_read_data[63:0];
     end else if (next_status) begin
       next_data = status_word;
+      next_data[STATUS_CLEAN] = converged || (limit_reached && status_failures == '0);
       next_data[STATUS_FAILURES_LSB +: FAILURES_WIDTH] = failures_taken;
     end
   end

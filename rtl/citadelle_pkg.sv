@@ -57,6 +57,7 @@ package citadelle_pkg;
   localparam int STATUS_CONVERGED = 0;
   localparam int STATUS_LIMIT_REACHED = 1;
   localparam int STATUS_LENGTH_ERROR = 2;
+  localparam int STATUS_CLEAN = 3;
   localparam int STATUS_LAYERS_LSB = 8;
   localparam int STATUS_LIMIT_LSB = 16;
   localparam int STATUS_STOP_ENABLE = 20;

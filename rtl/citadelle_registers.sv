@@ -41,6 +41,8 @@ module citadelle_registers
   end
 
   // READ
+  // STATUS carries no clean bit across the crossing. It is formed here from the copy's converged,
+  // limit reached and U bits, which all read 0 after either reset.
   always_comb begin
     read_value = '0;
     case (reg_addr)
@@ -49,7 +51,10 @@ module citadelle_registers
         read_value[LIMIT_WIDTH-1:0] = control_limit;
         read_value[LIMIT_WIDTH] = control_stop_enable;
       end
-      REGISTER_STATUS: read_value = status_register;
+      REGISTER_STATUS: begin
+        read_value = status_register;
+        read_value[STATUS_CLEAN] = status_register[STATUS_CONVERGED] || (status_register[STATUS_LIMIT_REACHED] && status_register[31:STATUS_FAILURES_LSB] == '0);
+      end
       REGISTER_COUNT: read_value[COUNT_WIDTH-1:0] = count_register;
       default: read_value = '0;
     endcase

@@ -142,6 +142,8 @@ module citadelle_ldpc_tb;
   longint status_total;
   logic [15:0] status_count;
   logic [63:0] last_status;
+  logic [63:0] last_wanted;                        // the model's word for last_status
+  string last_status_codeword;
   int core_resets;
 
   // RESULTS
@@ -175,6 +177,13 @@ module citadelle_ldpc_tb;
   int length_error_after_failures;
   int failures_then_length_error;
   int failures_after_unload_reset;
+  int clean_converged;
+  int clean_limit_zero;
+  int clean_limit_failures;
+  int clean_pairs;
+  int clean_length_errors;
+  int clean_reads;
+  int clean_reads_cleared;
 
   // SAMPLES
   logic seen_llr_valid;
@@ -247,13 +256,29 @@ module citadelle_ldpc_tb;
   function automatic string status_text(input logic [63:0] status);
     string outcome;
     if (status[2])
-      return "length error";
+      return $sformatf("length error, clean %b", status[3]);
     outcome = "neither converged nor at the limit";
     if (status[0])
       outcome = "converged";
     else if (status[1])
       outcome = "limit reached";
-    return $sformatf("%0d layers, %s, U %0d", status[14:8], outcome, status[31:21]);
+    return $sformatf("%0d layers, %s, U %0d, clean %b", status[14:8], outcome, status[31:21], status[3]);
+  endfunction
+
+  function automatic bit clean_of(input logic [63:0] status);
+    return status[0] || (status[1] && status[31:21] == 0);
+  endfunction
+
+  function automatic string clean_case(input logic [63:0] status);
+    if (status[2])
+      return "length error";
+    if (status[0])
+      return "converged";
+    if (status[1] && status[31:21] == 0)
+      return "limit reached with U 0";
+    if (status[1])
+      return "limit reached with U > 0";
+    return "neither converged nor at the limit";
   endfunction
 
   // SCAN INPUTS
@@ -352,6 +377,7 @@ module citadelle_ldpc_tb;
     status[19:16] = 4'd1;
     status[20] = stop_enable;
     status[1:0] = stop_enable ? 2'b01 : 2'b10;
+    status[3] = clean_of(status[63:0]);
     beat_first[derived] = beat_first[base];
     output_first[derived] = out_used;
     for (int i = output_first[base]; i < output_last[base]; i++) begin
@@ -479,6 +505,10 @@ module citadelle_ldpc_tb;
     int expected_cycles;
     int failures;
     int failures_before;
+    logic [63:0] previous;
+    bit previous_valid;
+    string previous_codeword;
+    longint previous_cycle;
     received = {seen_dec_last, seen_dec_data};
     if (output_codeword < 0) begin
       if (expect_codeword.size() == 0) begin
@@ -511,7 +541,13 @@ module citadelle_ldpc_tb;
     status_total++;
     status_count++;
     failures_before = last_status_valid ? int'(last_status[31:21]) : 0;
+    previous = last_status;
+    previous_valid = last_status_valid;
+    previous_codeword = last_status_codeword;
+    previous_cycle = last_status_cycle;
     last_status = received[63:0];
+    last_wanted = wanted[63:0];
+    last_status_codeword = codeword_name[codeword];
     last_status_cycle = clk_cycle;
     last_status_valid = 1'b1;
     if (output_beat != output_last[codeword])
@@ -530,6 +566,34 @@ module citadelle_ldpc_tb;
     if (failures > largest_failures) begin
       largest_failures = failures;
       largest_failures_codeword = codeword_name[codeword];
+    end
+
+    // clean bit against the model and against the word's own fields
+    if (received[3] != wanted[3])
+      error($sformatf("%s: status bit 3 (clean) is %b, the model %b", codeword_name[codeword], received[3], wanted[3]));
+    if (received[3] != clean_of(received[63:0]))
+      error($sformatf("%s: status bit 3 (clean) is %b with converged %b, limit reached %b and U %0d", codeword_name[codeword],
+                      received[3], received[0], received[1], failures));
+    $display("CLEAN %s: bit 3 = %b in the status beat of %s", clean_case(received[63:0]), received[3],
+             codeword_name[codeword]);
+    if (received[3] == wanted[3] && received[3] == clean_of(received[63:0])) begin
+      if (received[2])
+        clean_length_errors++;
+      else if (received[0])
+        clean_converged++;
+      else if (received[1] && failures == 0)
+        clean_limit_zero++;
+      else if (received[1])
+        clean_limit_failures++;
+    end
+
+    // A design that took the previous codeword's U would swap the clean bits of this pair.
+    if (previous_valid && previous[1] && previous[31:21] != 0 && received[1] && failures == 0) begin
+      $display("CLEAN limit reached with U 0 right after U %0d: bit 3 = %b in the status beat of %s, first beat %0d cycles after the status beat of %s, no reset between",
+               previous[31:21], received[3], codeword_name[codeword], clk_cycle - cycles + 1 - previous_cycle,
+               previous_codeword);
+      if (received[3] == wanted[3] && wanted[3])
+        clean_pairs++;
     end
 
     if (timed && expected_cycles != 0) begin
@@ -603,6 +667,7 @@ module citadelle_ldpc_tb;
       output_codeword = -1;
       status_count = '0;
       last_status = '0;
+      last_wanted = '0;
       last_status_valid = 1'b0;
     end
   endfunction
@@ -817,14 +882,44 @@ module citadelle_ldpc_tb;
       error($sformatf("%s: 0x%02h reads %h, expected %h", what, address, value, wanted));
   endtask
 
+  function automatic void check_clean_read(input logic [31:0] value, input logic [63:0] wanted, input string what);
+    clean_reads++;
+    if (value[3] != wanted[3])
+      error($sformatf("STATUS bit 3 (clean) reads %b %s, the model %b", value[3], what, wanted[3]));
+  endfunction
+
+  // After either reset, and while rst_n is asserted, the whole of STATUS reads 0.
+  function automatic void judge_status_cleared(input logic [31:0] value, input string what);
+    if (value != '0)
+      error($sformatf("%s: 0x%02h reads %h, expected %h", what, ADDRESS_STATUS, value, 32'h0));
+    check_clean_read(value, '0, what);
+    if (value == '0)
+      clean_reads_cleared++;
+    $display("CLEAN %s: bit 3 = %b, STATUS %h", what, value[3], value);
+  endfunction
+
+  task automatic expect_status_cleared(input string what);
+    logic [31:0] value;
+    longint transfer_edge;
+    reg_access(1'b0, ADDRESS_STATUS, '0, value, transfer_edge);
+    judge_status_cleared(value, what);
+  endtask
+
   task automatic check_status_registers(input string what);
     logic [63:0] status;
+    logic [63:0] wanted;
     logic [15:0] count;
+    logic [31:0] value;
+    longint transfer_edge;
     status = last_status;
+    wanted = last_wanted;
     count = status_count;
     repeat (STATUS_REG_WAIT) @(posedge reg_clk);
     reg_lock();
-    reg_expect(ADDRESS_STATUS, status[31:0], {"STATUS ", what});
+    reg_access(1'b0, ADDRESS_STATUS, '0, value, transfer_edge);
+    if (value != status[31:0])
+      error($sformatf("STATUS %s: 0x%02h reads %h, expected %h", what, ADDRESS_STATUS, value, status[31:0]));
+    check_clean_read(value, wanted, what);
     reg_expect(ADDRESS_COUNT, {16'h0, count}, {"COUNT ", what});
     reg_unlock();
     registers_checked++;
@@ -854,6 +949,7 @@ module citadelle_ldpc_tb;
     longint total;
     int resets;
     logic [63:0] status;
+    logic [63:0] wanted;
     logic [15:0] count;
     logic [31:0] status_read;
     logic [31:0] count_read;
@@ -864,6 +960,7 @@ module citadelle_ldpc_tb;
       total = status_total;
       resets = core_resets;
       status = last_status;
+      wanted = last_wanted;
       count = status_count;
       repeat (STATUS_REG_WAIT) @(posedge reg_clk);
       reg_lock();
@@ -874,6 +971,7 @@ module citadelle_ldpc_tb;
         registers_checked++;
         if (status_read != status[31:0])
           error($sformatf("STATUS reads %h after status beat %0d, expected %h", status_read, total, status[31:0]));
+        check_clean_read(status_read, wanted, $sformatf("after status beat %0d", total));
         if (count_read != {16'h0, count})
           error($sformatf("COUNT reads %h after status beat %0d, expected %h", count_read, total, count));
       end
@@ -947,6 +1045,17 @@ module citadelle_ldpc_tb;
     if (ready_wait || first_beat_cycle != ready_from_cycle + 1)
       error($sformatf("%s: first beat accepted %0d cycles after rst_n rose, llr_tready rose after %0d", what,
                       first_beat_cycle - core_release_cycle, ready_from_cycle - core_release_cycle));
+  endtask
+
+  // The codeword after the reset is still loading, so no status beat can have reached STATUS.
+  task automatic first_status_read(input string what);
+    longint total;
+    total = status_total;
+    reg_lock();
+    expect_status_cleared(what);
+    reg_unlock();
+    if (status_total != total)
+      give_up({what, ": a status beat came before the read ended"});
   endtask
 
   function automatic int codeword_with(input int first, input logic [4:0] settings, input bit same);
@@ -1143,7 +1252,7 @@ module citadelle_ldpc_tb;
     reg_lock();
     reg_expect(ADDRESS_ID, ID_VALUE, "ID after reset");
     reg_expect(ADDRESS_CONTROL, {27'h0, CONTROL_RESET}, "CONTROL after reset");
-    reg_expect(ADDRESS_STATUS, '0, "STATUS after reset");
+    expect_status_cleared("STATUS after both resets");
     reg_expect(ADDRESS_COUNT, '0, "COUNT after reset");
 
     // UNMAPPED ADDRESSES
@@ -1160,7 +1269,7 @@ module citadelle_ldpc_tb;
     reg_write_word(ADDRESS_STATUS, 32'hFFFF_FFFF);
     reg_write_word(ADDRESS_COUNT, 32'hFFFF_FFFF);
     reg_expect(ADDRESS_ID, ID_VALUE, "ID after a write");
-    reg_expect(ADDRESS_STATUS, '0, "STATUS after a write");
+    expect_status_cleared("STATUS after a write");
     reg_expect(ADDRESS_COUNT, '0, "COUNT after a write");
     reg_expect(ADDRESS_CONTROL, {27'h0, CONTROL_RESET}, "CONTROL after writes to read-only registers");
 
@@ -1267,13 +1376,14 @@ module citadelle_ldpc_tb;
     resets_mid_load++;
     repeat (4) @(posedge reg_clk);
     reg_lock();
-    reg_expect(ADDRESS_STATUS, '0, "STATUS during rst_n");
+    expect_status_cleared("STATUS during rst_n in mid-load");
     reg_expect(ADDRESS_COUNT, '0, "COUNT during rst_n");
     reg_expect(ADDRESS_ID, ID_VALUE, "ID during rst_n");
     reg_expect(ADDRESS_CONTROL, {27'h0, settings_of(limited)}, "CONTROL during rst_n");
     reg_unlock();
     wait_clk(20);
     restart_after_core_reset(limited, "reset in mid-load");
+    first_status_read("STATUS in the first read after rst_n in mid-load");
     wait_status(status_total + 1, budget_of(limited));
     check_status_registers("after the reset in mid-load");
 
@@ -1287,10 +1397,11 @@ module citadelle_ldpc_tb;
     resets_mid_decode++;
     repeat (4) @(posedge reg_clk);
     reg_lock();
-    reg_expect(ADDRESS_STATUS, '0, "STATUS during rst_n in mid-decode");
+    expect_status_cleared("STATUS during rst_n in mid-decode");
     reg_expect(ADDRESS_COUNT, '0, "COUNT during rst_n in mid-decode");
     reg_unlock();
     restart_after_core_reset(limited, "reset in mid-decode");
+    first_status_read("STATUS in the first read after rst_n in mid-decode");
     wait_status(status_total + 1, budget_of(limited));
     check_status_registers("after the reset in mid-decode");
 
@@ -1303,6 +1414,7 @@ module citadelle_ldpc_tb;
     write_control(CONTROL_RESET);
     errors = error_count;
     restart_after_core_reset(plain, "reset in mid-unload, CONTROL written during the reset");
+    first_status_read("STATUS in the first read after rst_n in mid-unload");
     wait_status(status_total + 1, budget_of(plain));
     check_status_registers("after the reset in mid-unload");
     verdict = error_count == errors ? "matched" : "not matched";
@@ -1382,15 +1494,16 @@ module citadelle_ldpc_tb;
     reg_rst_n = 1'b1;
     reg_release_cycle = reg_cycle;
     reg_ready_from = reg_cycle + RESET_RELEASE_EDGES;
-    reg_access(1'b0, ADDRESS_CONTROL, '0, value, transfer_edge, 1'b0, reg_release_cycle + RESET_RELEASE_EDGES);
-    if (value != {27'h0, CONTROL_RESET})
-      error($sformatf("CONTROL reads %h after reg_rst_n, expected %h", value, CONTROL_RESET));
+    reg_access(1'b0, ADDRESS_STATUS, '0, value, transfer_edge, 1'b0, reg_release_cycle + RESET_RELEASE_EDGES);
+    judge_status_cleared(value, "STATUS in the first read after reg_rst_n in mid-decode");
     if (transfer_edge != reg_release_cycle + RESET_RELEASE_EDGES + 2)
       error($sformatf("the request made in the first cycle after reg_rst_n ended was acknowledged at transfer_edge %0d, expected %0d",
                       transfer_edge, reg_release_cycle + RESET_RELEASE_EDGES + 2));
     if (status_total != total)
       give_up("the codeword ended before the register reset was over");
-    reg_expect(ADDRESS_STATUS, '0, "STATUS after reg_rst_n");
+    reg_access(1'b0, ADDRESS_CONTROL, '0, value, transfer_edge);
+    if (value != {27'h0, CONTROL_RESET})
+      error($sformatf("CONTROL reads %h after reg_rst_n, expected %h", value, CONTROL_RESET));
     reg_expect(ADDRESS_COUNT, '0, "COUNT after reg_rst_n");
     reg_unlock();
     if (status_total != total)
@@ -1464,6 +1577,10 @@ module citadelle_ldpc_tb;
     if (failures_after_unload_reset > 0)
       $display("COVER E4 a core reset between the stop and the status beat of a codeword with U %0d, the next codeword matched",
                failures_after_unload_reset);
+    $display("CLEAN matched: converged %0d, limit reached with U 0 %0d, with U > 0 %0d, U 0 right after U > 0 %0d, length error %0d",
+             clean_converged, clean_limit_zero, clean_limit_failures, clean_pairs, clean_length_errors);
+    $display("CLEAN STATUS bit 3 compared with the model in %0d reads, %0d of them cleared by a reset", clean_reads,
+             clean_reads_cleared);
   endfunction
 
   // MAIN SEQUENCE
@@ -1499,6 +1616,8 @@ module citadelle_ldpc_tb;
     status_total = 0;
     status_count = '0;
     last_status = '0;
+    last_wanted = '0;
+    last_status_codeword = "";
     core_resets = 0;
     decoded_matched = 0;
     length_errors_matched = 0;
@@ -1526,6 +1645,13 @@ module citadelle_ldpc_tb;
     length_error_after_failures = 0;
     failures_then_length_error = 0;
     failures_after_unload_reset = 0;
+    clean_converged = 0;
+    clean_limit_zero = 0;
+    clean_limit_failures = 0;
+    clean_pairs = 0;
+    clean_length_errors = 0;
+    clean_reads = 0;
+    clean_reads_cleared = 0;
     seen_llr_valid = 1'b0;
     seen_llr_ready = 1'b0;
     seen_dec_valid = 1'b0;
@@ -1629,6 +1755,8 @@ module citadelle_ldpc_tb;
       error("no codeword matched the model");
     if (registers_checked == 0)
       error("STATUS and COUNT were never compared after a status beat");
+    if (clean_reads == 0)
+      error("STATUS bit 3 was never compared with the model");
     $display("test %s: %0d codewords decoded and %0d length errors matched, %0d cycle counts checked, %0d register checks, %0d clk cycles",
              test_name, decoded_matched, length_errors_matched, cycle_checks, registers_checked, clk_cycle);
     $display("largest U %0d in run %s (%s)", largest_failures, run_name, largest_failures_codeword);
