@@ -8,7 +8,7 @@ ifndef PNR_RUN
 include tools/pnr.mk
 endif
 
-CHECKS_DIR := $(BUILD)/checks
+CHECKS_DIR ?= $(BUILD)/checks
 CHECKS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECKS_PLATFORM ?= $(BUILD)/platform/asap7
 CHECKS_PLACED_DEF := $(LAYOUT_DIR)/09_detail_place/$(TOP).def

@@ -1,7 +1,7 @@
 # make equiv proves the last placed netlist; make equiv EQUIV_NETLIST=FILE proves another.
 
 EQCHECK ?= eqcheck
-EQUIV_DIR := $(BUILD)/equiv
+EQUIV_DIR ?= $(BUILD)/equiv
 EQUIV_BUDGET_S ?= 3600
 PLACED_NETLIST ?= $(LAYOUT_DIR)/09_detail_place/$(TOP).v
 EQUIV_NETLIST ?= $(PLACED_NETLIST)
