@@ -5,8 +5,29 @@ SHELL := /bin/bash
 
 TOP := citadelle_ldpc
 BUILD := build
-LAYOUT_DIR ?= $(BUILD)/layout
 THREADS := 8
+
+# OUTLINES
+# One netlist is laid out in two outlines, each a database of its own: the L (OUTLINE=l, in build/)
+# and the rectangle (OUTLINE=rectangle, in build/rectangle/). The layout stages read the outline's
+# settings from flow/settings.tcl, and every layout target and own check works on the outline that
+# OUTLINE names. Each outline is signed off in both grades.
+OUTLINE ?= l
+ifeq ($(OUTLINE),l)
+OUTLINE_BUILD := $(BUILD)
+OUTLINE_CONFIGS := $(TOP) $(TOP)_1200
+else ifeq ($(OUTLINE),rectangle)
+OUTLINE_BUILD := $(BUILD)/rectangle
+OUTLINE_CONFIGS := $(TOP)_rectangle $(TOP)_rectangle_1200
+else
+$(error OUTLINE is l or rectangle, not $(OUTLINE))
+endif
+OUTLINES := l rectangle
+LAYOUT_DIR ?= $(OUTLINE_BUILD)/layout
+LAYOUT_VIEWS ?= $(OUTLINE_BUILD)/views
+CHECKS_DIR ?= $(OUTLINE_BUILD)/checks
+EQUIV_DIR ?= $(OUTLINE_BUILD)/equiv
+export LAYOUT_OUTLINE := $(OUTLINE)
 FLOW_HOME ?= /opt/orfs/flow
 export OMP_NUM_THREADS := $(THREADS)
 
@@ -14,7 +35,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-.PHONY: all synth equiv constraints place bench bench-fast early check clean model-check function-signoff ci signoff release design-grade power-table gate-check FORCE
+.PHONY: all synth equiv constraints place bench bench-fast early check clean model-check function-signoff ci outline-ci own-cases own-checks signoff release design-grade power-table gate-check FORCE
 all: synth
 
 # SOURCES
@@ -36,10 +57,8 @@ define content_stamp
 endef
 
 # STAGES
-include eco/eco2.mk
 include $(wildcard tools/*.mk)
 -include flow/layout.mk
--include flow/eco2.mk
 -include tb/bench.mk
 
 # CONSTRAINT CHECK
@@ -86,11 +105,10 @@ place: layout-place
 check: check-floorplan check-floorplan-bad
 
 # GRADES
-# One database is signed off twice: as the base grade (citadelle_ldpc, clk at 0.940 ns) and as the
-# fast grade (citadelle_ldpc_1200, clk at 0.833 ns). The fast grade's design file is design.json
-# with the fast clock, so that its bench runs at 0.833 ns; sign-off holds the committed copy equal
-# to this one.
-SIGNOFF_CONFIGS := $(TOP) $(TOP)_1200
+# Each outline's database is signed off twice: as the base grade (clk at 0.940 ns) and as the fast
+# grade (_1200, clk at 0.833 ns). The fast grade's design file is design.json with the fast clock,
+# so that its bench runs at 0.833 ns; sign-off holds the committed copy equal to this one.
+SIGNOFF_CONFIGS := $(TOP) $(TOP)_1200 $(TOP)_rectangle $(TOP)_rectangle_1200
 FAST_PERIOD_NS := 0.833
 
 $(BUILD)/design_1200.json: design.json scripts/design_grade.py
@@ -99,10 +117,10 @@ $(BUILD)/design_1200.json: design.json scripts/design_grade.py
 
 design-grade: $(BUILD)/design_1200.json
 
-# Constraints and taps of the placed layout in both grades, judged before routing.
+# Constraints and taps of the outline's placed layout in both grades, judged before routing.
 PLACED_DEF ?= $(LAYOUT_DIR)/09_detail_place/$(TOP).def
 early: layout-place
-	for config in $(SIGNOFF_CONFIGS); do \
+	for config in $(OUTLINE_CONFIGS); do \
 	    signoff run signoff/$$config.toml --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early_$$config || exit 1; \
 	done
 
@@ -137,44 +155,56 @@ function-signoff:
 	signoff run signoff/$(TOP).toml --only $(SIGNOFF_FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/function
 
 # CONTINUOUS INTEGRATION
-# Function checks with coverage and mutants, ECO 2's patched copy with its model check and the lock,
-# design and bench checks of both its grades, the bench's workload and reset runs at the fast clock,
-# the clock-gate activity check, the flow through placement at the fast grade's constraints with its constraint, macro and supply
-# checks, the floorplan check, the spare check on the placed database, equivalence of the placed
-# netlist with its spare cells, the early sign-off of both grades, and the hand-off tables and the
-# fast grade's design file against their sources.
+# Function checks with coverage and mutants, the bench's workload and reset runs at the fast clock,
+# the clock-gate activity check and the own cases of the spare check and the mask list, once. Then
+# synthesis at the fast grade's constraints with the constraint check, and both outlines side by side
+# through placement at CI_THREADS threads each, each with its floorplan check (and the planted
+# faults that it must refuse), the spare check on the placed database, equivalence of the placed
+# netlist with the RTL and the early sign-off of its two grades. Last, the hand-off tables of all
+# four configurations and the fast grade's design file against their sources.
+CI_THREADS := 4
 ci:
 	$(MAKE) model-check
 	$(MAKE) function-signoff
-	$(MAKE) eco2-src eco2-model-check
-	mkdir -p $(BUILD)/signoff
-	pids=""; \
-	for config in $(ECO2_CONFIGS); do \
-	    signoff run signoff/$$config.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/$$config-function \
-	        > $(BUILD)/signoff/$$config-function.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
-	cat $(foreach config,$(ECO2_CONFIGS),$(BUILD)/signoff/$(config)-function.log); exit $$failed
 	$(MAKE) bench-fast
 	$(MAKE) gate-check
-	$(MAKE) synth constraints
+	$(MAKE) own-cases
+	$(MAKE) synth constraints layout-platform design-grade
+	mkdir -p $(BUILD)/ci
+	pids=""; \
+	for outline in $(OUTLINES); do \
+	    $(MAKE) OUTLINE=$$outline THREADS=$(CI_THREADS) PNR_THREADS=$(CI_THREADS) outline-ci \
+	        > $(BUILD)/ci/$$outline.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for outline in $(OUTLINES); do echo "=== outline $$outline"; cat $(BUILD)/ci/$$outline.log; done; exit $$failed
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml --only rebuilt --out $(BUILD)/signoff/rebuilt_$$config || exit 1; \
+	done
+
+# One outline's part of CI, after synthesis.
+outline-ci:
 	$(MAKE) place
 	$(MAKE) check
 	$(MAKE) check-spares SPARES_DEF=$(PLACED_DEF)
 	$(MAKE) equiv
 	$(MAKE) early
-	$(MAKE) design-grade
-	signoff run signoff/$(TOP)_1200.toml --only rebuilt --out $(BUILD)/signoff/rebuilt
+
+# OWN CASES
+# The cases of the checks that a later metal-only change reuses: the spare check, with its table of
+# used spares, and the mask list. Each must pass its good cases and refuse its bad ones.
+own-cases:
+	sh tests/cases/spares/run.sh
+	sh tests/cases/mask_list/run.sh
 
 # FULL SIGN-OFF
-# Rebuilds every result from the sources: release 2.2's database and both its grades, then ECO 2 on
-# that database and both its grades. The configurations run one after another, because two side by
-# side took all 47 GB of the machine and one was stopped for memory. The project's own checks then
-# run on each database's netlist, DEF, views and GDS, which serve both grades. Each own check runs
-# even when an earlier one fails, and the target fails if any of them did.
+# Rebuilds every result from the sources: one synthesis, the L's database and the rectangle's, and
+# both grades of each. The configurations run one after another, because two side by side took all
+# 47 GB of the machine and one was stopped for memory. The project's own checks then run on each
+# outline's netlist, DEF, views and GDS, which serve both its grades. Each own check runs even when an
+# earlier one fails, and the target fails if any of them did.
 FINAL_DIR := $(LAYOUT_DIR)/final
 SIGNOFF_FLAGS ?=
-ECO2_CONFIGS := $(TOP)_eco2 $(TOP)_1200_eco2
 
 define signoff_grades
 	mkdir -p $(BUILD)/signoff
@@ -185,33 +215,32 @@ define signoff_grades
 endef
 
 signoff:
-	$(MAKE) synth constraints $(BUILD)/design_1200.json
-	$(MAKE) layout-gds layout-views clock-report check-floorplan
-	$(MAKE) eco2-src eco2-model-check eco2-synth
-	$(MAKE) eco2-gds eco2-views eco2-clock-report
+	$(MAKE) synth constraints layout-platform $(BUILD)/design_1200.json
+	for outline in $(OUTLINES); do \
+	    $(MAKE) OUTLINE=$$outline layout-gds layout-views clock-report check-floorplan || exit 1; \
+	done
 	$(call signoff_grades,$(SIGNOFF_CONFIGS))
-	$(call signoff_grades,$(ECO2_CONFIGS))
+	failed=0; \
+	$(MAKE) own-cases || failed=1; \
+	$(MAKE) reset-x RESET_X_NETLIST= || failed=1; \
+	for outline in $(OUTLINES); do $(MAKE) OUTLINE=$$outline own-checks || failed=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    echo "$$config: $$(tail -1 $(BUILD)/signoff/$$config.log)"; \
+	    grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$$config.log || failed=1; \
+	done; \
+	exit $$failed
+
+# The own checks on one outline's final database: scan shift through every chain, four-state reset
+# on the final netlist, SLVT share, withdrawn shape, abstract against DEF and pin order, and spares.
+own-checks:
 	failed=0; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v || failed=1; \
-	$(MAKE) reset-x RESET_X_NETLIST= || failed=1; \
 	$(MAKE) reset-x RESET_X_NETLIST=$(FINAL_DIR)/$(TOP).v || failed=1; \
 	$(MAKE) check-slvt SLVT_INPUT=$(FINAL_DIR)/$(TOP).def || failed=1; \
 	$(MAKE) check-withdrawn || failed=1; \
 	$(MAKE) check-abstract || failed=1; \
 	$(MAKE) check-spares || failed=1; \
-	$(MAKE) eco2-scan-shift || failed=1; \
-	$(MAKE) eco2-reset-x ECO2_RESET_X_NETLIST= || failed=1; \
-	$(MAKE) eco2-reset-x || failed=1; \
-	$(MAKE) check-slvt SLVT_INPUT=$(ECO2_FINAL)/$(TOP).def || failed=1; \
-	$(MAKE) eco2-check-withdrawn || failed=1; \
-	$(MAKE) eco2-check-abstract || failed=1; \
-	$(MAKE) eco2-check-spares || failed=1; \
-	$(MAKE) eco2-equiv || failed=1; \
-	$(MAKE) eco2-mask-list || failed=1; \
-	for config in $(SIGNOFF_CONFIGS) $(ECO2_CONFIGS); do \
-	    echo "$$config: $$(tail -1 $(BUILD)/signoff/$$config.log)"; \
-	    grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$$config.log || failed=1; \
-	done; \
+	echo "own checks of the outline $(OUTLINE): $$([ $$failed = 0 ] && echo PASS || echo FAIL)"; \
 	exit $$failed
 
 # CLOCK-GATE ACTIVITY
@@ -251,7 +280,7 @@ gate-check:
 # Each grade's sign-off power summed by unit from its per-instance table, with the specification's
 # fixed SRAM figure on a line of its own. POWER_BEFORE names a folder that holds the sign-off
 # folders of an earlier run, to print before and after.
-POWER_MACRO_MW := $(TOP):3.0 $(TOP)_1200:3.4
+POWER_MACRO_MW := $(TOP):3.0 $(TOP)_1200:3.4 $(TOP)_rectangle:3.0 $(TOP)_rectangle_1200:3.4
 POWER_BEFORE ?=
 power-table:
 	sh tests/cases/power_table/run.sh
@@ -262,7 +291,8 @@ power-table:
 	done
 
 # RELEASE
-# The full sign-off of both grades with the release bars, under which nothing may be open.
+# The full sign-off of both outlines in both grades with the release bars, under which nothing may
+# be open.
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
