@@ -160,9 +160,12 @@ proc site_size {} {
 }
 
 # GEOMETRY
-# Die, core, notch, the line that splits the lane halves, and the macro slots, all in microns, for
-# a die and core given as {x0 y0 x1 y1}.
+# Die, core, notch (empty for the rectangle), the line that splits the lane halves, and the macro
+# slots, all in microns, for a die and core given as {x0 y0 x1 y1}.
 proc floorplan_geometry {die core} {
+    if {$::outline_name eq "rectangle"} {
+        return [rectangle_geometry $die $core]
+    }
     lassign $die die_x0 die_y0 die_x1 die_y1
     lassign $core core_x0 core_y0 core_x1 core_y1
     lassign [site_size] site_width row_height
@@ -227,6 +230,53 @@ proc floorplan_geometry {die core} {
         slots $slots]
 }
 
+# The rectangle is mirrored about its north-south centre line, which splits the lane halves. The
+# posterior hub stands on that line as in the L, at the same clearance above the core's south edge
+# for the output unit. Each half's four SRAMs stand upright in pairs along its north and south
+# edges, outer and inner, with pins towards the hub: MY in the west half, R0 in the east half.
+proc rectangle_geometry {die core} {
+    lassign $die die_x0 die_y0 die_x1 die_y1
+    lassign $core core_x0 core_y0 core_x1 core_y1
+    lassign [site_size] site_width row_height
+    set split [snap [expr {($core_x0 + $core_x1) / 2.0}] $core_x0 $site_width]
+
+    set master [[ord::get_db] findMaster $::macro_master]
+    set macro_width [microns [$master getWidth]]
+    set macro_height [microns [$master getHeight]]
+    set gap [expr {$::macro_spacing + 0.1}]
+
+    set slots [dict create]
+    set hub_west [snap [expr {$split - $::hub_channel / 2.0 - $macro_width}] $core_x0 $site_width down]
+    set hub_east [snap [expr {$split + $::hub_channel / 2.0}] $core_x0 $site_width up]
+    set hub_south [snap [expr {$core_y0 + $::hub_south_clearance}] $core_y0 $row_height up]
+    set hub_north [snap [expr {$hub_south + $macro_height + $gap}] $core_y0 $row_height up]
+    dict set slots hub_south_west [list $hub_west $hub_south MY]
+    dict set slots hub_north_west [list $hub_west $hub_north MY]
+    dict set slots hub_south_east [list $hub_east $hub_south R0]
+    dict set slots hub_north_east [list $hub_east $hub_north R0]
+
+    set north_y [snap [expr {$core_y1 - $macro_height}] $core_y0 $row_height down]
+    set west_inner [snap [expr {$core_x0 + $macro_width + $gap}] $core_x0 $site_width up]
+    set east_outer [snap [expr {$core_x1 - $macro_width}] $core_x0 $site_width down]
+    set east_inner [snap [expr {$east_outer - $gap - $macro_width}] $core_x0 $site_width down]
+    dict set slots west_north_outer [list $core_x0 $north_y MY]
+    dict set slots west_north_inner [list $west_inner $north_y MY]
+    dict set slots west_south_outer [list $core_x0 $core_y0 MY]
+    dict set slots west_south_inner [list $west_inner $core_y0 MY]
+    dict set slots east_north_outer [list $east_outer $north_y R0]
+    dict set slots east_north_inner [list $east_inner $north_y R0]
+    dict set slots east_south_outer [list $east_outer $core_y0 R0]
+    dict set slots east_south_inner [list $east_inner $core_y0 R0]
+
+    return [dict create \
+        die [list $die_x0 $die_y0 $die_x1 $die_y1] \
+        core [list $core_x0 $core_y0 $core_x1 $core_y1] \
+        notch {} \
+        site_width $site_width row_height $row_height \
+        split $split macro_size [list $macro_width $macro_height] \
+        slots $slots]
+}
+
 proc block_geometry {} {
     set block [ord::get_db_block]
     set boxes {}
@@ -236,12 +286,15 @@ proc block_geometry {} {
     return [floorplan_geometry {*}$boxes]
 }
 
-# Core less the notch and less each slot's macro with its halo, as far as these lie in the core.
+# Core less the notch, if any, and less each slot's macro with its halo, as far as these lie in the core.
 proc free_area {geometry} {
     lassign [dict get $geometry core] x0 y0 x1 y1
-    lassign [dict get $geometry notch] notch_x notch_y
     lassign [dict get $geometry macro_size] width height
-    set area [expr {($x1 - $x0) * ($y1 - $y0) - max(0.0, $x1 - $notch_x) * max(0.0, $y1 - $notch_y)}]
+    set area [expr {($x1 - $x0) * ($y1 - $y0)}]
+    if {[llength [dict get $geometry notch]] > 0} {
+        lassign [dict get $geometry notch] notch_x notch_y
+        set area [expr {$area - max(0.0, $x1 - $notch_x) * max(0.0, $y1 - $notch_y)}]
+    }
     set halo $::macro_halo
     dict for {slot place} [dict get $geometry slots] {
         lassign $place x y orientation

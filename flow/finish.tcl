@@ -7,26 +7,29 @@ set final [stage_dir final]
 file mkdir $final
 
 # OUTLINE
-# The die becomes the L: its outline runs round the notch, so that the top reads the block's own
+# The L's die becomes the L: its outline runs round the notch, so that the top reads the block's own
 # boundary from the DEF, while the abstract can only give the bounding box. The notch has carried
 # placement and routing blockages on every layer since the floorplan, so the outline changes
 # nothing inside the L and is set here, on the routed design, which then stays as the closure runs
 # left it. Set at the floorplan, it moved the placer's arithmetic and with it the whole layout. The
 # outline is read from a DEF that holds nothing else, which leaves rows, tracks and wires as they are.
+# The rectangle's die is already its outline.
 set geometry [block_geometry]
-lassign [dict get $geometry die] die_x0 die_y0 die_x1 die_y1
-lassign [dict get $geometry notch] notch_x notch_y
-set outline_def [file join $final outline.def]
-set outline [open $outline_def w]
-puts $outline "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN $top_module ;"
-puts $outline "UNITS DISTANCE MICRONS [[ord::get_db_tech] getDbUnitsPerMicron] ;"
-set corners {}
-foreach {x y} [list $die_x0 $die_y0 $die_x1 $die_y0 $die_x1 $notch_y $notch_x $notch_y $notch_x $die_y1 $die_x0 $die_y1] {
-    append corners " ( [database_units $x] [database_units $y] )"
+if {[llength [dict get $geometry notch]] > 0} {
+    lassign [dict get $geometry die] die_x0 die_y0 die_x1 die_y1
+    lassign [dict get $geometry notch] notch_x notch_y
+    set outline_def [file join $final outline.def]
+    set outline_channel [open $outline_def w]
+    puts $outline_channel "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN $top_module ;"
+    puts $outline_channel "UNITS DISTANCE MICRONS [[ord::get_db_tech] getDbUnitsPerMicron] ;"
+    set corners {}
+    foreach {x y} [list $die_x0 $die_y0 $die_x1 $die_y0 $die_x1 $notch_y $notch_x $notch_y $notch_x $die_y1 $die_x0 $die_y1] {
+        append corners " ( [database_units $x] [database_units $y] )"
+    }
+    puts $outline_channel "DIEAREA$corners ;\nEND DESIGN"
+    close $outline_channel
+    read_def -floorplan_initialize $outline_def
 }
-puts $outline "DIEAREA$corners ;\nEND DESIGN"
-close $outline
-read_def -floorplan_initialize $outline_def
 
 # FILL
 # Plain fillers only: decap cells placed after routing can break spacing to the wires.

@@ -8,17 +8,31 @@ set timing_libraries {RVT LVT SLVT}
 set timing_corner SS
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* CKINVDC*}
 
+# OUTLINE
+# One netlist is laid out in two outlines, chosen by LAYOUT_OUTLINE: the L (l), a box with the
+# north-east corner notched for the neighbouring block, and the rectangle (rectangle), the slot of a
+# top that places four engines side by side. The stages read the outline's settings below and find
+# every object by query, so both outlines run the same scripts.
+if {[info exists ::env(LAYOUT_OUTLINE)] && $::env(LAYOUT_OUTLINE) ne ""} {
+    set outline_name $::env(LAYOUT_OUTLINE)
+} else {
+    set outline_name l
+}
+if {$outline_name ni {l rectangle}} {
+    error "LAYOUT_OUTLINE is l or rectangle, not $outline_name"
+}
+
 # FLOORPLAN
-# The die is a box of aspect_ratio (width over height) with the north-east corner notched.
-# Its size follows from the netlist unless die_size gives width and height in microns. The outline
-# is frozen with the RTL at the size derived from the first complete netlist (50% of the free area).
-set die_size {222.32 185.49}
-set aspect_ratio 1.2
-set notch_width_share 0.35
-set notch_height_share 0.40
+# The L's outline is frozen with the RTL at the size derived from the first complete netlist (50% of
+# the free area); its size follows from the netlist unless die_size gives width and height in um.
+# The rectangle's die is the top's slot, which the die takes snapped down to the site and row grid.
 set core_margin 1.08
 set starting_utilisation 0.50                    ;# cells over core less macros and halos
 set utilisation_tolerance 0.02
+set macro_halo 2.0
+set macro_spacing 10.0                           ;# between facing macros, for hold buffers
+set port_keepout 10.0
+set hub_south_clearance 30.0                     ;# room for the output unit under the hub
 
 # PINS
 set pin_pitch 0.4
@@ -26,29 +40,62 @@ set pin_edge_margin 5.0
 set pin_group_gap 2.0
 set horizontal_pin_layers {M4 M6}                ;# west edge and notch wall
 set pin_end_keep_out 0.05                        ;# um, beyond the end-of-line keep-out of M4 and M6
-set vertical_pin_layers {M5 M7}                  ;# south edge
+set vertical_pin_layers {M5 M7}                  ;# south and north edges
 
-# MACROS
-set macro_halo 2.0
-set macro_spacing 10.0                           ;# between facing macros, for hold buffers
-set port_keepout 10.0
-set hub_channel 24.0
-set hub_south_clearance 30.0                     ;# room for the output unit under the hub
+if {$outline_name eq "l"} {
+    set die_size {222.32 185.49}
+    set die_snap up
+    set aspect_ratio 1.2
+    set notch_width_share 0.35
+    set notch_height_share 0.40
+    set hub_channel 24.0
 
-# Each macro is found by its master and its place in the hierarchy, then given its slot.
-set macro_slots {
-    posterior_bank0_lo hub_north_west
-    posterior_bank0_hi hub_north_east
-    posterior_bank1_lo hub_south_west
-    posterior_bank1_hi hub_south_east
-    fifo_ping_lo       north_west
-    fifo_pong_lo       north_east
-    records_even_lo    west_upper
-    records_odd_lo     west_lower
-    fifo_ping_hi       east_upper
-    fifo_pong_hi       east_lower
-    records_even_hi    south_west
-    records_odd_hi     south_east
+    # Each pin group's edge. The LLR stream faces the neighbouring block across the notch wall.
+    set pin_sides {decoded south clock south test west register west llr wall}
+
+    # Each macro is found by its master and its place in the hierarchy, then given its slot.
+    set macro_slots {
+        posterior_bank0_lo hub_north_west
+        posterior_bank0_hi hub_north_east
+        posterior_bank1_lo hub_south_west
+        posterior_bank1_hi hub_south_east
+        fifo_ping_lo       north_west
+        fifo_pong_lo       north_east
+        records_even_lo    west_upper
+        records_odd_lo     west_lower
+        fifo_ping_hi       east_upper
+        fifo_pong_hi       east_lower
+        records_even_hi    south_west
+        records_odd_hi     south_east
+    }
+    set spare_register_anchors {{9.0 21.0} {9.0 29.0}}  ;# register file of release 2.1, for reg_clk changes
+} else {
+    set die_size {234.0 156.0}
+    set die_snap down
+    set hub_channel 24.0                             ;# at least 22 um: column select, bypass, rotators, write register
+
+    # The LLR stream on the north edge over the loader, the decoded stream and the clock on the
+    # south edge, the register port and the test pins on the west edge.
+    set pin_sides {decoded south clock south test west register west llr north}
+
+    # Mirrored about the north-south centre line: the posterior hub in the centre column, lanes 0 to
+    # 63 with the lo SRAMs in the west half, lanes 64 to 127 with the hi ones in the east half, each
+    # half's four along its north and south edges with pins towards the hub.
+    set macro_slots {
+        posterior_bank0_lo hub_north_west
+        posterior_bank0_hi hub_north_east
+        posterior_bank1_lo hub_south_west
+        posterior_bank1_hi hub_south_east
+        fifo_ping_lo       west_north_outer
+        fifo_pong_lo       west_north_inner
+        records_even_lo    west_south_outer
+        records_odd_lo     west_south_inner
+        fifo_ping_hi       east_north_outer
+        fifo_pong_hi       east_north_inner
+        records_even_hi    east_south_outer
+        records_odd_hi     east_south_inner
+    }
+    set spare_register_anchors {}                    ;# set from the register pins by the spare stage
 }
 
 # TAPS
@@ -104,7 +151,6 @@ set spare_lo_group {dff0 SDFHx1 inv0 INVx1 nor0 NOR2x1 tielo TIELOx1 xor XOR2x1 
 set spare_hi_group {nand0 NAND2x1 aoi22 AOI22x1 tiehi TIEHIx1 oai22 OAI22x1 ao22 AO22x1 nand1 NAND2x1}
 set spare_cell_gap 1                             ;# sites between cells, for pin access
 set spare_pin_keep_out 5.0                       ;# um around each edge's pins, for port buffers
-set spare_register_anchors {{9.0 21.0} {9.0 29.0}}  ;# register file of release 2.1, for reg_clk changes
 set spare_search 6.0                             ;# um around a target for a free place
 
 # PORT BUFFERS

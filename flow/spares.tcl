@@ -62,6 +62,8 @@ foreach bterm [$block getBTerms] {
         set edge west
     } elseif {[$box yMin] <= [database_units $die_y0] + $margin} {
         set edge south
+    } elseif {[$box yMax] >= [database_units $die_y1] - $margin} {
+        set edge north
     } else {
         set edge notch_wall
     }
@@ -225,8 +227,28 @@ proc update_distances {centre} {
     }
 }
 
-# The register file's modules come first. Each further module goes to the free place nearest to
-# the sample point farthest from every module placed so far, which spreads them over the free rows.
+# The register file's modules come first. Where the settings give no anchors, they stand as the L's
+# stand to its register pins: 9 um in from the west edge, 1.5 um below the lowest register pin and
+# 6.5 um above it, where the register file's control flip-flops sit.
+if {[llength $spare_register_anchors] == 0} {
+    set lowest {}
+    foreach bterm [$block getBTerms] {
+        if {[string match reg_* [$bterm getName]]} {
+            set y [microns [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]]
+            if {$lowest eq {} || $y < $lowest} {
+                set lowest $y
+            }
+        }
+    }
+    if {$lowest eq {}} {
+        error "no register pin for the spare anchors"
+    }
+    set spare_register_anchors [list [list [expr {$die_x0 + 9.0}] [expr {$lowest - 1.5}]] \
+        [list [expr {$die_x0 + 9.0}] [expr {$lowest + 6.5}]]]
+    puts [format "spares: register anchors %s" $spare_register_anchors]
+}
+# Each further module goes to the free place nearest to the sample point farthest from every module
+# placed so far, which spreads them over the free rows.
 foreach anchor $spare_register_anchors {
     lassign $anchor x y
     update_distances [place_module [database_units $x] [database_units $y]]
