@@ -138,7 +138,7 @@ report_clock_latency
 
 # REPAIR
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $tree_setup_margin
 
 # Placement estimates read setup on the dec_tready input up to 29 ps better than the routed design,
 # so hold repair keeps a reserve of setup here. It then pads the short branches behind that input

@@ -134,6 +134,9 @@ set clock_layers M4-M7
 # PLACEMENT
 set place_density 0.60
 set setup_margin 0.0
+# Setup repair behind the clock tree keeps this margin (ps at SS). Release 2.2 lost 23.8 ps on the
+# dec_tready paths to sizing and buffering there, on paths that already met 0 ps.
+set tree_setup_margin 24.0
 
 # CORNERS
 # From the clock tree on, setup is repaired at SS and hold at FF in one session.
