@@ -15,9 +15,11 @@ THREADS := 8
 OUTLINE ?= l
 ifeq ($(OUTLINE),l)
 OUTLINE_BUILD := $(BUILD)
+OUTLINE_DOC := doc
 OUTLINE_CONFIGS := $(TOP) $(TOP)_1200
 else ifeq ($(OUTLINE),rectangle)
 OUTLINE_BUILD := $(BUILD)/rectangle
+OUTLINE_DOC := doc/rectangle
 OUTLINE_CONFIGS := $(TOP)_rectangle $(TOP)_rectangle_1200
 else
 $(error OUTLINE is l or rectangle, not $(OUTLINE))
@@ -27,6 +29,7 @@ LAYOUT_DIR ?= $(OUTLINE_BUILD)/layout
 LAYOUT_VIEWS ?= $(OUTLINE_BUILD)/views
 CHECKS_DIR ?= $(OUTLINE_BUILD)/checks
 EQUIV_DIR ?= $(OUTLINE_BUILD)/equiv
+LAYOUT_DOC ?= $(OUTLINE_DOC)
 export LAYOUT_OUTLINE := $(OUTLINE)
 FLOW_HOME ?= /opt/orfs/flow
 export OMP_NUM_THREADS := $(THREADS)

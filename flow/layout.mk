@@ -119,12 +119,12 @@ layout-gds: $(LAYOUT_DIR)/final/$(LAYOUT_TOP).gds
 # The final layout with the spare cells highlighted and a ring round each module. Selection needs
 # the viewer's GUI, run offscreen.
 $(LAYOUT_DIR)/final/$(LAYOUT_TOP)_spares.png: $(LAYOUT_DIR)/final/$(LAYOUT_TOP).odb scripts/layout_image.tcl \
-		scripts/mark_spares.py doc/spare_map.tsv
+		scripts/mark_spares.py $(LAYOUT_DOC)/spare_map.tsv
 	QT_QPA_PLATFORM=offscreen LAYOUT_IMAGE_HIGHLIGHT='spare_*' \
 	    LAYOUT_IMAGE_DEF=$(LAYOUT_DIR)/final/$(LAYOUT_TOP).def LAYOUT_IMAGE=$(LAYOUT_DIR)/final/highlighted.png \
 	    $(LAYOUT_VIEWER) -gui -no_splash -exit -threads 4 scripts/layout_image.tcl > $(LAYOUT_DIR)/final/spares_image.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/final/spares_image.log; exit 1; }
-	python3 scripts/mark_spares.py $(LAYOUT_DIR)/final/highlighted.png doc/spare_map.tsv $@ \
+	python3 scripts/mark_spares.py $(LAYOUT_DIR)/final/highlighted.png $(LAYOUT_DOC)/spare_map.tsv $@ \
 	    --def $(LAYOUT_DIR)/final/$(LAYOUT_TOP).def
 
 spare-picture: $(LAYOUT_DIR)/final/$(LAYOUT_TOP)_spares.png
@@ -179,15 +179,19 @@ layout-views: $(LAYOUT_VIEW_FILES)
 	cd $(LAYOUT_VIEWS) && sha256sum $(notdir $(LAYOUT_VIEW_FILES)) > SHA256SUMS
 
 # HAND-OFF TABLES
-# The pin order and the SRAM map in doc/ are copies of the tables that the pin and macro stages
-# write; sign-off holds them equal. This target renews the copies after a change to those stages.
+# The pin order and the SRAM map of each outline (doc/ for the L, doc/rectangle/ for the rectangle)
+# are copies of the tables that the pin and macro stages write; sign-off holds them equal. This
+# target renews the copies after a change to those stages.
+LAYOUT_DOC ?= doc
 hand-off-tables: $(LAYOUT_DIR)/04_macros/$(LAYOUT_TOP).odb
-	cp $(LAYOUT_DIR)/03_pins/pin_order.tsv doc/pin_order.tsv
-	cp $(LAYOUT_DIR)/04_macros/sram_map.tsv doc/sram_map.tsv
+	mkdir -p $(LAYOUT_DOC)
+	cp $(LAYOUT_DIR)/03_pins/pin_order.tsv $(LAYOUT_DOC)/pin_order.tsv
+	cp $(LAYOUT_DIR)/04_macros/sram_map.tsv $(LAYOUT_DOC)/sram_map.tsv
 
-# The spare map in doc/ is the spare stage's table, renewed the same way.
+# The spare map is the spare stage's table, renewed the same way.
 spare-map: $(LAYOUT_DIR)/06_spares/$(LAYOUT_TOP).odb
-	cp $(LAYOUT_DIR)/06_spares/spare_map.tsv doc/spare_map.tsv
+	mkdir -p $(LAYOUT_DOC)
+	cp $(LAYOUT_DIR)/06_spares/spare_map.tsv $(LAYOUT_DOC)/spare_map.tsv
 
 # ABSTRACT CHECK
 # Holds the LEF abstract to the final DEF and the pin order. It has no prerequisites, so that it
@@ -203,7 +207,7 @@ check-abstract:
 # flip-flop outside the lanes to a nearby spare. The check's own cases run first. Like the
 # abstract check it has no prerequisites, so that it never starts the layout.
 SPARES_DEF ?= $(LAYOUT_DIR)/final/$(LAYOUT_TOP).def
-SPARES_MAP ?= doc/spare_map.tsv
+SPARES_MAP ?= $(LAYOUT_DOC)/spare_map.tsv
 SPARES_CHAINS ?= $(LAYOUT_DIR)/08_scan_stitch/scan_chains.tsv
 SPARES_ECO ?=
 check-spares:

@@ -38,9 +38,14 @@ proc latency {clock pin corner} {
 }
 
 # REGIONS
-# The upper arm lies north of the notch's floor. The lower arm is cut at the split of the lanes,
-# and the hub channel is the strip between the posterior SRAMs on either side of the split.
-lassign [dict get $geometry notch] notch_x notch_y
+# In the L, the upper arm lies north of the notch's floor and the lower arm is cut at the split of
+# the lanes. The rectangle is cut at the split into its west and east halves. In both, the hub
+# channel is the strip between the posterior SRAMs on either side of the split.
+if {[llength [dict get $geometry notch]] > 0} {
+    lassign [dict get $geometry notch] notch_x notch_y
+} else {
+    set notch_y {}
+}
 lassign [dict get $geometry macro_size] macro_width macro_height
 set split [dict get $geometry split]
 set slots [dict get $geometry slots]
@@ -52,6 +57,9 @@ set channel_north [expr {[lindex [dict get $slots hub_north_west] 1] + $macro_he
 proc region {x y} {
     if {$x > $::channel_west && $x < $::channel_east && $y > $::channel_south && $y < $::channel_north} {
         return hub_channel
+    }
+    if {$::notch_y eq {}} {
+        return [expr {$x < $::split ? "west_half" : "east_half"}]
     }
     if {$y >= $::notch_y} {
         return upper_arm
