@@ -9,17 +9,24 @@ read_db [database_of final]
 set block [ord::get_db_block]
 set geometry [block_geometry]
 lassign [dict get $geometry die] die_x0 die_y0 die_x1 die_y1
-lassign [dict get $geometry notch] notch_x notch_y
+set notch [dict get $geometry notch]
 
 # OUTLINE
-# The die is the L. The abstract's SIZE can only be the bounding box, so its obstructions give the
-# L: on every layer that the block uses they cover the lower arm and the upper arm, and leave the
-# notch free for the neighbouring block.
+# The abstract's SIZE can only be the bounding box, so on the L its obstructions give the L: on every
+# layer that the block uses they cover the lower arm and the upper arm, and leave the notch free for
+# the neighbouring block. On the rectangle they cover the whole die.
 set outline {}
 foreach point [[$block getDieAreaPolygon] getPoints] {
     lappend outline [microns [lindex $point 0]] [microns [lindex $point 1]]
 }
-set expected [list $die_x0 $die_y0 $die_x1 $die_y0 $die_x1 $notch_y $notch_x $notch_y $notch_x $die_y1 $die_x0 $die_y1]
+if {[llength $notch] > 0} {
+    lassign $notch notch_x notch_y
+    set expected [list $die_x0 $die_y0 $die_x1 $die_y0 $die_x1 $notch_y $notch_x $notch_y $notch_x $die_y1 $die_x0 $die_y1]
+    set shape_name "the notched L"
+} else {
+    set expected [list $die_x0 $die_y0 $die_x1 $die_y0 $die_x1 $die_y1 $die_x0 $die_y1]
+    set shape_name "the rectangle"
+}
 proc corner_set {coordinates} {
     set corners {}
     foreach {x y} $coordinates {
@@ -28,47 +35,18 @@ proc corner_set {coordinates} {
     return [lsort -unique $corners]
 }
 if {[corner_set $outline] ne [corner_set $expected]} {
-    error "the die outline ($outline) is not the notched L ($expected)"
+    error "the die outline ($outline) is not $shape_name ($expected)"
 }
 
 # PIN CORRIDORS
 # The LLR pins stand two tracks back from the notch wall. On each of their layers the obstruction of
 # the upper arm leaves a corridor from the pin's west end to the wall, as wide as the pin and the
 # layer's spacing on both sides, so that the top's wire reaches the pin from the notch. No other net
-# may have metal of that layer in a corridor; the cells use no layer above M2 there.
-set corridors [dict create]
-foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            set layer [$box getTechLayer]
-            if {[microns [$box xMax]] < $notch_x - 1.0 || [microns [$box yMin]] < $notch_y} {
-                continue
-            }
-            set spacing [$layer getSpacing]
-            dict lappend corridors [$layer getName] [list [$box xMin] [expr {[$box yMin] - $spacing}] \
-                [database_units $notch_x] [expr {[$box yMax] + $spacing}] [$bterm getNet]]
-        }
-    }
-}
-if {[dict size $corridors] == 0} {
-    error "no pin stands on the notch wall"
-}
-
+# may have metal of that layer in a corridor; the cells use no layer above M2 there. The rectangle has
+# no corridors.
 proc overlaps {a0 b0 a1 b1 c0 d0 c1 d1} {
     return [expr {$a0 < $c1 && $c0 < $a1 && $b0 < $d1 && $d0 < $b1}]
 }
-
-# Every corridor with its layer, and the box round them all, in database units.
-set all_corridors {}
-dict for {layer_name boxes} $corridors {
-    foreach corridor $boxes {
-        lappend all_corridors [list [[ord::get_db_tech] findLayer $layer_name] {*}$corridor]
-    }
-}
-set region_x0 [tcl::mathfunc::min {*}[lmap c $all_corridors {lindex $c 1}]]
-set region_y0 [tcl::mathfunc::min {*}[lmap c $all_corridors {lindex $c 2}]]
-set region_x1 [tcl::mathfunc::max {*}[lmap c $all_corridors {lindex $c 3}]]
-set region_y1 [tcl::mathfunc::max {*}[lmap c $all_corridors {lindex $c 4}]]
 
 # The corridors crossed by a shape of a net on one of the given layers.
 proc crossed {net layers x0 y0 x1 y1} {
@@ -82,44 +60,108 @@ proc crossed {net layers x0 y0 x1 y1} {
     return $found
 }
 
-set shape [odb::dbShape]
-set iterator [odb::dbWireShapeItr]
-set crossings {}
-foreach net [$block getNets] {
-    foreach swire [$net getSWires] {
-        foreach sbox [$swire getWires] {
-            lappend crossings {*}[crossed $net [list [$sbox getTechLayer]] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
-        }
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        continue
-    }
-    set bounds [$wire getBBox]
-    if {![overlaps $region_x0 $region_y0 $region_x1 $region_y1 [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]]} {
-        continue
-    }
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-                set via [$shape getVia]
+set corridors [dict create]
+if {[llength $notch] > 0} {
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [$box getTechLayer]
+                if {[microns [$box xMax]] < $notch_x - 1.0 || [microns [$box yMin]] < $notch_y} {
+                    continue
+                }
+                set spacing [$layer getSpacing]
+                dict lappend corridors [$layer getName] [list [$box xMin] [expr {[$box yMin] - $spacing}] \
+                    [database_units $notch_x] [expr {[$box yMax] + $spacing}] [$bterm getNet]]
             }
-            set layers [list [$via getTopLayer] [$via getBottomLayer]]
-        } else {
-            set layers [list [$shape getTechLayer]]
         }
-        lappend crossings {*}[crossed $net $layers [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
     }
-}
-if {[llength $crossings] > 0} {
-    error "metal of other nets lies in the pin corridors: [lsort -unique $crossings]"
+    if {[dict size $corridors] == 0} {
+        error "no pin stands on the notch wall"
+    }
+
+    # Every corridor with its layer, and the box round them all, in database units.
+    set all_corridors {}
+    dict for {layer_name boxes} $corridors {
+        foreach corridor $boxes {
+            lappend all_corridors [list [[ord::get_db_tech] findLayer $layer_name] {*}$corridor]
+        }
+    }
+    set region_x0 [tcl::mathfunc::min {*}[lmap c $all_corridors {lindex $c 1}]]
+    set region_y0 [tcl::mathfunc::min {*}[lmap c $all_corridors {lindex $c 2}]]
+    set region_x1 [tcl::mathfunc::max {*}[lmap c $all_corridors {lindex $c 3}]]
+    set region_y1 [tcl::mathfunc::max {*}[lmap c $all_corridors {lindex $c 4}]]
+
+    set shape [odb::dbShape]
+    set iterator [odb::dbWireShapeItr]
+    set crossings {}
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                lappend crossings {*}[crossed $net [list [$sbox getTechLayer]] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            }
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set bounds [$wire getBBox]
+        if {![overlaps $region_x0 $region_y0 $region_x1 $region_y1 [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]]} {
+            continue
+        }
+        $iterator begin $wire
+        while {[$iterator next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set layers [list [$via getTopLayer] [$via getBottomLayer]]
+            } else {
+                set layers [list [$shape getTechLayer]]
+            }
+            lappend crossings {*}[crossed $net $layers [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    if {[llength $crossings] > 0} {
+        error "metal of other nets lies in the pin corridors: [lsort -unique $crossings]"
+    }
 }
 
-# Rectangles in um that cover the L on a layer, less its corridors.
+# EDGE PINS
+# Every other signal pin, which means every pin of the rectangle, must touch the die edge. The top's
+# router reaches it there from outside the block, while the obstructions close in a pin that stands
+# back from the edge.
+set die_area [$block getDieArea]
+set pin_layers {}
+set off_edge {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[llength $notch] > 0 && [microns [$box xMax]] >= $notch_x - 1.0 && [microns [$box yMin]] >= $notch_y} {
+                continue
+            }
+            lappend pin_layers [[$box getTechLayer] getName]
+            if {[$box xMin] > [$die_area xMin] && [$box yMin] > [$die_area yMin]
+                && [$box xMax] < [$die_area xMax] && [$box yMax] < [$die_area yMax]} {
+                lappend off_edge [$bterm getName]
+            }
+        }
+    }
+}
+if {[llength $off_edge] > 0} {
+    error "[llength $off_edge] pins stand off the die edge: [join [lrange [lsort $off_edge] 0 4] {, }]"
+}
+set pin_layers [lsort -unique $pin_layers]
+
+# Rectangles in um that cover the L on a layer, less its corridors, or the whole rectangle.
 proc obstruction_boxes {layer_name} {
-    global die_x0 die_y0 die_x1 die_y1 notch_x notch_y corridors
+    global die_x0 die_y0 die_x1 die_y1 notch notch_x notch_y corridors
+    if {[llength $notch] == 0} {
+        return [list [list $die_x0 $die_y0 $die_x1 $die_y1]]
+    }
     set boxes [list [list $die_x0 $die_y0 $die_x1 $notch_y]]
     if {![dict exists $corridors $layer_name]} {
         return [lappend boxes [list $die_x0 $notch_y $notch_x $die_y1]]
@@ -149,7 +191,8 @@ proc obstruction_boxes {layer_name} {
 
 # ABSTRACT
 # The writer closes every layer in use over the bounding box; each of those obstructions is then
-# replaced by the L's rectangles on its layer. Pins stay as the writer placed them, from the layout.
+# replaced by the outline's rectangles on its layer. Pins stay as the writer placed them, from the
+# layout.
 set full_lef $views/abstract_box.lef
 write_abstract_lef -bloat_occupied_layers $full_lef
 set channel [open $full_lef r]
@@ -181,7 +224,7 @@ foreach line $lines {
     }
     lappend output $line
 }
-foreach layer_name [dict keys $corridors] {
+foreach layer_name [lsort -unique [concat [dict keys $corridors] $pin_layers]] {
     if {$layer_name ni $replaced} {
         error "the abstract has no obstruction on $layer_name"
     }
@@ -189,5 +232,9 @@ foreach layer_name [dict keys $corridors] {
 set channel [open $views/$top_module.lef w]
 puts -nonewline $channel [join $output "\n"]
 close $channel
-puts "abstract: obstructions on [llength $replaced] layers ($replaced), corridors on [dict keys $corridors]"
+if {[llength $notch] > 0} {
+    puts "abstract: obstructions on [llength $replaced] layers ($replaced), corridors on [dict keys $corridors]"
+} else {
+    puts "abstract: obstructions over the whole die on [llength $replaced] layers ($replaced), edge pins on $pin_layers"
+}
 
