@@ -94,66 +94,162 @@ set core [box_of [$block getCoreArea]]
 lassign $die die_x0 die_y0 die_x1 die_y1
 lassign $core core_x0 core_y0 core_x1 core_y1
 
-# NOTCH
-# The notch is the north-east corner of the die box, cut at the settings' shares and rounded onto
-# the row and site grid within one row.
-set notch_x [expr {$die_x0 + (1.0 - $notch_width_share) * ($die_x1 - $die_x0)}]
-set notch_y [expr {$die_y0 + (1.0 - $notch_height_share) * ($die_y1 - $die_y0)}]
-set notch [list $notch_x $notch_y $die_x1 $die_y1]
-set notch_inner [list [expr {$notch_x + 0.3}] [expr {$notch_y + 0.3}] $die_x1 $die_y1]
+if {$outline_name eq "l"} {
+    # NOTCH
+    # The notch is the north-east corner of the die box, cut at the settings' shares and rounded onto
+    # the row and site grid within one row.
+    set notch_x [expr {$die_x0 + (1.0 - $notch_width_share) * ($die_x1 - $die_x0)}]
+    set notch_y [expr {$die_y0 + (1.0 - $notch_height_share) * ($die_y1 - $die_y0)}]
+    set notch [list $notch_x $notch_y $die_x1 $die_y1]
+    set notch_inner [list [expr {$notch_x + 0.3}] [expr {$notch_y + 0.3}] $die_x1 $die_y1]
 
-set placement_blocked 0
-foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft] && [covers [box_of [$blockage getBBox]] $notch_inner]} {
-        set placement_blocked 1
-    }
-}
-verdict "notch placement blockage" $placement_blocked
-
-set layers_blocked {}
-set layers_open {}
-foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] ne "ROUTING"} {
-        continue
-    }
-    set covered 0
-    foreach obstruction [$block getObstructions] {
-        set box [$obstruction getBBox]
-        if {[$box getTechLayer] eq $layer && [covers [box_of $box] $notch_inner]} {
-            set covered 1
+    set placement_blocked 0
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft] && [covers [box_of [$blockage getBBox]] $notch_inner]} {
+            set placement_blocked 1
         }
     }
-    if {$covered} {
-        lappend layers_blocked [$layer getName]
-    } else {
-        lappend layers_open [$layer getName]
-    }
-}
-verdict "notch routing blockages" [expr {[llength $layers_open] == 0}] \
-    "blocked: $layers_blocked[expr {[llength $layers_open] ? " open: $layers_open" : ""}]"
+    verdict "notch placement blockage" $placement_blocked
 
-set intruders {}
-foreach inst [$block getInsts] {
-    if {[overlap_area [box_of [$inst getBBox]] $notch_inner] > 0} {
-        lappend intruders [$inst getName]
+    set layers_blocked {}
+    set layers_open {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ne "ROUTING"} {
+            continue
+        }
+        set covered 0
+        foreach obstruction [$block getObstructions] {
+            set box [$obstruction getBBox]
+            if {[$box getTechLayer] eq $layer && [covers [box_of $box] $notch_inner]} {
+                set covered 1
+            }
+        }
+        if {$covered} {
+            lappend layers_blocked [$layer getName]
+        } else {
+            lappend layers_open [$layer getName]
+        }
     }
-}
-foreach row [$block getRows] {
-    if {[overlap_area [box_of [$row getBBox]] $notch_inner] > 0} {
-        lappend intruders "row [$row getName]"
+    verdict "notch routing blockages" [expr {[llength $layers_open] == 0}] \
+        "blocked: $layers_blocked[expr {[llength $layers_open] ? " open: $layers_open" : ""}]"
+
+    set intruders {}
+    foreach inst [$block getInsts] {
+        if {[overlap_area [box_of [$inst getBBox]] $notch_inner] > 0} {
+            lappend intruders [$inst getName]
+        }
     }
-}
-foreach net [$block getNets] {
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {[overlap_area [box_of $box] $notch_inner] > 0} {
-                lappend intruders "[$net getName] wire"
-                break
+    foreach row [$block getRows] {
+        if {[overlap_area [box_of [$row getBBox]] $notch_inner] > 0} {
+            lappend intruders "row [$row getName]"
+        }
+    }
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[overlap_area [box_of $box] $notch_inner] > 0} {
+                    lappend intruders "[$net getName] wire"
+                    break
+                }
             }
         }
     }
+    verdict "notch empty" [expr {[llength $intruders] == 0}] [lrange $intruders 0 4]
+} else {
+    # The slots and the split come from the flow's own geometry. Its common script needs LAYOUT_PLATFORM
+    # and LAYOUT_DIR and sources the flow's settings again, so the settings under check are read once
+    # more afterwards.
+    foreach {name value} [list LAYOUT_PLATFORM $platform_dir LAYOUT_DIR $layout_dir] {
+        if {![info exists ::env($name)] || $::env($name) eq ""} {
+            set ::env($name) $value
+        }
+    }
+    if {[catch {
+        source [file join [file dirname [info script]] .. flow common.tcl]
+        source $settings_file
+        set geometry [rectangle_geometry $die $core]
+        lassign [site_size] site_width row_height
+    } message]} {
+        give_up "rectangle geometry: $message"
+    }
+    set split [dict get $geometry split]
+    set centre_x [expr {($die_x0 + $die_x1) / 2.0}]
+
+    # No notch, so an empty box at the north-east corner stands in for it in the shared tests.
+    set notch [list $die_x1 $die_y1 $die_x1 $die_y1]
+
+    # DIE
+    # The die is the top's slot snapped down onto the site and row grid inside the core margins.
+    set corners {}
+    set header [open $placed_def r]
+    while {[gets $header line] >= 0} {
+        if {[regexp {^\s*DIEAREA\s+(.*);} $line -> points]} {
+            set corners [regexp -all -inline {\(\s*-?[0-9]+\s+-?[0-9]+\s*\)} $points]
+            break
+        }
+        if {[regexp {^\s*(COMPONENTS|ROW)\s} $line]} {
+            break
+        }
+    }
+    close $header
+    set corner_count [expr {[llength $corners] == 2 ? 4 : [llength $corners]}]
+
+    # A notch would show as a hard blockage or an obstruction over a corner of the core.
+    set cut {}
+    set corner_boxes {}
+    foreach x [list $core_x0 $core_x1] {
+        foreach y [list $core_y0 $core_y1] {
+            lappend corner_boxes [list $x $y [expr {$x + 0.001}] [expr {$y + 0.001}]]
+        }
+    }
+    set cutters {}
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} {
+            lappend cutters "placement blockage" [box_of [$blockage getBBox]]
+        }
+    }
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        lappend cutters "[[$box getTechLayer] getName] obstruction" [box_of $box]
+    }
+    foreach {kind box} $cutters {
+        foreach corner $corner_boxes {
+            if {[covers $box $corner]} {
+                lappend cut "$kind at ([lindex $corner 0], [lindex $corner 1])"
+            }
+        }
+    }
+    verdict "die a plain rectangle" [expr {$corner_count == 4 && [llength $cut] == 0}] \
+        "$corner_count corners[expr {[llength $cut] ? ", [lrange $cut 0 2]" : ""}]"
+
+    lassign $die_size slot_width slot_height
+    set die_width [expr {$die_x1 - $die_x0}]
+    set die_height [expr {$die_y1 - $die_y0}]
+    set wanted_width [expr {2 * $core_margin + [snap [expr {$slot_width - 2 * $core_margin}] 0 $site_width down]}]
+    set wanted_height [expr {2 * $core_margin + [snap [expr {$slot_height - 2 * $core_margin}] 0 $row_height down]}]
+    set die_problems {}
+    if {abs($die_width - $wanted_width) > 0.001 || abs($die_height - $wanted_height) > 0.001} {
+        lappend die_problems [format "not %.3f x %.3f um" $wanted_width $wanted_height]
+    }
+    if {$die_width > $slot_width + 0.001 || $die_height > $slot_height + 0.001} {
+        lappend die_problems "larger than the slot"
+    }
+    foreach {edge offset} [list west [expr {$core_x0 - $die_x0}] south [expr {$core_y0 - $die_y0}] \
+            east [expr {$die_x1 - $core_x1}] north [expr {$die_y1 - $core_y1}]] {
+        if {abs($offset - $core_margin) > 0.001} {
+            lappend die_problems [format "%s margin %.3f um" $edge $offset]
+        }
+    }
+    verdict "die snapped down into the slot" [expr {[llength $die_problems] == 0}] \
+        [format "%.3f x %.3f um in %.1f x %.1f um, %d sites by %d rows%s" $die_width $die_height $slot_width $slot_height \
+            [expr {round(($die_width - 2 * $core_margin) / $site_width)}] [expr {round(($die_height - 2 * $core_margin) / $row_height)}] \
+            [expr {[llength $die_problems] ? ", [join $die_problems {, }]" : ""}]]
+
+    set die_area [expr {$die_width * $die_height}]
+    set slot_area [expr {$slot_width * $slot_height}]
+    verdict "die area within the slot" [expr {$die_area <= $slot_area + 0.001}] \
+        [format "%.1f um2 of %.1f um2" $die_area $slot_area]
 }
-verdict "notch empty" [expr {[llength $intruders] == 0}] [lrange $intruders 0 4]
 
 # MACROS
 proc macro_role {name} {
@@ -220,19 +316,38 @@ proc front_of {box side depth} {
 }
 
 # Expected orientation, core edge that the macro lines (hub: none) and the side its pins face.
-set expected {
-    posterior_bank0_lo {MY hub east}
-    posterior_bank1_lo {MY hub east}
-    posterior_bank0_hi {R0 hub west}
-    posterior_bank1_hi {R0 hub west}
-    fifo_ping_lo {MY north east}
-    fifo_pong_lo {MY north east}
-    records_even_lo {MY west east}
-    records_odd_lo {MY west east}
-    fifo_ping_hi {R0 east west}
-    fifo_pong_hi {R0 east west}
-    records_even_hi {R0 south west}
-    records_odd_hi {R0 south west}
+if {$outline_name eq "l"} {
+    set expected {
+        posterior_bank0_lo {MY hub east}
+        posterior_bank1_lo {MY hub east}
+        posterior_bank0_hi {R0 hub west}
+        posterior_bank1_hi {R0 hub west}
+        fifo_ping_lo {MY north east}
+        fifo_pong_lo {MY north east}
+        records_even_lo {MY west east}
+        records_odd_lo {MY west east}
+        fifo_ping_hi {R0 east west}
+        fifo_pong_hi {R0 east west}
+        records_even_hi {R0 south west}
+        records_odd_hi {R0 south west}
+    }
+    set upright {R0 R180 MX MY}
+} else {
+    set expected {
+        posterior_bank0_lo {MY hub east}
+        posterior_bank1_lo {MY hub east}
+        posterior_bank0_hi {R0 hub west}
+        posterior_bank1_hi {R0 hub west}
+        fifo_ping_lo {MY north east}
+        fifo_pong_lo {MY north east}
+        records_even_lo {MY south east}
+        records_odd_lo {MY south east}
+        fifo_ping_hi {R0 north west}
+        fifo_pong_hi {R0 north west}
+        records_even_hi {R0 south west}
+        records_odd_hi {R0 south west}
+    }
+    set upright {R0 MY}
 }
 
 set macros {}
@@ -260,7 +375,6 @@ verdict "twelve macros, one a role" [expr {[llength $macros] == 12 && [llength $
 
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set macro_boxes [dict create]
-set upright {R0 R180 MX MY}
 set turned {}
 set orientation_problems {}
 set placement_problems {}
@@ -285,7 +399,7 @@ foreach inst $macros {
     }
     lassign [dict get $expected $role] orients edges faces
 
-    # Pins face logic: the strip in front of them, one spacing deep, stays inside the L.
+    # Pins face logic: the strip in front of them, one spacing deep, stays in the core and out of the notch.
     set front [front_of $box $side $macro_spacing]
     if {$side ni {north south east west} || ![covers $core $front] || [overlap_area $front $notch] > 0} {
         lappend pin_problems "$name faces the die edge or the notch"
@@ -317,7 +431,7 @@ foreach inst $macros {
         lappend placement_problems "$name off grid"
     }
     if {![covers $core $box] || [overlap_area $box $notch] > 0} {
-        lappend placement_problems "$name outside the L"
+        lappend placement_problems "$name outside the [expr {$outline_name eq "l" ? "L" : "core"}]"
     }
     if {![string match *FIRM* [$inst getPlacementStatus]] && ![string match *LOCKED* [$inst getPlacementStatus]] && ![string match *FIXED* [$inst getPlacementStatus]]} {
         lappend placement_problems "$name is [$inst getPlacementStatus]"
@@ -338,6 +452,56 @@ foreach inst $macros {
 }
 verdict "SRAMs upright ([join $upright {, }])" [expr {[llength $turned] == 0}] [lrange $turned 0 3]
 verdict "macro orientations and edges" [expr {[llength $orientation_problems] == 0}] [lrange $orientation_problems 0 3]
+
+if {$outline_name eq "rectangle"} {
+    # SLOTS
+    # The macro stage may move a macro along y by up to one M4 track, so that its pins meet the tracks.
+    set m4_pitch [um [[[ord::get_db_tech] findLayer M4] getPitch]]
+    set slot_problems {}
+    dict for {role names} $roles {
+        if {![dict exists $macro_slots $role]} {
+            continue
+        }
+        set slot [dict get $macro_slots $role]
+        lassign [dict get $geometry slots $slot] slot_x slot_y slot_orient
+        foreach name $names {
+            lassign [dict get $macro_boxes $name] x0 y0
+            set orient [[$block findInst $name] getOrient]
+            if {abs($x0 - $slot_x) > 0.001 || abs($y0 - $slot_y) > $m4_pitch + 0.001 || $orient ne $slot_orient} {
+                lappend slot_problems [format "%s at (%.3f, %.3f) %s, not %s (%.3f, %.3f) %s" \
+                    $name $x0 $y0 $orient $slot $slot_x $slot_y $slot_orient]
+            }
+        }
+    }
+    verdict "SRAMs in their slots" [expr {[llength $slot_problems] == 0}] [lrange $slot_problems 0 1]
+
+    # HALVES
+    # Mirrored about the centre line, each half's SRAMs have their pins towards the hub.
+    set half_problems {}
+    set west_count 0
+    set east_count 0
+    dict for {name box} $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        set inst [$block findInst $name]
+        set orient [$inst getOrient]
+        set side [pin_side $inst]
+        if {$x1 <= $centre_x + 0.001} {
+            incr west_count
+            if {$orient ne "MY" || $side ne "east"} {
+                lappend half_problems "$name in the west half stands $orient with pins $side"
+            }
+        } elseif {$x0 >= $centre_x - 0.001} {
+            incr east_count
+            if {$orient ne "R0" || $side ne "west"} {
+                lappend half_problems "$name in the east half stands $orient with pins $side"
+            }
+        } else {
+            lappend half_problems "$name straddles the centre line"
+        }
+    }
+    verdict "west half MY, east half R0" [expr {[llength $half_problems] == 0 && $west_count == $east_count}] \
+        "$west_count west, $east_count east[expr {[llength $half_problems] ? " [lrange $half_problems 0 2]" : ""}]"
+}
 verdict "macros on grid, placed, inside" [expr {[llength $placement_problems] == 0}] [lrange $placement_problems 0 3]
 verdict "macro halos of $macro_halo um" [expr {[llength $halo_problems] == 0}] [lrange $halo_problems 0 3]
 verdict "macro pins face the logic" [expr {[llength $pin_problems] == 0}] [lrange $pin_problems 0 3]
@@ -380,18 +544,60 @@ set channel 0.0
 if {[llength $hub] == 4} {
     set channel [expr {min([lindex $hub 2 0], [lindex $hub 3 0]) - max([lindex $hub 0 2], [lindex $hub 1 2])}]
 }
-verdict "hub channel of $hub_channel um" [expr {$channel + 0.001 >= $hub_channel}] [format "%.2f um" $channel]
+if {$outline_name eq "l"} {
+    verdict "hub channel of $hub_channel um" [expr {$channel + 0.001 >= $hub_channel}] [format "%.2f um" $channel]
+} else {
+    set channel_floor 22.0                   ;# column select, bypass, rotators, write register
+    set channel_needed [expr {max($hub_channel, $channel_floor)}]
+    verdict "hub channel of $channel_needed um" [expr {$channel + 0.001 >= $channel_needed}] [format "%.2f um" $channel]
+
+    # The hub is two columns of two, the lo column west of the centre line and the hi one east of it,
+    # the banks side by side, and the channel between the columns centred on the line.
+    set hub_problems {}
+    if {[llength $hub] != 4} {
+        lappend hub_problems "[llength $hub] hub macros"
+    } else {
+        lassign $hub bank0_lo bank1_lo bank0_hi bank1_hi
+        if {abs([lindex $bank0_lo 0] - [lindex $bank1_lo 0]) > 0.001 || abs([lindex $bank0_hi 0] - [lindex $bank1_hi 0]) > 0.001} {
+            lappend hub_problems "columns not aligned"
+        }
+        if {abs([lindex $bank0_lo 1] - [lindex $bank0_hi 1]) > 0.001 || abs([lindex $bank1_lo 1] - [lindex $bank1_hi 1]) > 0.001} {
+            lappend hub_problems "banks not side by side"
+        }
+        if {[lindex $bank0_lo 1] <= [lindex $bank1_lo 3]} {
+            lappend hub_problems "bank 0 not above bank 1"
+        }
+        set channel_low [expr {max([lindex $bank0_lo 2], [lindex $bank1_lo 2])}]
+        set channel_high [expr {min([lindex $bank0_hi 0], [lindex $bank1_hi 0])}]
+        set channel_middle [expr {($channel_low + $channel_high) / 2.0}]
+        if {$channel_low > $centre_x || $channel_high < $centre_x} {
+            lappend hub_problems "a column crosses the centre line"
+        }
+        if {abs($channel_middle - $centre_x) > 2 * $site_width + 0.001} {
+            lappend hub_problems [format "channel centred %.3f um off the line" [expr {$channel_middle - $centre_x}]]
+        }
+    }
+    set hub_detail [format "centre line %.3f um" $centre_x]
+    if {[info exists channel_middle]} {
+        append hub_detail [format ", channel %.3f to %.3f um" $channel_low $channel_high]
+    }
+    if {[llength $hub_problems] > 0} {
+        append hub_detail ", [join $hub_problems {, }]"
+    }
+    verdict "hub 2 x 2 on the centre line" [expr {[llength $hub_problems] == 0}] $hub_detail
+}
 
 # PINS
-# Each interface on its edge, every signal pin on M4 to M7.
+# Each interface on the edge that the settings give it, every signal pin on M4 to M7.
 set interfaces {
-    llr {llr_*} wall
-    decoded {dec_*} south
-    clock {clk rst_n} south
-    register {reg_*} west
-    test {scan_en test_mode scan_in* scan_out*} west
+    llr {llr_*}
+    decoded {dec_*}
+    clock {clk rst_n}
+    register {reg_*}
+    test {scan_en test_mode scan_in* scan_out*}
 }
 set groups [dict create]
+set group_pins [dict create]
 set side_problems {}
 set layer_problems {}
 set unplaced {}
@@ -401,11 +607,11 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set group ""
-    foreach {interface patterns side} $interfaces {
+    foreach {interface patterns} $interfaces {
         foreach pattern $patterns {
             if {[string match $pattern $name] && $group eq ""} {
                 set group $interface
-                set wanted $side
+                set wanted [dict get $pin_sides $interface]
             }
         }
     }
@@ -429,8 +635,10 @@ foreach bterm [$block getBTerms] {
         continue
     }
     dict lappend groups $group $box
+    dict lappend group_pins $group [list $name $layer $box]
     set ok [switch $wanted {
         south { expr {abs($y0 - $die_y0) < 0.001} }
+        north { expr {abs($y1 - $die_y1) < 0.001} }
         west { expr {abs($x0 - $die_x0) < 0.001} }
         wall { expr {$x1 <= $notch_x + 0.001 && $x1 >= $notch_x - 1.0 && $y0 >= $notch_y && $y1 <= $die_y1} }
     }]
@@ -467,6 +675,70 @@ if {[dict exists $groups clock] && [llength $hub] == 4} {
 }
 verdict "pin sides per interface" [expr {[llength $side_problems] == 0}] [lrange $side_problems 0 3]
 
+if {$outline_name eq "rectangle"} {
+    # LAYERS AND PITCH
+    # Pins on the north and south edges stand on vertical layers, those on the west edge on horizontal
+    # ones. Each pin is moved onto the nearest track of its layer, so two neighbours may stand up to
+    # half a track pitch of each layer off the pin pitch.
+    set edge_layer_problems {}
+    set pitch_problems {}
+    set worst_pitch 0.0
+    dict for {group pins} $group_pins {
+        set side [dict get $pin_sides $group]
+        set axis [expr {$side in {south north} ? 0 : 1}]
+        set allowed [expr {$side in {south north} ? $vertical_pin_layers : $horizontal_pin_layers}]
+        set along {}
+        foreach pin $pins {
+            lassign $pin name layer box
+            if {$layer ni $allowed} {
+                lappend edge_layer_problems "$name on $layer at the $side edge"
+            }
+            set centre [expr {([lindex $box $axis] + [lindex $box [expr {$axis + 2}]]) / 2.0}]
+            set track_pitch [um [[[ord::get_db_tech] findLayer $layer] getPitch]]
+            lappend along [list $centre $track_pitch $name]
+        }
+        set along [lsort -real -index 0 $along]
+        for {set index 1} {$index < [llength $along]} {incr index} {
+            lassign [lindex $along [expr {$index - 1}]] previous previous_pitch previous_name
+            lassign [lindex $along $index] centre track_pitch name
+            set deviation [expr {abs($centre - $previous - $pin_pitch)}]
+            set worst_pitch [expr {max($worst_pitch, $deviation)}]
+            if {$deviation > ($previous_pitch + $track_pitch) / 2.0 + 0.001} {
+                lappend pitch_problems [format "%s %.3f um from %s" $name [expr {$centre - $previous}] $previous_name]
+            }
+        }
+        if {[llength $along] > 1} {
+            lassign [lindex $along 0] first first_pitch
+            lassign [lindex $along end] last last_pitch
+            set span [expr {$last - $first}]
+            set wanted_span [expr {([llength $along] - 1) * $pin_pitch}]
+            if {abs($span - $wanted_span) > ($first_pitch + $last_pitch) / 2.0 + 0.001} {
+                lappend pitch_problems [format "%s spans %.3f um, not %.3f um" $group $span $wanted_span]
+            }
+        }
+    }
+    verdict "pin layers by edge" [expr {[llength $edge_layer_problems] == 0}] \
+        "north and south [join $vertical_pin_layers /], west [join $horizontal_pin_layers /][expr {[llength $edge_layer_problems] ? ", [lrange $edge_layer_problems 0 2]" : ""}]"
+    verdict "pin pitch of $pin_pitch um" [expr {[llength $pitch_problems] == 0}] \
+        [format "worst %.3f um off%s" $worst_pitch [expr {[llength $pitch_problems] ? ", [lrange $pitch_problems 0 2]" : ""}]]
+
+    # CENTRED GROUPS
+    # The LLR group abuts the top's LLR buffer over the centre line, and the clock enters under the hub.
+    # Each group's outer pins must lie about the line to within two sites.
+    foreach {group label} {llr "LLR group on the centre line" clock "clk and rst_n at the south centre"} {
+        set offset ""
+        if {[dict exists $groups $group]} {
+            set centres {}
+            foreach box [dict get $groups $group] {
+                lappend centres [expr {([lindex $box 0] + [lindex $box 2]) / 2.0}]
+            }
+            set offset [expr {([tcl::mathfunc::min {*}$centres] + [tcl::mathfunc::max {*}$centres]) / 2.0 - $centre_x}]
+        }
+        set centred [expr {$offset ne "" && abs($offset) <= 2 * $site_width + 0.001}]
+        verdict $label $centred [expr {$offset eq "" ? "no pins" : [format "%+.3f um from the centre line, %.1f sites" $offset [expr {$offset / $site_width}]]}]
+    }
+}
+
 set keepout_problems {}
 dict for {group boxes} $groups {
     foreach name $names {
@@ -480,6 +752,35 @@ dict for {group boxes} $groups {
     }
 }
 verdict "macros $port_keepout um from ports" [expr {[llength $keepout_problems] == 0}] [lrange $keepout_problems 0 3]
+
+if {$outline_name eq "rectangle"} {
+    # HALVES
+    # Rows are cut around the halos at the macro stage. Any row left under a halo is taken off as well.
+    set haloed {}
+    dict for {name box} $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        lappend haloed [list [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]]
+    }
+    set half_area(west) 0.0
+    set half_area(east) 0.0
+    foreach row [$block getRows] {
+        lassign [box_of [$row getBBox]] x0 y0 x1 y1
+        foreach {half part} [list west [list $x0 $y0 [expr {min($x1, $split)}] $y1] east [list [expr {max($x0, $split)}] $y0 $x1 $y1]] {
+            set area [overlap_area $part $part]
+            foreach box $haloed {
+                set area [expr {$area - [overlap_area $part $box]}]
+            }
+            set half_area($half) [expr {$half_area($half) + $area}]
+        }
+    }
+    set west_area $half_area(west)
+    set east_area $half_area(east)
+    set halves_mean [expr {($west_area + $east_area) / 2.0}]
+    set halves_difference [expr {$halves_mean > 0 ? abs($west_area - $east_area) / $halves_mean : 1.0}]
+    verdict "halves of equal placeable area" [expr {$halves_difference <= 0.01}] \
+        [format "west %.1f um2, east %.1f um2 of the split at %.3f um, %.2f %% apart (at most 1 %%)" \
+            $west_area $east_area $split [expr {100 * $halves_difference}]]
+}
 
 # UTILISATION
 # Cells of the netlist as placement starts (after the scan swap and the spare cells, before any
