@@ -194,11 +194,13 @@ outline-ci:
 	$(MAKE) early
 
 # OWN CASES
-# The cases of the checks that a later metal-only change reuses: the spare check, with its table of
-# used spares, and the mask list. Each must pass its good cases and refuse its bad ones.
+# The cases of the checks that a later metal-only change reuses (the spare check, with its table of
+# used spares, and the mask list) and of the abstract check. Each must pass its good cases and
+# refuse its bad ones.
 own-cases:
 	sh tests/cases/spares/run.sh
 	sh tests/cases/mask_list/run.sh
+	sh tests/cases/abstract/run.sh
 
 # FULL SIGN-OFF
 # Rebuilds every result from the sources: one synthesis, the L's database and the rectangle's, and

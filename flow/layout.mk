@@ -72,8 +72,9 @@ layout-place: $(LAYOUT_DIR)/09_detail_place/$(LAYOUT_TOP).odb
 check-floorplan: $(LAYOUT_DIR)/09_detail_place/$(LAYOUT_TOP).odb
 	$(LAYOUT_VIEWER) -no_splash -exit -threads 4 scripts/check_floorplan.tcl
 
-# TURNED SRAMS
-# The floorplan check must refuse a copy of the placed design with one SRAM turned R90 and another R270.
+# PLANTED FLOORPLAN FAULTS
+# The floorplan check must refuse copies of the placed design with one SRAM turned R90, another
+# R270, and an LLR pin moved onto the west edge, each on its own item.
 check-floorplan-bad: check-floorplan
 	LAYOUT_VIEWER=$(LAYOUT_VIEWER) $(LAYOUT_VIEWER) -no_splash -exit -threads 4 scripts/check_floorplan_bad.tcl
 
@@ -194,12 +195,13 @@ spare-map: $(LAYOUT_DIR)/06_spares/$(LAYOUT_TOP).odb
 	cp $(LAYOUT_DIR)/06_spares/spare_map.tsv $(LAYOUT_DOC)/spare_map.tsv
 
 # ABSTRACT CHECK
-# Holds the LEF abstract to the final DEF and the pin order. It has no prerequisites, so that it
-# never starts the layout; a missing file fails it.
+# Holds the LEF abstract to the final DEF and the pin order, after the check's own cases. It has no
+# prerequisites, so that it never starts the layout; a missing file fails it.
 ABSTRACT_LEF ?= $(LAYOUT_VIEWS)/$(LAYOUT_TOP).lef
 ABSTRACT_DEF ?= $(LAYOUT_DIR)/final/$(LAYOUT_TOP).def
 ABSTRACT_PIN_ORDER ?= $(LAYOUT_DIR)/03_pins/pin_order.tsv
 check-abstract:
+	sh tests/cases/abstract/run.sh
 	python3 scripts/check_abstract.py $(ABSTRACT_LEF) $(ABSTRACT_DEF) $(ABSTRACT_PIN_ORDER)
 
 # SPARE CHECK

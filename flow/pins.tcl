@@ -119,7 +119,7 @@ if {$outline_name eq "rectangle"} {
 
     # NORTH EDGE
     # The LLR stream, centred over the loader on the centre line, abuts the top's LLR buffer.
-    place_pin_group llr north $llr [expr {$split - $llr_span / 2.0}]
+    place_pin_group llr north $llr [expr {$split - ($llr_span - $pin_pitch) / 2.0}]
 } else {
     # WEST EDGE
     # Test pins from the bottom, the register port above them.
