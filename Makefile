@@ -25,11 +25,13 @@ else
 $(error OUTLINE is l or rectangle, not $(OUTLINE))
 endif
 OUTLINES := l rectangle
-LAYOUT_DIR ?= $(OUTLINE_BUILD)/layout
-LAYOUT_VIEWS ?= $(OUTLINE_BUILD)/views
-CHECKS_DIR ?= $(OUTLINE_BUILD)/checks
-EQUIV_DIR ?= $(OUTLINE_BUILD)/equiv
-LAYOUT_DOC ?= $(OUTLINE_DOC)
+# These follow OUTLINE alone: a sub-make for the other outline must not take them from the
+# environment that the layout fragment exports.
+LAYOUT_DIR := $(OUTLINE_BUILD)/layout
+LAYOUT_VIEWS := $(OUTLINE_BUILD)/views
+CHECKS_DIR := $(OUTLINE_BUILD)/checks
+EQUIV_DIR := $(OUTLINE_BUILD)/equiv
+LAYOUT_DOC := $(OUTLINE_DOC)
 export LAYOUT_OUTLINE := $(OUTLINE)
 FLOW_HOME ?= /opt/orfs/flow
 export OMP_NUM_THREADS := $(THREADS)
