@@ -1,61 +1,75 @@
 Citadelle-LDPC integration notes
 ================================
 
-These notes are for the team that places ``citadelle_ldpc`` in the controller, four copies in all.
-They list the views of release 2.3, which grade each one serves, how the L-shaped outline and its
-notch are meant to be used, what the top must give the block at its pins, and what a later change
-in metal may touch. Figures come from the recorded sign-off of both grades of release 2.2 at commit
-c14dc92 (run record "Spare cells") unless they name another run; the figures of release 2.3 come
-from its recorded sign-off (run record "ECO 2"). The README names the release commits.
+``citadelle_ldpc`` is placed four times in each of two tops, and release 3.0 gives each top an
+outline of its own. The controller takes the L, whose north-east notch is left to the
+hard-decision decoder. A derivative top takes the rectangle and places four engines side by side,
+with each engine's LLR buffer abutting its north edge.
+
+Every figure of a run names its release. Release 2.2's figures come from the recorded sign-off of
+both grades at commit c14dc92 (run record "Spare cells") and are those of the L. The README names
+the release commits.
+
+Release 3.0
+-----------
+
+Function
+~~~~~~~~
+
+Release 3.0 merges ECO 2 into the RTL. Status bit 3 is ``clean`` (converged, or limit reached with
+U = 0) in the status beat and in ``STATUS``, and the RTL forms it by the same terms that release 2.3
+built in metal (specification, "Clean bit"; Citadelle-LDPC interface, section Decoded stream).
+Release 2.2 and earlier send 0 in bit 3. A top that ignored bit 3 needs no change.
+
+Outlines and views
+~~~~~~~~~~~~~~~~~~
+
+The same synthesised netlist is laid out in two outlines. Each is a database of its own, and each is
+signed off in both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Configurations (base grade, fast grade)
+     - Top
+   * - L
+     - ``citadelle_ldpc``, ``citadelle_ldpc_1200``
+     - the controller, with the hard-decision decoder in the notch
+   * - rectangle
+     - ``citadelle_ldpc_rectangle``, ``citadelle_ldpc_rectangle_1200``
+     - the derivative, four engines side by side
+
+The module is ``citadelle_ldpc`` in both outlines, since a controller carries one outline or the
+other. A top takes the views of one outline only, from that outline's folder (see Views).
+
+The L keeps release 2.2's outline, pins, SRAM slots and spare plan, and its pin order, SRAM map
+and spare map are unchanged from release 2.2. Its database is new, with new scan chains,
+clock tree and placement, so its views are rebuilt from it. The rectangle is described under
+Rectangular outline and Rectangle pins. Both outlines use the L's methods and constraints for the
+clocks, port budgets, corners, scan, power grid and spare plan, with the same SDC files and the same
+set of views in each grade.
+
+Spare cells and masks
+~~~~~~~~~~~~~~~~~~~~~
+
+All 900 spare cells are free again in both outlines, so a later change in metal can draw on the
+whole spare plan. Both databases are new, and each outline takes a full mask set.
+
+Figures
+~~~~~~~
+
+Release 3.0's timing, power, clock and scan figures are not yet in these notes. The figures under
+the later sections are release 2.2's unless they name another release.
 
 Release 2.3
 -----------
 
-Release 2.3 is a metal spin of release 2.2: status bit 3 becomes ``clean``, converged or limit
-reached with U = 0, in the status beat and in ``STATUS`` (Citadelle-LDPC interface, section Decoded
-stream). A buffer manager that reads only the low byte can then tell a clean codeword from a failed
-one, also with the stop enable at 0. Release 2.2 and earlier send 0 in bit 3. Nothing else at the
-ports, registers or cycle counts changes.
-
-The change is made from 29 of release 2.2's spare cells and new wires (specification, "ECO 2").
-Every cell, place, fill cell and base layer stays, and so do M8, M9 and the vias to them, the supply
-grid and the clock tree (sign-off's ``frozen`` in both grades). The masks to re-cut are M2 to M7
-and V1 to V6, twelve in all; the shapes of every other layer, M1 included, are release 2.2's
-(``make eco2-mask-list``, run record "ECO 2").
-
-What changes for the top, against release 2.2:
-
-- Function: bit 3 of the status beat and of ``STATUS``, as above. A top that ignored bit 3 needs
-  no change.
-- Abstract: the same file, byte for byte. Pins, pin order, the outline, the obstructions and every
-  port budget are unchanged.
-- Liberty views: rebuilt from the new extraction, which counts the new wires' coupling to their
-  neighbours. At SS the clock-to-output of ``dec_tdata`` moves by -0.5 to +7.2 ps and of the scan
-  outputs by -0.7 to +2.7 ps, ``dec_tready``'s setup by -1.2 ps and its hold by +7.5 ps, every
-  other arc by at most 0.8 ps, and the ``reg_clk`` internal minimum period rises by 32 ps, to 657 ps,
-  through the new ``STATUS`` logic (the port runs at 5 ns). At FF the moves are about half as large.
-- SDC views: the same constraints. The port delays name other reference registers, the ones
-  nearest each tree's mean arrival, which the coupling moved by 0.1 to 0.2 ps:
-  ``posterior.banks[1].halves[0].macro.write_data_register[24]`` on ``clk`` and
-  ``crossings.count_register[14]`` on ``reg_clk``.
-- SPEF: the 77 changed nets, and 3,074 unchanged nets whose capacitance moves through coupling to
-  the new wires.
-- Power: 84.842 mW at 0.94 ns and 95.626 mW at 0.834 ns on the workload at TT (release 2.2:
-  84.839 and 95.622 mW). The 29 used spares switch only when U or the status bits change.
-- Timing: sign-off's setup rises to +131.7 ps in the base grade and +24.7 ps in the fast grade,
-  still on ``dec_tready``, and hold stays +13.2 ps. No path from ``dec_tready`` gains a gate.
-
-After ECO 2, 871 of the 900 spare cells are free, in 52 untouched modules and in the unused cells of
-the 8 modules that the change used (spare_00, spare_01, spare_21, spare_31, spare_37, spare_46,
-spare_47 and spare_51). Of the two modules beside the register file, spare_00 keeps its two spare
-flip-flops, BUFx4, XOR2, OAI22, AO22, AOI22, NOR2 and both inverters, and spare_01 its flip-flops,
-BUFx4, XOR2, OAI22, AO22, both NOR2 and both inverters. doc/eco2_spares.tsv lists every used
-spare's pins and every moved pin of an existing cell with its nets, and the spare check holds the
-database to it and to the spare map.
-
-Release 2.2 rebuilds from the same checkout, since ``make signoff`` and ``make release`` build it
-before the ECO. Release 2.1 (commit 4cd744f) rebuilds from a fresh clone of its own commit with
-``make release``.
+Release 2.3 (commit 0de41ae) was a metal spin of release 2.2. It formed bit 3 from 29 of release
+2.2's spare cells and new wires, and only M2 to M7 and V1 to V6 were re-cut (run record "ECO 2").
+Its ECO build and its table of used spares are fixed by that commit, and releases 2.3 and 2.2
+rebuild from a fresh clone of it with ``make release``. Release 3.0 carries the function in the RTL
+and leaves all 900 spare cells free.
 
 Release 2.2
 -----------
@@ -158,43 +172,61 @@ commit, with ``make release`` and ``make eco1-release``.
 Views
 -----
 
-``make layout-views`` builds every view from a clean checkout, through synthesis and the whole
-layout, and writes them to build/views with their checksums in build/views/SHA256SUMS. Views are
-built files and are not kept in the repository. Every view serves both grades but the SDC, which
-comes once for each grade and mode.
+``make layout-views`` builds every view of the L from a clean checkout, through synthesis and the
+whole layout, and writes them to build/views with their checksums in build/views/SHA256SUMS.
+``make OUTLINE=rectangle layout-views`` does the same for the rectangle, into build/rectangle/views
+with a SHA256SUMS of its own. Views are built files and are not kept in the repository.
 
-Each view is first written by the target in the third column, and ``make layout-views`` copies
-the routed database, DEF, GDS, netlist and SPEF from build/layout/final. These are release 2.2's.
-``make eco2-views`` writes release 2.3's views, the same files, to build/eco2/views with their
-checksums, from the ECO's final folder build/eco2/layout/final (``make eco2-gds`` for the GDS).
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Layout folder
+     - Views folder
+     - Configurations served
+   * - L
+     - build/layout
+     - build/views
+     - ``citadelle_ldpc`` (base grade), ``citadelle_ldpc_1200`` (fast grade)
+   * - rectangle
+     - build/rectangle/layout
+     - build/rectangle/views
+     - ``citadelle_ldpc_rectangle`` (base grade), ``citadelle_ldpc_rectangle_1200`` (fast grade)
+
+Both folders hold the same set of files, and one table serves both. Every view serves both grades
+of its outline but the SDC, which comes once for each grade and mode. Each view is first written
+by the target in the third column (with ``OUTLINE=rectangle`` for the rectangle), and ``make
+layout-views`` copies the routed database, DEF, GDS, netlist and SPEF from the outline's
+layout/final folder.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File under build/views
-     - First written by
+     - File in the views folder
+     - First written by, under build/ or build/rectangle/
      - Notes
    * - routed database
      - ``citadelle_ldpc.odb``
-     - ``make layout-final``, build/layout/final
-     - OpenDB, after fill, with the notched die area
+     - ``make layout-final``, layout/final
+     - OpenDB, after fill, with the outline's die area
    * - DEF
      - ``citadelle_ldpc.def``
-     - ``make layout-final``, build/layout/final
-     - the block's own boundary: ``DIEAREA`` is the six-point L
+     - ``make layout-final``, layout/final
+     - the block's own boundary: ``DIEAREA`` is the six-point L, or the rectangle
    * - GDS
      - ``citadelle_ldpc.gds``
-     - ``make layout-gds``, build/layout/final
+     - ``make layout-gds``, layout/final
      - cell layouts merged; the SRAMs stay empty cells, since the kit has no layout for them
    * - netlist
      - ``citadelle_ldpc.v``
-     - ``make layout-final``, build/layout/final
+     - ``make layout-final``, layout/final
      - final netlist with scan, clock tree and repair cells, without taps and fill
    * - LEF abstract
      - ``citadelle_ldpc.lef``
      - ``make layout-views``
-     - SIZE is the bounding box; the obstructions cover the L only (see below)
+     - the L's SIZE is the bounding box and its obstructions cover the L only; the rectangle's SIZE
+       is the die and its obstructions cover all of it (see each outline's section)
    * - Liberty
      - ``citadelle_ldpc_SS.lib``, ``citadelle_ldpc_FF.lib``
      - ``make layout-views``
@@ -202,23 +234,43 @@ checksums, from the ECO's final folder build/eco2/layout/final (``make eco2-gds`
        loaded; the arcs hold for both grades, and the top times them at its own ``clk`` period
    * - parasitics
      - ``citadelle_ldpc_SS.spef``, ``citadelle_ldpc_FF.spef``
-     - ``make layout-final`` (one file), build/layout/final
+     - ``make layout-final`` (one file), layout/final
      - the kit's extraction rules hold one RC corner, so both files carry the same parasitics, as
        they do in sign-off
    * - constraints, base grade
      - ``citadelle_ldpc_func.sdc``, ``citadelle_ldpc_shift.sdc``
      - ``make layout-views``
      - each mode's constraints as the timer reads them on the extracted design, with the port
-       budgets' reference pins written out; ``clk`` at 940 ps in ``func``
+       budgets' reference pins written out; ``clk`` at 940 ps in ``func``; serves
+       ``citadelle_ldpc`` or ``citadelle_ldpc_rectangle``
    * - constraints, fast grade
      - ``citadelle_ldpc_func_1200.sdc``, ``citadelle_ldpc_shift_1200.sdc``
      - ``make layout-views``
-     - the same for the fast grade; ``clk`` at 833 ps in ``func``
+     - the same for the fast grade; ``clk`` at 833 ps in ``func``; serves ``citadelle_ldpc_1200``
+       or ``citadelle_ldpc_rectangle_1200``
 
-Two hand-off tables are kept in the repository and are held equal to every build by sign-off:
+Each outline has three hand-off tables in the repository, and sign-off holds each of them equal to
+every build of its outline:
 
-- doc/pin_order.tsv: every port with its group, edge, layer and pin centre, in placement order;
-- doc/sram_map.tsv: every SRAM with its role, contents, instance, orientation and origin.
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - L
+     - Rectangle
+     - Contents
+   * - pin order
+     - doc/pin_order.tsv
+     - doc/rectangle/pin_order.tsv
+     - every port with its group, edge, layer and pin centre, in placement order
+   * - SRAM map
+     - doc/sram_map.tsv
+     - doc/rectangle/sram_map.tsv
+     - every SRAM with its role, contents, instance, orientation and origin
+   * - spare map
+     - doc/spare_map.tsv
+     - doc/rectangle/spare_map.tsv
+     - every spare cell with its module, cell, origin, orientation and tie net
 
 Corners
 -------
@@ -249,11 +301,11 @@ every figure on a path that starts or ends at an SRAM is an estimate (see the la
 Outline and the notch
 ---------------------
 
-The die is an L: the bounding box of 222.372 x 185.490 um with the north-east corner, from
-x = 144.558 um and y = 111.240 um to the box's corner (77.814 x 74.250 um), left out for the
-hard-decision decoder. The DEF's ``DIEAREA`` is that six-point outline, and it is the block's own
-boundary. The kit's technology LEF defines no OVERLAP layer, so the LEF abstract cannot state the
-L: its SIZE is the bounding box, and its obstructions give the shape.
+In the L outline the die is an L: the bounding box of 222.372 x 185.490 um with the north-east
+corner, from x = 144.558 um and y = 111.240 um to the box's corner (77.814 x 74.250 um), left out
+for the hard-decision decoder. The DEF's ``DIEAREA`` is that six-point outline, and it is the
+block's own boundary. The kit's technology LEF defines no OVERLAP layer, so the LEF abstract cannot
+state the L: its SIZE is the bounding box, and its obstructions give the shape.
 
 To place the neighbour in the notch, the top:
 
@@ -288,48 +340,135 @@ It is seen to fail on a copy whose obstructions cover the whole box.
 Pins
 ----
 
-Signal pins sit on M4 and M6 on the west edge and the notch wall, and on M5 and M7 on the south
-edge, alternating layers along each group at a pitch of 0.4 um. The pins of the south and west
-edges touch the die edge. The LLR pins stand two tracks back from the notch wall, at the end of
-their corridors.
+The L's signal pins sit on M4 and M6 on the west edge and the notch wall, and on M5 and M7 on
+the south edge, alternating layers along each group at a pitch of 0.4 um. The pins of the south
+and west edges touch the die edge. The LLR pins stand two tracks back from the notch wall, at the
+end of their corridors.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
+     - Pins
      - Edge
      - Span (um)
      - Order
    * - LLR stream
+     - 67
      - notch wall (east-facing), x = 144.4
      - y = 135.0 to 161.4
      - ``llr_tdata[0]`` to ``[63]``, ``llr_tvalid``, ``llr_tlast``, ``llr_tready``
    * - decoded stream
+     - 67
      - south
      - x = 34.7 to 61.1
      - ``dec_tdata[0]`` to ``[63]``, ``dec_tvalid``, ``dec_tlast``, ``dec_tready``
    * - clock and reset
+     - 2
      - south, under the hub channel
      - x = 63.3 to 63.8
      - ``clk``, ``rst_n``
    * - register port
+     - 77
      - west
      - y = 22.5 to 52.9
      - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``,
        ``reg_ack``, ``reg_rdata``
    * - test
+     - 36
      - west, below the register port
      - y = 6.1 to 20.0
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
 
 doc/pin_order.tsv gives each pin's layer and centre.
 
+Rectangular outline
+-------------------
+
+The rectangle's die is 233.982 x 155.790 um (36,452 um2), the derivative's slot of 234 x 156 um
+snapped down to the site (0.054 um) and row (0.27 um) grid. It has no notch, and the DEF's
+``DIEAREA`` is the rectangle (specification, "Rectangular outline"). The top places four copies
+side by side as fixed blocks, each with its engine's LLR buffer abutting its north edge.
+
+The floorplan is mirrored about the north-south centre line, x = 116.991 um:
+
+- The posterior hub of 2 x 2 SRAMs stands on the centre line with a 24 um channel, from y = 31.3
+  to 125.4 um.
+- The west half holds lanes 0 to 63 and the four low FIFO and record SRAMs. They stand upright in
+  MY, with their pins to the east towards the hub, in pairs at x = 1.080 and 27.918 um on the north
+  edge (FIFO ping and pong, y = 112.608 um) and on the south edge (even and odd records,
+  y = 1.104 um).
+- The east half holds lanes 64 to 127 and is mirrored, with its SRAMs in R0 at x = 216.162 um
+  (outer) and 189.324 um (inner).
+
+The SRAM map below gives every origin.
+
+The abstract's SIZE is ``233.982 BY 155.79``, the die itself, so the top's placement check takes it
+as the block's boundary and needs none of the L's exceptions. On every layer that the abstract
+lists, one obstruction covers the whole die, ``0 0 233.982 155.790``. These layers are M1 to M9
+and the LVT, RVT and SLVT implant layers, 15 in all. The writer lists the layers that the layout
+uses, and the L's 20 add nwell, pwell, Gate, Active and Pad only because the L's notch carries
+blockages on every layer. The rectangle has no corridors.
+
+The supply pins are on M9 as in the L (see Power). Every signal pin touches the die edge that the
+pin order names, so the top's wire reaches it from outside the block, as at the L's south and west
+edges. scripts/check_abstract.py holds the rectangle's abstract to its DEF and pin order on every
+``make signoff``: the SIZE is the die, every listed layer is covered over the whole die but for the
+signal pins, and every pin equals its DEF pin and touches its edge. It is seen to fail on a copy
+whose M5 obstruction stops 1 um short of the north edge, leaving a strip open, and on a pin moved
+off its edge.
+
+Rectangle pins
+--------------
+
+The rectangle's signal pins sit on M5 and M7 on the north and south edges, and on M4 and M6 on the
+west edge, alternating layers along each group at a pitch of 0.4 um. Every pin touches the die
+edge, and every port group is at least 10 um from every SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Edge
+     - Span (um)
+     - Order
+   * - LLR stream
+     - 67
+     - north, centred on x = 116.991
+     - x = 103.836 to 130.236
+     - ``llr_tdata[0]`` to ``[63]``, ``llr_tvalid``, ``llr_tlast``, ``llr_tready``
+   * - decoded stream
+     - 67
+     - south
+     - x = 88.236 to 114.636
+     - ``dec_tdata[0]`` to ``[63]``, ``dec_tvalid``, ``dec_tlast``, ``dec_tready``
+   * - clock and reset
+     - 2
+     - south centre
+     - x = 116.796 and 117.200
+     - ``clk``, ``rst_n``
+   * - register port
+     - 77
+     - west, above the test pins
+     - y = 70.716 to 101.100
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``,
+       ``reg_ack``, ``reg_rdata``
+   * - test
+     - 36
+     - west
+     - y = 54.300 to 68.304
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+
+doc/rectangle/pin_order.tsv gives each pin's layer and centre.
+
 Clocks and port budgets
 -----------------------
 
-The SDC of each mode holds these clocks and budgets, in both grades. Port budgets count from the mean clock
-arrival at the block's registers (a register near the mean is the ``-reference_pin`` of every
-port delay), so the top sees the budget as time from its own clock edge at that register.
+The SDC of each mode holds these clocks and budgets, in both grades and both outlines. Port
+budgets count from the mean clock arrival at the block's registers (a register near the mean is
+the ``-reference_pin`` of every port delay), so the top sees the budget as time from its own clock
+edge at that register. Each outline's SDC views name the reference registers of its own database.
 
 .. list-table::
    :header-rows: 1
@@ -391,10 +530,11 @@ Clock and reset at the pins
   from ``clk`` to the flip-flops is 259.3 to 277.1 ps at SS (mean 270.4 ps) and has a mean of
   158.8 ps at FF; the SRAM clock pins, each behind its own gate, are reached 269.0 to 277.7 ps
   after the pin at SS. From ``reg_clk`` it is 74.2 to 75.2 ps at SS. The spare flip-flops' clock
-  pins are tied and are not sinks of either tree. These figures come from
-  scripts/clock_report.tcl on the routed design of the release build, with extracted parasitics.
-  The Liberty views carry these delays in their arcs. A top that balances its tree to the block
-  should use the figures of the routed block, not those of an earlier stage.
+  pins are tied and are not sinks of either tree. These figures are release 2.2's, for the L,
+  from scripts/clock_report.tcl on the routed design of its release build, with extracted
+  parasitics. The Liberty views carry these delays in their arcs. A top that balances its tree to
+  the block should use the figures of the routed block of its own outline, not those of an
+  earlier stage.
 - The clock at each pin must meet the SDC's driving cell (a BUFx4 on a short net) or better; the
   tree inside meets the 70 ps slew bound at SS from that drive.
 - ``rst_n`` and ``reg_rst_n`` are active low and asynchronous. A pulse of any length is caught by
@@ -434,22 +574,25 @@ SRAMs are on no chain.
      - ``reg_clk``
      - 94
 
-18,850 flip-flops are on chains; a full load of the core chains takes 1,173 shifts, 11.73 us at
-100 MHz, as in releases 2.0 and 2.1. Release 1.1 had 18,819 (1,170 or 1,171 per core chain), and
-release 1.0 18,580.
+The table gives release 2.2's chains. 18,850 flip-flops are on them, and a full load of the core
+chains takes 1,173 shifts, 11.73 us at 100 MHz, as in releases 2.0 and 2.1. Release 1.1 had 18,819
+(1,170 or 1,171 per core chain), and release 1.0 18,580.
 
-The lengths are those of the stitch stage's report of the build
-(build/layout/08_scan_stitch/scan_chains.tsv), which the scan-shift simulation of the final
-netlist holds to: it shifts a pattern through every chain and passes only on the expected count.
+Release 3.0 stitches new chains in each outline. A build's lengths are those of its stitch stage's
+report (build/layout/08_scan_stitch/scan_chains.tsv for the L and
+build/rectangle/layout/08_scan_stitch/scan_chains.tsv for the rectangle), which the scan-shift
+simulation of that outline's final netlist holds to: it shifts a pattern through every chain and
+passes only on the expected count.
 
 Power
 -----
 
 VDD and VSS enter on M9 straps that run north to south over the whole L, 1.6 um wide on a 21.6 um
-pitch, up to 184.42 um in the upper arm and 110.24 um east of the notch. The top joins them from
+pitch, up to 184.42 um in the upper arm and 110.24 um east of the notch. In the rectangle the
+straps have the same width and pitch and run the whole height of the die. The top joins them from
 above or along M9. The specification's IR-drop limit, 3% of VDD on each rail, is shared with the
-levels above, since their drops add. Sign-off read these drops inside the block with every M9
-strap held at the supply, at TT on the workload:
+levels above, since their drops add. In release 2.2 sign-off read these drops inside the L with
+every M9 strap held at the supply, at TT on the workload:
 
 .. list-table::
    :header-rows: 1
@@ -482,10 +625,16 @@ SRAM map
 --------
 
 Every SRAM is fakeram_256x64 of the current memory release. No 256x128 appears in the netlist, DEF
-or GDS, which scripts/check_withdrawn.py confirms on every build of ``make signoff``. The map,
-generated by the macro stage and held equal to every build by sign-off:
+or GDS of either outline, which scripts/check_withdrawn.py confirms on every build of ``make
+signoff``. The maps are generated by the macro stage and held equal to every build of their outline
+by sign-off. The L's map:
 
 .. include:: sram_map.tsv
+   :literal:
+
+The rectangle's map:
+
+.. include:: rectangle/sram_map.tsv
    :literal:
 
 Instances are given without the escape characters that the DEF puts before brackets. The origin
@@ -494,11 +643,14 @@ is the placed lower-left corner of the macro in um.
 Spare map
 ---------
 
-The block carries 60 modules of 15 spare cells each in its base layers (specification, "Spare
-cells"). The map, generated by the spare stage and held equal to every build by sign-off, gives each
-spare's instance, cell, module, origin in um, orientation and the tie net on its inputs (for a tie
-cell, the net it drives). A metal change that uses a spare cuts the input's branch off that net.
-Modules spare_00 and spare_01 stand beside the register file, for changes on ``reg_clk``.
+The block carries 60 modules of 15 spare cells each in its base layers, in both outlines and by
+the same plan (specification, "Spare cells"). Each outline's map is generated by the spare stage
+and held equal to every build of that outline by sign-off. It gives each spare's instance, cell,
+module, origin in um, orientation and the tie net on its inputs (for a tie cell, the net it
+drives). A metal change that uses a spare cuts the input's branch off that net. In both outlines
+modules spare_00 and spare_01 stand beside the register file, for changes on ``reg_clk``.
+
+The L's map follows. The rectangle's, with the same columns, is doc/rectangle/spare_map.tsv.
 
 .. include:: spare_map.tsv
    :literal:
@@ -510,9 +662,9 @@ The kit gives fakeram_256x64 one typical Liberty view and no layout. These figur
 are estimates:
 
 - every setup and hold slack of a path that starts or ends at an SRAM, in sign-off and in both
-  Liberty views (in the flow's extracted view of the fast grade no SRAM path comes within 200 ps
-  of failing setup at SS, and hold into the SRAM inputs reads 18.7 ps or more at FF in the clock
-  report; the thinnest hold of the block is +12.8 ps at FF in sign-off);
+  Liberty views (in release 2.2, in the flow's extracted view of the fast grade no SRAM path
+  comes within 200 ps of failing setup at SS, and hold into the SRAM inputs reads 18.7 ps or more
+  at FF in the clock report; the thinnest hold of the block is +12.8 ps at FF in sign-off);
 - the SRAM clock pins' insertion delay above;
 - the SRAMs' share of power: the specification's fixed 3 mW each (3.4 mW in the fast grade), not
   computed from activity, and the view's own 1.345 pJ on every clock edge. The SRAM gates save
