@@ -583,7 +583,10 @@ own clock.
 Floorplan
 ---------
 
-The block is an L shape: a bounding box 1.2 wide to 1 tall with the north-east corner notched by
+The block comes in two outlines from one netlist, each a database of its own: the L, which the
+first controller places beside the hard-decision decoder, and a rectangle for a derivative
+controller that places four engines side by side (section Rectangular outline). The module name
+is ``citadelle_ldpc`` in both. The L is an L shape: a bounding box 1.2 wide to 1 tall with the north-east corner notched by
 35% of the width and 40% of the height for the hard-decision decoder. The notch carries full
 placement and routing blockages. The die area of the final database and DEF is the L itself, with
 six corners round the notch, so that the block's own boundary leaves the notch to its neighbour.
@@ -664,6 +667,43 @@ The plan estimated 50,000 cells and 13,500 flip-flops. The flip-flop count is hi
 lane keeps the sign of every edge's old posterior for the flip test, about 173 cycles later, in a
 29-stage delay line (3,712 flip-flops in all), and holds an incoming and an active record head
 (3,328 in all). The planned size is therefore 72,000 cells. The lane count stays at 128.
+
+Rectangular outline
+-------------------
+
+The derivative's top places four engines side by side along the flash side, with the LLR buffer
+of each abutting its engine's north edge, so its slot is a plain rectangle of at most 234 x 156 um
+(1.5 wide to 1 tall). The die takes the slot snapped down to the site and row grid: 4,293 sites
+and 569 rows inside the 1.08 um core margins, 233.982 x 155.790 um, or 36,452 um2 against the
+slot's 36,504 um2. The layout stages read the outline as a setting (``LAYOUT_OUTLINE``) and find
+every object by query, so both outlines run the same scripts and checks.
+
+The floorplan follows the data flow and is mirrored about the north-south centre line
+(x = 116.991 um):
+
+- The posterior hub of 2 x 2 SRAMs stands on the centre line with the L's 24 um channel (column
+  select, bypass, both rotators and the write register) and the L's 30 um clearance above the
+  core's south edge for the output unit. It spans y = 31.3 to 125.4 um, which leaves 27.3 um of
+  rows above its halo for the loader and the sequencer at the channel's north end.
+- Lanes 0 to 63 with the four low FIFO and record SRAMs take the west half, lanes 64 to 127 with
+  the four high ones the east half. Each half's SRAMs stand upright in pairs, outer and inner, on
+  its north edge (FIFO ping and pong) and its south edge (even and odd records), with 10.1 um
+  between them and pins towards the hub: MY in the west half, R0 in the east half. The halves
+  hold 12,391 and 12,378 um2 of rows outside the halos, 0.1% apart.
+- The LLR stream is centred on the north edge over the loader (67 pins from x = 103.8 to
+  130.2 um), the decoded stream on the south edge west of the centre line (x = 88.2 to 114.6 um),
+  ``clk`` and ``rst_n`` at the south centre, and the test pins and the register port centred on
+  the west edge between the west half's SRAM pairs (y = 54.3 to 101.1 um), 11 um from each pair.
+  Pin layers and pitch follow the L's: M5 and M7 on the north and south edges, M4 and M6 on the
+  west edge, 0.4 um apart. The register file sits by the west pins, and the two spare modules of
+  the register file stand 9 um in from the west edge beside its lowest pins.
+- Halos of 2 um, 10 um between facing SRAMs and 10 um from every port group, as in the L.
+
+Power grid, clock tree and spare cells follow the L's methods unchanged: straps over every SRAM,
+the SRAM clock gates in the tree, clusters of at most 50 um, and 60 spare modules by the
+farthest-point query. The first placement was judged by path class at both clocks, the trial
+global route and the wire lengths of the posterior loop, the lane strobes and the port paths
+(run record "Rectangular outline"), and none of them gave a cause to change a slot or a pin.
 
 Clock trees
 -----------
@@ -907,95 +947,23 @@ flip-flop outside the lanes to its nearest spare, which must be at most 25 um. I
 sign-off of commit c14dc92 the farthest of these 4,025 flip-flops is 17.3 um from a spare, and the
 900 spare cells draw 0.1 uW of leakage at TT and no other power.
 
-ECO 2
------
+Clean bit
+---------
 
-Release 2.3 makes bit 3 of the status word, 0 until release 2.2, a ``clean`` flag: converged, or
-limit reached with U = 0 (Citadelle-LDPC interface, section Decoded stream). It is the first change
-after tape-out, made in metal alone on release 2.2's routed database from that release's spare
-cells. Every cell, place, fill cell and base layer of release 2.2 stays, and so do the clock tree,
-M8, M9 and the grid.
-
-The RTL, model, testbench and vectors on main stay those of release 2.2. The change to them is
-``eco/eco2.patch``, which make applies to a copy under ``build/eco2/src``:
+Bit 3 of the status word is ``clean``: converged, or limit reached with U = 0 (Citadelle-LDPC
+interface, section Decoded stream). Both places that show the status word form it from registers
+that already hold the codeword's outcome, so the bit adds no register and no cycle:
 
 - The output unit's prepared status beat takes bit 3 = converged OR (limit reached AND
   ``status_failures`` = 0). ``status_failures`` is the sequencer's ``window_sum``, which holds the
   beat's own U. The output unit's ``failures`` register loads on the same edge as the beat and
-  still holds the previous codeword's U, so it is not used. The sequencer clears its U at the end
-  of every codeword's load, and a length error reports neither converged nor limit reached, so no
-  length-error term is needed.
+  still holds the previous codeword's U, so it cannot serve. The sequencer clears its U at the end
+  of every codeword's load, and a length error reports neither converged nor limit reached, so a
+  length error needs no term of its own.
 - The register file's ``STATUS`` read takes bit 3 = ``status_register[0]`` OR
   (``status_register[1]`` AND ``status_register[31:21]`` = 0). Bit 3 is not carried across the
   crossing, and it reads 0 after either reset because bits 1:0 are then 0.
-- No register is added. ``status_word[3]`` stays 0, so the patched RTL describes exactly the terms
-  that the metal edit builds, from the same registers, as sign-off's register-by-register
-  equivalence needs.
 
-The edit is the layout stage ``flow/eco2_edit.tcl`` on release 2.2's final database. It finds its
-objects by query from register names. Every flip-flop gives QN only, so each zero test is an AND of
-eleven QN nets (five NAND2 pairs, two NOR2, an inverter and a NOR2 for the last three bits, and a
-NAND2 of the two quads).
-
-- Core side. The output register's D (``output_unit.dec_tdata[3]``) is a NAND2 of two
-  product-of-sums gates, one sum for each source of the beat, each a select and its data.
-  ``dec_tready`` reaches every select. The clean term enters the sum whose pins have the most
-  setup slack at 0.833 ns, +83.1 ps in release 2.2: the sum of the second column buffer's upper
-  half. Its select was an OR2 of a register term and an OAI21 that adds the stall term
-  (``stream_valid`` and not ``dec_tready``). The select pin moves to the existing stall net itself,
-  and the data pin takes a spare AOI22 of registers alone::
-
-     sum = stall | not (clean AND next_status AND reset_n) AND (register term | not condition | data)
-
-  which equals the old sum ANDed with "not (load of the status beat AND clean)". So the beat's bit 3
-  is clean, and every other load of the register is unchanged. No gate is added to a path from
-  ``dec_tready``, and that pin's net gains no load.
-- Register side. The ``STATUS`` read's product-of-sums gate for bit 3 held ``status_register[3]``
-  on two pins of the STATUS decode's sum. Both pins move to a spare AOI22's inverse clean term. The
-  three bit-3 registers of the crossing stay in the database and read nothing.
-- Spares. Each gate takes the nearest free spare of its cell to the cells that it connects. The
-  router could not reach the output pin of spare_21_nand1 beside a held M2 wire, so the stage
-  refused that spare and chose again. The change uses 29 gates in 8 modules (12 NAND2, 10 NOR2,
-  4 INV, 3 AOI22) and no spare flip-flop, so no clock pin is connected:
-
-.. list-table:: Spares used by ECO 2 (doc/eco2_spares.tsv)
-   :header-rows: 1
-
-   * - Module
-     - Cells
-     - Serves
-   * - spare_21
-     - nand0, nor0, nor1, inv0, inv1, aoi22
-     - core zero test, converged, clean and status beat, the entry's data pin
-   * - spare_47
-     - nand0, nand1, nor0, nor1, inv0, inv1, aoi22
-     - core zero test and clean, register-side top bit and converged
-   * - spare_51
-     - nand0, nand1, nor1
-     - core zero test
-   * - spare_46
-     - nor0
-     - the entry's hold term
-   * - spare_00
-     - nand0, nand1, nor1
-     - core and register zero tests
-   * - spare_01
-     - nand0, nand1, aoi22
-     - register zero test, the STATUS read's inverse clean term
-   * - spare_31
-     - nand0, nand1, nor0, nor1
-     - register zero test
-   * - spare_37
-     - nand0, nor0
-     - register zero test and limit term
-
-- Routing. Only the 77 changed nets are routed: the 29 spare outputs, 34 existing nets that
-  gained or lost a pin and 14 tie nets that lost a branch. A scratch design holds every other net,
-  the clock nets included, as special wiring, which the router keeps as it is. The new wiring is
-  then written into the edited database statement by statement, so every other wire stays as
-  release 2.2 routed it. No repair runs.
-
-After ECO 2, 871 of the 900 spare cells are free: 52 modules are untouched, and every cell type
-but NAND2 (108 free), NOR2 (110), INV (116) and AOI22 (57) keeps its 60 or 120. The spare check
-holds the used spares to ``doc/eco2_spares.tsv`` and the rest to the spare map, still tied and
-unloaded (``make eco2-check-spares``).
+Release 2.3 built the same terms in metal from release 2.2's spare cells (run record "ECO 2").
+Release 3.0 carries them in the RTL, with release 2.3's testbench and vectors, and every spare cell
+is free again.
