@@ -9,7 +9,16 @@ if {![info exists register_period]} { set register_period 5000 }
 create_clock -name reg_clk -period $register_period [get_ports reg_clk]
 
 source $constraints_dir/common.sdc
+
+# RESET RELEASE
+# In shift mode test_mode bypasses the register side's reset synchroniser, and reg_rst_n releases
+# it straight through RESETN, 0 ps after the mean reg_clk arrival. The flow times that release
+# 10 ps earlier, so that hold repair lifts the removal slack to about 20 ps. At the bare 10 ps
+# repair margin, whether the ECO round adds a third hold buffer decided between +24.2 ps (release
+# 2.1) and +14.8 ps (release 2.2).
+set reset_release_reserve 10
 source $constraints_dir/ports.sdc
+unset reset_release_reserve
 
 # TEST PORTS
 # scan_en and test_mode are left free, so that the shift paths behind the clock gates and the scan

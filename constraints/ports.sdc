@@ -32,7 +32,9 @@ set_output_delay {*}$register_arrival -min 0 $register_outputs
 set_input_delay {*}$core_arrival 0 [get_ports rst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 
-# reg_rst_n keeps the register port's budget, and its bound counts from there.
+# reg_rst_n keeps the register port's budget, and its bound counts from there. The layout flow
+# times its release earlier by reset_release_reserve (flow.sdc); every sign-off mode takes 0.
+if {![info exists reset_release_reserve]} { set reset_release_reserve 0 }
 set_input_delay {*}$register_arrival -max 2500 [get_ports reg_rst_n]
-set_input_delay {*}$register_arrival -min 0 [get_ports reg_rst_n]
+set_input_delay {*}$register_arrival -min [expr {-$reset_release_reserve}] [get_ports reg_rst_n]
 set_max_delay [expr {2500 + 5000}] -ignore_clock_latency -from [get_ports reg_rst_n]
