@@ -195,13 +195,13 @@ spare-map: $(LAYOUT_DIR)/06_spares/$(LAYOUT_TOP).odb
 	cp $(LAYOUT_DIR)/06_spares/spare_map.tsv $(LAYOUT_DOC)/spare_map.tsv
 
 # ABSTRACT CHECK
-# Holds the LEF abstract to the final DEF and the pin order, after the check's own cases. It has no
+# Holds the LEF abstract to the final DEF and the pin order. Its own cases run in make own-cases,
+# since their refusals print the messages that sign-off's planted faults look for. It has no
 # prerequisites, so that it never starts the layout; a missing file fails it.
 ABSTRACT_LEF ?= $(LAYOUT_VIEWS)/$(LAYOUT_TOP).lef
 ABSTRACT_DEF ?= $(LAYOUT_DIR)/final/$(LAYOUT_TOP).def
 ABSTRACT_PIN_ORDER ?= $(LAYOUT_DIR)/03_pins/pin_order.tsv
 check-abstract:
-	sh tests/cases/abstract/run.sh
 	python3 scripts/check_abstract.py $(ABSTRACT_LEF) $(ABSTRACT_DEF) $(ABSTRACT_PIN_ORDER)
 
 # SPARE CHECK
