@@ -522,3 +522,61 @@ runs are recorded under "ECO 2".
      - ``[frozen] layers`` names M8, M9, V7 and V8. The mask list (``make eco2-mask-list``) only
        lists the layers that differ, with shape counts, and fails only on a file it cannot read.
      - sign-off ``frozen`` in both ECO configurations; the mask list in the integration notes
+
+Review of release 3.0
+---------------------
+
+Before release 3.0 the plan to merge ECO 2, lay out the L again from the merged RTL and add a
+rectangular derivative was read against the requirements, the README, the specification's
+floorplan, outline, clock, repair-margin, spare and ECO 2 sections, the flow's settings,
+floorplan, macro, pin, spare and power scripts, the Makefile and CI, the sign-off configurations,
+the old and new locked limits, the patch's RTL and testbench hunks, and sign-off's notes on the
+lock. The fixes are in the Makefile, the sign-off configurations, the flow's settings and the
+README, and the runs are recorded under "Release 3.0: ECO 2 merged", "The L from the merged RTL"
+and "Rectangular outline".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The lock now holds release 2.3's patched testbench and vectors, which a checkout of
+       0de41ae carries only as a patch, so a fresh clone of an old release beside the current lock
+       fails ``lock`` in every configuration.
+     - serious
+     - Old releases are rebuilt from a fresh clone of their commit in a work area without
+       ``../shared``, where sign-off reports the lock not applicable. Each old release's files are
+       fixed by its commit, and the README says so.
+     - ``signoff lock`` on fresh clones of 0de41ae: not applicable without a lock beside it, and
+       failing on the ten changed and two missing files beside the current one (run record
+       "Release 3.0: ECO 2 merged")
+   * - R2
+     - A fast-grade rectangle configuration that included the base grade's limits would pass
+       ``lock`` and be judged at 3.0 mW per SRAM and the base grade's cycle goals, and the slot
+       would stand only in a project goal.
+     - moderate
+     - The two locked files ``citadelle_ldpc_rectangle.limits.toml`` and
+       ``citadelle_ldpc_rectangle_1200.limits.toml`` hold each grade's limits with the slot's die
+       area, and the configurations take those names.
+     - ``lock`` and the die-area goal in the early sign-off of both rectangle configurations
+       (CI) and in their full sign-off
+   * - R3
+     - The shift removal loss of release 2.2 (+24.2 to +14.8 ps) was to be met with the same
+       setup margin as ``dec_tready``, although removal is timed like hold.
+     - minor
+     - The setup margin is kept for ``dec_tready`` alone, at the tree stage where the loss was
+       placed. The removal path was traced on release 2.2's database before any remedy.
+     - run record "The L from the merged RTL": the margin before and after, and shift removal
+       with its path on releases 2.1, 2.2 and 3.0
+   * - R4
+     - The spare stage depends only on the floorplan, so a spare map copied again after a change
+       would hide a change in an earlier stage.
+     - minor
+     - The L's spare map is held equal to release 2.2's, as are its pin order and SRAM map.
+     - ``rebuilt`` in both L configurations; doc/pin_order.tsv, doc/sram_map.tsv and
+       doc/spare_map.tsv equal those of 0de41ae

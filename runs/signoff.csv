@@ -31,51 +31,3 @@ citadelle_ldpc_1200,setup_slack_ns,0.024073
 citadelle_ldpc_1200,synth_cells,72960
 citadelle_ldpc_1200,timed_endpoints,77582
 citadelle_ldpc_1200,wire_length_um,447942
-citadelle_ldpc_1200_eco2,bench_codeword_cycles,6271
-citadelle_ldpc_1200_eco2,bench_iteration_cycles,1344
-citadelle_ldpc_1200_eco2,bench_layer_cycles,168
-citadelle_ldpc_1200_eco2,cell_area_um2,13261.5
-citadelle_ldpc_1200_eco2,core_area_um2,40371.5
-citadelle_ldpc_1200_eco2,die_area_um2,41247.8
-citadelle_ldpc_1200_eco2,excepted_endpoints,282
-citadelle_ldpc_1200_eco2,exceptions,17
-citadelle_ldpc_1200_eco2,hold_slack_ns,0.013211
-citadelle_ldpc_1200_eco2,max_delays_ns,8.333
-citadelle_ldpc_1200_eco2,period_ns,0.833
-citadelle_ldpc_1200_eco2,power_mw,95.6257
-citadelle_ldpc_1200_eco2,setup_slack_ns,0.024689
-citadelle_ldpc_1200_eco2,synth_cells,73105
-citadelle_ldpc_1200_eco2,timed_endpoints,77582
-citadelle_ldpc_1200_eco2,wire_length_um,449228
-citadelle_ldpc_eco1,bench_codeword_cycles,6271
-citadelle_ldpc_eco1,bench_iteration_cycles,1344
-citadelle_ldpc_eco1,bench_layer_cycles,168
-citadelle_ldpc_eco1,cell_area_um2,12938
-citadelle_ldpc_eco1,core_area_um2,40371.5
-citadelle_ldpc_eco1,die_area_um2,41247.8
-citadelle_ldpc_eco1,excepted_endpoints,288
-citadelle_ldpc_eco1,exceptions,17
-citadelle_ldpc_eco1,hold_slack_ns,0.012777
-citadelle_ldpc_eco1,max_delays_ns,8.44
-citadelle_ldpc_eco1,period_ns,0.94
-citadelle_ldpc_eco1,power_mw,109.139
-citadelle_ldpc_eco1,setup_slack_ns,0.032158
-citadelle_ldpc_eco1,synth_cells,73081
-citadelle_ldpc_eco1,timed_endpoints,77339
-citadelle_ldpc_eco1,wire_length_um,447853
-citadelle_ldpc_eco2,bench_codeword_cycles,6271
-citadelle_ldpc_eco2,bench_iteration_cycles,1344
-citadelle_ldpc_eco2,bench_layer_cycles,168
-citadelle_ldpc_eco2,cell_area_um2,13261.5
-citadelle_ldpc_eco2,core_area_um2,40371.5
-citadelle_ldpc_eco2,die_area_um2,41247.8
-citadelle_ldpc_eco2,excepted_endpoints,282
-citadelle_ldpc_eco2,exceptions,17
-citadelle_ldpc_eco2,hold_slack_ns,0.013211
-citadelle_ldpc_eco2,max_delays_ns,8.44
-citadelle_ldpc_eco2,period_ns,0.94
-citadelle_ldpc_eco2,power_mw,84.842
-citadelle_ldpc_eco2,setup_slack_ns,0.131689
-citadelle_ldpc_eco2,synth_cells,73105
-citadelle_ldpc_eco2,timed_endpoints,77582
-citadelle_ldpc_eco2,wire_length_um,449228
