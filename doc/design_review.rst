@@ -570,7 +570,10 @@ and "Rectangular outline".
        setup margin as ``dec_tready``, although removal is timed like hold.
      - minor
      - The setup margin is kept for ``dec_tready`` alone, at the tree stage where the loss was
-       placed. The removal path was traced on release 2.2's database before any remedy.
+       placed. The removal path was traced on releases 2.1 and 2.2 before any remedy: the loss
+       is one hold buffer that the ECO round added to release 2.1's path and not to release
+       2.2's. The flow's constraints now time ``reg_rst_n``'s release 10 ps early, so hold repair
+       itself lifts the path.
      - run record "The L from the merged RTL": the margin before and after, and shift removal
        with its path on releases 2.1, 2.2 and 3.0
    * - R4

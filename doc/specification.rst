@@ -781,8 +781,9 @@ network's power are in the section Power.
 Timing repair margins
 ---------------------
 
-Every stage from the clock tree on repairs setup at SS to 0 ps and hold at FF to 10 ps. At the
-clock tree stage, hold repair also keeps 30 ps of setup in hand. The ECO stage runs a round on the
+Every stage from the clock tree on repairs setup at SS to 0 ps and hold at FF to 10 ps, but for
+the clock tree stage, whose setup repair keeps a margin of 24 ps. At the clock tree stage, hold
+repair also keeps 30 ps of setup in hand. The ECO stage runs a round on the
 extracted design whenever setup is negative or hold is under 10 ps. The port budgets count from
 the register nearest the mean clock arrival, which each stage picks again once its wires are
 estimated. The margins follow from how the flow's figures moved to sign-off in the runs of the
@@ -798,6 +799,17 @@ closure work (run record "Closure margins"):
 - Hold lost 1.3 to 6.4 ps between global route and the routed design, and up to 1.8 ps more
   between the flow's extraction and sign-off. The 10 ps margin covers the largest loss seen, and
   the ECO round restores it after routing, so sign-off reads about 10 ps or more.
+
+The setup margin of the clock tree stage is the 23.8 ps that release 2.2 lost on ``dec_tready``
+(from +47.9 to +24.1 ps at 0.833 ns) to sizing and buffering there, on paths that already met
+0 ps. On the merged netlist it raised sign-off's fast-grade setup from +30.3 to +35.4 ps for 185
+cells (run record "The L from the merged RTL").
+
+Shift removal on the register side's reset synchroniser is hold-like, and the flow's hold margin
+set it by chance: the ECO round's choice of one more hold buffer decided between +24.2 ps (release
+2.1) and +14.8 ps (release 2.2). The flow's constraints therefore time ``reg_rst_n``'s release
+10 ps before its budget, so that hold repair lifts that path to about 20 ps on its own. Sign-off's
+modes keep the budget of 0 ps.
 
 The flow also times ``rst_n`` through the test-mode bypass, because it leaves ``test_mode`` free.
 No functional sign-off mode has these paths. At 833 ps the paths to the handshake outputs read
