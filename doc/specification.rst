@@ -629,39 +629,50 @@ drew 9.4 of 18.1 mW at 0.94 ns while loading in at most one cycle in six).
 Size and outline
 ----------------
 
-The outline is derived from the first complete netlist and frozen with the RTL.
+The L's outline was derived from the first complete netlist and frozen with the RTL. The
+rectangle's is the derivative top's slot (section Rectangular outline). Both hold the merged
+netlist of release 3.0 at the planned starting utilisation of 50% of the free area, within the
+floorplan check's band of 2 points.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - The L
+     - The rectangle
    * - cells in the synthesised netlist
-     - 71,762 when the outline was derived (commit a40a06d), 71,645 at the sign-off of commit
-       35728dc, of which 18,604 flip-flops; 72,347 in release 2.0 (recorded sign-off at commit
-       660906d) and 72,960 in releases 2.1 and 2.2 (recorded sign-offs at commits 428af21 and
-       c14dc92), of which 18,874 flip-flops; 85,298 placed cells in release 2.2, of which 900 are
-       spare cells
-   * - standard-cell area
-     - 10,568 um2, and 11,923 um2 after the scan swap
+     - 73,105 in release 3.0 (sign-off's count); 71,762 when the outline was derived (commit
+       a40a06d), 72,347 in release 2.0 and 72,960 in releases 2.1 and 2.2
+     - 73,105, the same netlist
+   * - standard-cell area, and after the scan swap
+     - 10,763 and 12,137 um2 in release 3.0 (10,568 and 11,923 um2 when the outline was derived)
+     - the same
+   * - spare cells
+     - 900 in 60 modules, 117 um2
+     - the same
    * - SRAM area
      - 8,427 um2 (twelve of 702 um2)
-   * - die (bounding box)
-     - 222.37 x 185.49 um
+     - the same
+   * - die
+     - 222.37 x 185.49 um bounding box; the L is 35,470 um2, and sign-off reports the bounding
+       box, 41,248 um2, as the die area
+     - 233.982 x 155.790 um, 36,452 um2 (slot 234 x 156 um, 36,504 um2)
    * - notch (north-east)
-     - 77.8 x 74.2 um (35% of the width, 40% of the height); exactly 77.814 x 74.250 um, from
-       x = 144.558 um and y = 111.240 um, on the site and row grid
-   * - die area (the L)
-     - 35,470 um2; sign-off reports the bounding box, 41,248 um2, as the die area
-   * - core, L-shaped
-     - 34,757 um2
+     - 77.814 x 74.250 um, from x = 144.558 um and y = 111.240 um, on the site and row grid (35% of
+       the width, 40% of the height)
+     - none
+   * - core
+     - 34,757 um2, L-shaped
+     - 231.822 x 153.630 um, 35,615 um2
    * - SRAMs with 2 um halos, inside the core
      - 10,875 um2
+     - 10,765 um2, since the outer SRAMs' halos lie partly outside the core
    * - free area
      - 23,882 um2
-   * - starting utilisation
-     - 49.9% of the free area; 50.7% in release 2.0, 50.8% in release 2.1, 51.3% in release 2.2
-       with the spare cells
+     - 24,850 um2
+   * - starting utilisation, spares included
+     - 51.3% in release 3.0 (49.9% when derived, 51.3% in release 2.2)
+     - 49.3%
 
 The plan estimated 50,000 cells and 13,500 flip-flops. The flip-flop count is higher because each
 lane keeps the sign of every edge's old posterior for the flip test, about 173 cycles later, in a
