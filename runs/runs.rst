@@ -5,7 +5,7 @@ Every run that decided something, with its record. Timing is at SS for setup and
 ps. Flow figures come from the flow's own timer with both corners loaded, sign-off figures from
 the sign-off command. A flow figure leaves out the path from ``rst_n`` to the handshake outputs,
 which only the flow times. Area is standard-cell area without fill and taps. Rows of releases 2.0,
-2.1, 2.2 and 2.3 give the fast grade's timing at 0.833 ns unless they name 0.940 ns.
+2.1, 2.2, 2.3 and 3.0 give the fast grade's timing at 0.833 ns unless they name 0.940 ns.
 
 .. list-table::
    :header-rows: 1
@@ -521,6 +521,77 @@ which only the flow times. Area is standard-cell area without fill and taps. Row
      - 13,262
      - 17-eco2.rst
 
+   * - release 3.0 merge: function checks on the merged RTL
+     - 4d353a9
+     - lock, design, bench, coverage and mutants PASS; the same five survivors; four breaks of the clean bit each fail the bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18-merge-3.0.rst
+   * - the L from the merged netlist, release 2.2's flow
+     - 4d353a9
+     - final, GDS and views; sign-off slack and clocks only; hand-off tables equal to release 2.2's
+     - +30.3 (sign-off, 0.833 ns); +30.1 (flow)
+     - 0
+     - +13.5 (sign-off)
+     - 0
+     - 0
+     - not measured
+     - 19-l-merged-rtl.rst
+   * - the L with the tree stage's setup margin of 24 ps
+     - 7a5a43b
+     - full sign-off of the fast grade, all but the record PASS; shift removal +14.5
+     - +35.4 (sign-off, 0.833 ns); +33.4 (flow)
+     - 0
+     - +13.6 (sign-off)
+     - 0
+     - 0
+     - 13,283
+     - 19-l-merged-rtl.rst
+   * - rectangle, first placement
+     - 868fcfe
+     - detailed placement, path classes at both clocks, trial global route, wire lengths; no redesign
+     - +58.7 (ideal clocks, 0.833 ns); +165.7 (0.940 ns)
+     - 0
+     - not timed
+     - 0 (trial global route, 728 tracks on the first routes)
+     - n/a
+     - not measured
+     - 20-rectangular-outline.rst
+   * - rectangle, first route
+     - 868fcfe
+     - final and GDS
+     - +31.9 (flow, 0.833 ns)
+     - 0
+     - +13.0 (flow)
+     - 0
+     - 0
+     - not measured
+     - 20-rectangular-outline.rst
+   * - rectangle, fast grade, first full sign-off (tree margin 24 ps, LLR pins centred)
+     - 22c6866
+     - full sign-off; FAIL on faults only, since the abstract check's own cases printed the planted fault's message in the clean run
+     - +44.8 (sign-off, 0.833 ns)
+     - 0
+     - +13.8 (sign-off)
+     - 0
+     - 0
+     - 13,322
+     - 20-rectangular-outline.rst
+   * - release 3.0 recorded sign-off, both outlines, both grades (reset release reserve in the flow)
+     - 0318d1f
+     - ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS in all four configurations (30 checks each), every own check PASS on both databases; shift removal +25.6 (L) and +27.3 (rectangle)
+     - L +35.7, rectangle +41.0 (sign-off, 0.833 ns); +142.7 and +148.0 (0.940 ns)
+     - 0
+     - +13.6 (L), +13.7 (rectangle)
+     - 0
+     - 0
+     - 13,270 (L), 13,321 (rectangle)
+     - 19-l-merged-rtl.rst, 20-rectangular-outline.rst
+
 The mutant survivors and the tests added for them are in 05-mutant-survivors.rst.
 
 The picture citadelle_ldpc.png is the final layout of the release run of commit 82fb932, drawn by
@@ -528,8 +599,11 @@ scripts/layout_image.tcl and scaled down to 600 pixels. citadelle_ldpc_eco1.png 
 citadelle_ldpc_eco1_cells.png are the pictures of ECO 1's final layout at commit f3b5dac, drawn by
 flow/eco1_image.tcl with the ECO's cells highlighted (the whole die, and the box of the new cells)
 and scaled down to 600 pixels. signoff.csv holds the figures that the sign-off command recorded
-with ``--record``: under citadelle_ldpc and citadelle_ldpc_1200 in ``make signoff`` on a clean
-clone of commit c14dc92, which the release 2.2 run compared with (release 2.1's run compared with
+with ``--record``: under citadelle_ldpc, citadelle_ldpc_1200, citadelle_ldpc_rectangle and
+citadelle_ldpc_rectangle_1200 in ``make signoff SIGNOFF_FLAGS=--record`` on the sources of commit
+0318d1f, for release 3.0. Earlier releases' records are kept by their own commits: under
+citadelle_ldpc and citadelle_ldpc_1200 in ``make signoff`` on a clean clone of commit c14dc92,
+which the release 2.2 run compared with (release 2.1's run compared with
 those recorded at commit 428af21, which commit 4cd744f keeps), and under citadelle_ldpc_eco1 in
 ``make eco1-signoff`` at commit f3b5dac, which the release 1.1 run compared with. Release 2.0's run
 compared with the figures recorded at commit 660906d, which commit edf8aea keeps, and release
@@ -539,8 +613,10 @@ release 1.0's. citadelle_ldpc_2.2.png is the final layout of release 2.2's recor
 spare cells highlighted and a ring round each module (``make spare-picture``), scaled down to 600
 pixels. citadelle_ldpc_2.3.png is the final layout of release 2.3's recorded run with the 29
 spares that ECO 2 uses highlighted and a ring round each module that gave one (``make
-eco2-picture``), scaled down to 600 pixels. signoff.csv also holds the figures recorded under
+eco2-picture``), scaled down to 600 pixels. The figures recorded under
 citadelle_ldpc_eco2 and citadelle_ldpc_1200_eco2 on the sources of commit 8231576, which the
-release 2.3 run of 0de41ae compared with, as it compared release 2.2's configurations with the
-figures recorded at c14dc92. release-1.0.sha256 holds the checksums of release 1.0's synthesised netlist, final
+release 2.3 run of 0de41ae compared with, are kept by that commit. citadelle_ldpc_3.0.png and
+citadelle_ldpc_rectangle.png are the final layouts of release 3.0's recorded run of each outline
+with the spare modules ringed (``make spare-picture``, ``make OUTLINE=rectangle spare-picture``),
+scaled down to 600 pixels. release-1.0.sha256 holds the checksums of release 1.0's synthesised netlist, final
 DEF and final netlist from its release run.
