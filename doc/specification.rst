@@ -780,7 +780,35 @@ clock pins are tied, so they are not sinks.
      - 1.0 (0.9)
      - 1.4 (0.8)
 
-The SRAMs are clocked 2.5 ps after the flip-flops' mean at SS (8 ps in release 2.1, 24 ps in
+Release 3.0's trees, from the recorded sign-off on the sources of commit 0318d1f, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - ``clk`` at 18,766 flip-flops
+     - Spread at SS (ps)
+     - Spread at FF (ps)
+     - ``clk`` at the 12 SRAMs
+   * - L
+     - 252.8 to 277.9, mean 267.7
+     - 25.1
+     - 16.2
+     - mean 269.3, spread 13.9
+   * - rectangle
+     - 227.5 to 249.2, mean 240.2
+     - 21.7
+     - 14.9
+     - mean 250.4, spread 10.4
+
+Both miss the 20 ps target. The builder's own estimate of the L's tree is 17.2 ps on the merged
+netlist against 13.6 ps on release 2.2's, and routing adds the rest. The spread sits at a few
+leaves of the lane groups' gated branches: a single-sink leaf and three ungated leaves at the early
+end, and two leaves of group 0's gate at the late end. A builder target of 14 ps and level
+balancing of the gated branches each gave the same tree, cell for cell (run record "The L from the
+merged RTL"), so the settings stay as in release 2.2.
+
+In release 2.2 the SRAMs are clocked 2.5 ps after the flip-flops' mean at SS (8 ps in release 2.1, 24 ps in
 release 2.0). Hold on the SRAM inputs at FF is 19.0 ps or more on every SRAM (18.7 ps in release
 2.1, 15.5 ps in release 2.0). The builder loads a leaf up to its slew target of 70 ps at SS, which
 puts sign-off's worst clock slew at 48.4 ps at TT (limit 60 ps). A target of 45 ps, or clusters of
@@ -969,6 +997,14 @@ tied and off the chains, every spare fixed at its place in the map, and the dist
 flip-flop outside the lanes to its nearest spare, which must be at most 25 um. In the recorded
 sign-off of commit c14dc92 the farthest of these 4,025 flip-flops is 17.3 um from a spare, and the
 900 spare cells draw 0.1 uW of leakage at TT and no other power.
+
+Release 3.0 keeps the plan in both outlines. The L's spare map equals release 2.2's, because the
+stage reads only the floorplan. The rectangle's modules come from the same query on its own rows,
+with the two register-file modules 9 um in from the west edge, 1.5 um below and 6.5 um above the
+lowest register pin, as the L's stand to its register pins: 41 modules take one row and 19 take
+two, and the farthest sampled row point is 20.6 um from a module. In the recorded sign-off of
+release 3.0 the farthest flip-flop outside the lanes is 17.3 um from a spare in the L and 18.3 um
+in the rectangle, and all 900 spares are free in both.
 
 Clean bit
 ---------
