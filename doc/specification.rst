@@ -805,8 +805,9 @@ Both miss the 20 ps target. The builder's own estimate of the L's tree is 17.2 p
 netlist against 13.6 ps on release 2.2's, and routing adds the rest. The spread sits at a few
 leaves of the lane groups' gated branches: a single-sink leaf and three ungated leaves at the early
 end, and two leaves of group 0's gate at the late end. A builder target of 14 ps and level
-balancing of the gated branches each gave the same tree, cell for cell (run record "The L from the
-merged RTL"), so the settings stay as in release 2.2.
+balancing of the gated branches each gave the same tree, cell for cell, and a buffer ahead of each
+of the 50 earliest leaves delayed them by 35 to 45 ps, three times as much as meant (run record
+"The L from the merged RTL"), so the settings stay as in release 2.2.
 
 In release 2.2 the SRAMs are clocked 2.5 ps after the flip-flops' mean at SS (8 ps in release 2.1, 24 ps in
 release 2.0). Hold on the SRAM inputs at FF is 19.0 ps or more on every SRAM (18.7 ps in release

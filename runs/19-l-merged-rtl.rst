@@ -6,7 +6,7 @@ SRAM slots, spare plan, grid and tree method, with new scan chains, a new tree a
 The first build used release 2.2's flow unchanged. Two changes then followed from the paths that
 lost slack in release 2.2: a setup margin for repair behind the clock tree, for ``dec_tready``, and
 an earlier reset release in the flow's constraints, for shift removal. The clock tree's routed
-spread rose over its 20 ps target, and two attempts to bring it back changed nothing.
+spread rose over its 20 ps target, and three attempts did not bring it back.
 
 .. image:: citadelle_ldpc_3.0.png
    :width: 600
@@ -144,19 +144,28 @@ The builder's own estimate of ``clk``'s skew is 17.2 ps on the merged netlist, a
 release 2.2's, and the routed tree spreads 25.1 ps at SS over the flip-flops in the recorded build
 (release 2.2: 17.8 ps), over the 20 ps target. The spread sits at two ends of the lane groups'
 gated branches: a single-sink leaf and three ungated leaves at 252.8 to 257.6 ps, and two leaves
-of group 0's gate at 275.4 and 277.5 ps. Two attempts were run on the L and the rectangle:
+of group 0's gate at 275.4 and 277.5 ps. The tree stage's own estimate puts the same leaves at the
+two ends (18.9 ps of spread). Three attempts were run, the first two on the L and the rectangle:
 
 - A builder target of 14 ps, the 20 ps target less the 6.5 ps by which the builder's estimate fell
   short of the routed spread: the builder gave the same tree, cell for cell, since it reports its
   17.2 ps as within the target.
 - Level balancing of the gated branches (``-balance_levels``): the same tree again.
 
-Neither changed anything, so the flow keeps release 2.2's tree settings, and the target is open
-(README). Hold, clock slew and port skew, which sign-off judges, all pass.
+- A buffer (BUFx2) ahead of each leaf whose first sink arrived more than 12 ps before the latest
+  leaf on the tree stage's estimate, 50 of 921 leaves, to move the early leaves towards the mean
+  (a trial in a clone, not committed). Each buffer delayed its leaf by 35 to 45 ps on the routed
+  design, three times what was meant, so the delayed leaves became the latest and the tree spread
+  74.3 ps at SS (setup +33.1 ps and hold +14.8 ps in the flow's timer at 0.833 ns).
+
+The first two changed nothing and the third overshot, so the flow keeps release 2.2's tree
+settings, and the target is open with its best figure, 25.1 ps (README). Hold, clock slew and
+port skew, which sign-off judges, all pass.
 
 What failed or went unchecked
 -----------------------------
 
 - The margin and removal trials were judged by sign-off's timing checks alone, not by full runs.
-- The clock tree target of 20 ps is missed by 5.1 ps on the L and 1.7 ps on the rectangle; a
-  third attempt (delay on the earliest leaves after the tree) was not made.
+- The clock tree target of 20 ps is missed by 5.1 ps on the L and 1.7 ps on the rectangle after
+  three attempts. The delay buffers of the third were not sized from the leaves' own loads, and a
+  smaller delay cell was not tried.

@@ -154,10 +154,11 @@ Open, or judged only in part:
   sources, so the record has not yet been compared under the release bars.
 - The clock tree's own target of 20 ps at SS is missed on both outlines: 25.1 ps on the L and
   21.7 ps on the rectangle (release 2.2: 17.8 ps). The builder's own estimate is 17.2 ps on the
-  merged netlist against 13.6 ps on release 2.2's, and two attempts, a builder target of 14 ps and
-  level balancing of the gated branches, gave the same tree cell for cell (run record "The L from
-  the merged RTL"). A third attempt, delay on the earliest leaves after the tree, has not been
-  made. Hold, clock slew and port skew, which sign-off judges, all pass.
+  merged netlist against 13.6 ps on release 2.2's. Three attempts failed: a builder target of
+  14 ps and level balancing of the gated branches gave the same tree cell for cell, and a buffer
+  ahead of each of the 50 earliest leaves delayed them three times as much as meant, to a spread
+  of 74.3 ps (run record "The L from the merged RTL"). Hold, clock slew and port skew, which
+  sign-off judges, all pass.
 - The fast grade's setup margin is +35.7 ps on the L and +41.0 ps on the rectangle, both on
   `dec_tready`, whose path is mostly logic after the port buffer; the tree stage's setup margin of
   24 ps gained 5.1 ps there (run record "The L from the merged RTL").
