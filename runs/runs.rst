@@ -592,6 +592,17 @@ which only the flow times. Area is standard-cell area without fill and taps. Row
      - 13,270 (L), 13,321 (rectangle)
      - 19-l-merged-rtl.rst, 20-rectangular-outline.rst
 
+   * - the L, trial: a buffer ahead of the 50 earliest clock leaves (not kept)
+     - c4ff5f4 with the trial's tree stage
+     - final and clock report; the tree spread 74.3 ps at SS, since each buffer delayed its leaf 35 to 45 ps
+     - +33.1 (flow, 0.833 ns)
+     - 0
+     - +14.8 (flow)
+     - 0
+     - 0
+     - not measured
+     - 19-l-merged-rtl.rst
+
 The mutant survivors and the tests added for them are in 05-mutant-survivors.rst.
 
 The picture citadelle_ldpc.png is the final layout of the release run of commit 82fb932, drawn by
