@@ -55,7 +55,7 @@ The lock now holds release 2.3's patched testbench and vectors and the rectangle
 no earlier commit carries as files. An older release is therefore rebuilt from a fresh clone of
 its own commit in a work area without the current lock beside it (no `../shared`), where sign-off
 reports the lock item not applicable and the release's files are fixed by its commit; beside the
-current lock, a clone of 0de41ae fails `lock` on the ten files that eco/eco2.patch changes and the
+current lock, a clone of 0de41ae fails `lock` on the ten locked files that eco/eco2.patch changes and the
 two limits files it lacks (run record "Release 3.0: ECO 2 merged"):
 
     git clone <this repository> r2.3 && cd r2.3 && git checkout 0de41ae && make release        # releases 2.3 and 2.2
