@@ -205,8 +205,8 @@ Open, or judged only in part:
 Building and testing
 --------------------
 
-The test command, which CI runs on every landing (`.ci/run` took 20.8 minutes on a clean clone
-of commit 11159db with an empty HOME, beside a layout trial, and 19.9 minutes on commit 22c6866):
+The test command, which CI runs on every landing (`.ci/run` took 19.4 minutes on a clean clone
+of commit bff875e with an empty HOME and the machine otherwise idle):
 
     make ci
 
