@@ -14,6 +14,7 @@ module citadelle_ldpc_tb;
   localparam int CONTROL_CLK_MARGIN = 12;          // a CONTROL write reaches a first beat this late
   localparam int CONTROL_REG_MARGIN = 3;
   localparam int STATUS_REG_WAIT = 6;              // STATUS and COUNT settle within 3 reg_clk plus 6 clk
+  localparam int STATUS_REG_BOUND = 10;            // the specification's bound, in reg_clk cycles
   localparam int RESET_ASSERT_EDGES = 2;           // a port may still transfer on the edges before these
   localparam int RESET_RELEASE_EDGES = 4;
   localparam int SETTINGS_REG_CYCLES = 6;          // llr_tready rises within 6 reg_clk plus 6 clk after rst_n
@@ -161,6 +162,9 @@ module citadelle_ldpc_tb;
   int after_reset_matched;
   int register_settings_after_reset;
   int short_resets;
+  int handshake_resets;
+  int double_resets;
+  int reg_resets_with_pair;
   int reg_resets;
   int resets_mid_load;
   int resets_mid_decode;
@@ -390,6 +394,35 @@ module citadelle_ldpc_tb;
     meta[derived] = {meta[base][31:21], stop_enable, 4'd1, meta[base][15:0]};
     codeword_name[derived] = $sformatf("%s at limit 1 stop %0d", codeword_name[base], stop_enable);
     codeword_set[derived] = codeword_set[base];
+    set_count[derived] = 1;
+    codewords++;
+    return derived;
+  endfunction
+
+  // A frame of one beat is a length error, whose status word holds only the length error and the
+  // settings that its first beat sampled. Its status beat follows the beat within a few cycles, so it
+  // shows the crossings right after a reset.
+  function automatic int one_beat_frame(input logic [4:0] settings);
+    int derived;
+    logic [64:0] status;
+    derived = codewords;
+    if (derived >= STORE_CODEWORDS || llr_used + 1 > STORE_BEATS || out_used + 1 > STORE_OUTPUTS)
+      give_up("no room for a one-beat frame");
+    status = '0;
+    status[64] = 1'b1;
+    status[2] = 1'b1;
+    status[19:16] = settings[3:0];
+    status[20] = settings[4];
+    beat_first[derived] = llr_used;
+    llr_store[llr_used] = {1'b1, 64'h8421_0FED_CBA9_7531};
+    llr_used++;
+    output_first[derived] = out_used;
+    output_last[derived] = out_used;
+    out_store[out_used] = status;
+    out_used++;
+    meta[derived] = {8'h00, 3'b000, settings, 16'h0000};
+    codeword_name[derived] = $sformatf("one-beat frame at %02h", settings);
+    codeword_set[derived] = "one beat";
     set_count[derived] = 1;
     codewords++;
     return derived;
@@ -925,6 +958,27 @@ module citadelle_ldpc_tb;
     registers_checked++;
   endtask
 
+  // The same read at the specification's bound, where a case is held to no tighter figure.
+  task automatic check_status_at_bound(input string what);
+    logic [63:0] status;
+    logic [63:0] wanted;
+    logic [15:0] count;
+    logic [31:0] value;
+    longint transfer_edge;
+    status = last_status;
+    wanted = last_wanted;
+    count = status_count;
+    repeat (STATUS_REG_BOUND) @(posedge reg_clk);
+    reg_lock();
+    reg_access(1'b0, ADDRESS_STATUS, '0, value, transfer_edge);
+    if (value != status[31:0])
+      error($sformatf("STATUS %s: 0x%02h reads %h, expected %h", what, ADDRESS_STATUS, value, status[31:0]));
+    check_clean_read(value, wanted, what);
+    reg_expect(ADDRESS_COUNT, {16'h0, count}, {"COUNT ", what});
+    reg_unlock();
+    registers_checked++;
+  endtask
+
   task automatic write_control(input logic [4:0] value);
     reg_lock();
     reg_write_word(ADDRESS_CONTROL, {27'h0, value});
@@ -1042,6 +1096,18 @@ module citadelle_ldpc_tb;
     source_queue.push_back(codeword);
     core_reset_release();
     wait_accepted(1, 128);
+    if (ready_wait || first_beat_cycle != ready_from_cycle + 1)
+      error($sformatf("%s: first beat accepted %0d cycles after rst_n rose, llr_tready rose after %0d", what,
+                      first_beat_cycle - core_release_cycle, ready_from_cycle - core_release_cycle));
+  endtask
+
+  // The same for a one-beat frame, which is done once its beat is accepted.
+  task automatic restart_with_frame(input int frame, input string what);
+    longint total;
+    total = status_total;
+    source_queue.push_back(frame);
+    core_reset_release();
+    wait_status(total + 1, 400);
     if (ready_wait || first_beat_cycle != ready_from_cycle + 1)
       error($sformatf("%s: first beat accepted %0d cycles after rst_n rose, llr_tready rose after %0d", what,
                       first_beat_cycle - core_release_cycle, ready_from_cycle - core_release_cycle));
@@ -1350,6 +1416,12 @@ module citadelle_ldpc_tb;
     int limits_first;
     int plain;
     int limited;
+    int frame;
+    logic [4:0] handshake_first;
+    logic [4:0] handshake_second;
+    logic [31:0] value;
+    longint first_edge;
+    longint second_edge;
     load_set("short", short_first);
     load_set("limits", limits_first);
     plain = longest_with(short_first, CONTROL_RESET);
@@ -1438,6 +1510,51 @@ module citadelle_ldpc_tb;
     wait_status(status_total + 1, budget_of(limited));
     check_status_registers("after the short reset");
 
+    // SHORT RESET DURING A CONTROL HANDSHAKE
+    // Two values are written back to back, and a pulse of two clk cycles starts at each clk cycle of
+    // the next two reg_clk cycles, while the first value may still be crossing. The register file
+    // holds the second, so the first codeword after each pulse must sample it.
+    handshake_second = settings_of(limited);
+    handshake_first = handshake_second == 5'h0F ? 5'h0E : 5'h0F;
+    frame = one_beat_frame(handshake_second);
+    for (int offset = 0; offset < 12; offset++) begin
+      errors = error_count;
+      write_control(CONTROL_RESET);
+      reg_lock();
+      reg_access(1'b1, ADDRESS_CONTROL, {27'h0, handshake_first}, value, first_edge, 1'b1);
+      reg_access(1'b1, ADDRESS_CONTROL, {27'h0, handshake_second}, value, second_edge);
+      reg_unlock();
+      control_written = handshake_second;
+      control_settled = handshake_second;
+      wait_clk(offset);
+      core_reset_assert();
+      wait_clk(2);
+      restart_with_frame(frame, $sformatf("pulse %0d clk cycles after the negative reg_clk edge that follows a CONTROL write", offset));
+      if (error_count == errors)
+        handshake_resets++;
+    end
+
+    // TWO SHORT RESETS IN A ROW
+    // A second pulse comes while the register side may still be sending CONTROL again after the
+    // first. The first codeword after it must still sample the register file's settings, and its
+    // status pair must reach STATUS and COUNT within the specification's 10 reg_clk cycles, because
+    // the register side has to have seen the second reset before the codeword could start.
+    frame = one_beat_frame(handshake_second);
+    for (int gap = 0; gap < 12; gap++) begin
+      errors = error_count;
+      core_reset_assert();
+      wait_clk(10);
+      core_reset_release();
+      repeat (3) @(posedge reg_clk);
+      wait_clk(gap);
+      core_reset_assert();
+      wait_clk(2);
+      restart_with_frame(frame, $sformatf("second pulse 3 reg_clk edges and %0d clk cycles after the first", gap));
+      check_status_at_bound($sformatf("after two short resets, the second 3 reg_clk edges and %0d clk cycles after the first", gap));
+      if (error_count == errors)
+        double_resets++;
+    end
+
     // TEST-MODE RESET BYPASS
     // With test_mode at 1 the synchronisers are bypassed, so the ports close in the cycle in which
     // rst_n falls, and the settings follow within two reg_clk cycles of its release.
@@ -1458,6 +1575,7 @@ module citadelle_ldpc_tb;
   endtask
 
   task automatic test_reset_reg();
+    int errors;
     int short_first;
     int limits_first;
     int plain;
@@ -1516,6 +1634,39 @@ module citadelle_ldpc_tb;
     source_queue.push_back(plain);
     wait_status(total + 2, budget_of(plain));
     check_status_registers("after the codeword that needs the reset CONTROL");
+
+    // RESET WITH A PAIR TO LOSE
+    // STATUS and COUNT hold the last codeword's pair when the register port alone is reset. They read
+    // 0 from the first cycle after the reset ends until the next status beat, whose pair then carries
+    // the core's count.
+    errors = error_count;
+    reg_lock();
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    reg_reset_cycle = reg_cycle;
+    reg_resets++;
+    reg_ready_from = NEVER;
+    repeat (3) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    reg_release_cycle = reg_cycle;
+    reg_ready_from = reg_cycle + RESET_RELEASE_EDGES;
+    reg_access(1'b0, ADDRESS_STATUS, '0, value, transfer_edge, 1'b0, reg_release_cycle + RESET_RELEASE_EDGES);
+    judge_status_cleared(value, "STATUS in the first read after reg_rst_n with a pair to lose");
+    for (int i = 0; i < 8; i++) begin
+      reg_access(1'b0, ADDRESS_STATUS, '0, value, transfer_edge);
+      judge_status_cleared(value, $sformatf("STATUS %0d reg_clk cycles after reg_rst_n with a pair to lose",
+                                            transfer_edge - reg_release_cycle - RESET_RELEASE_EDGES));
+      reg_expect(ADDRESS_COUNT, '0, $sformatf("COUNT %0d reg_clk cycles after reg_rst_n with a pair to lose",
+                                             transfer_edge - reg_release_cycle - RESET_RELEASE_EDGES));
+    end
+    reg_unlock();
+    if (status_total != total + 2)
+      give_up("a status beat came before the reads after the register reset ended");
+    source_queue.push_back(plain);
+    wait_status(total + 3, budget_of(plain));
+    check_status_registers("after the first codeword that followed the register reset");
+    if (error_count == errors)
+      reg_resets_with_pair++;
   endtask
 
   // REVIEW CASES
@@ -1526,10 +1677,12 @@ module citadelle_ldpc_tb;
   //   O4  cycle counts equal to the model (workload, limits, malformed, pattern)
   //   L1  protocol outputs judged through resets of a busy core (reset_core)
   //   L2  resets in mid-stream, a beat in the first cycle after, wrong-length codewords (reset_core, malformed)
-  //   L3  CONTROL written during decoding, limit 0, reg_rst_n alone (registers, reset_reg)
+  //   L3  CONTROL written during decoding, limit 0, reg_rst_n alone, also with a pair to lose in STATUS
+  //       and COUNT (registers, reset_reg)
   //   L4  back-to-back codewords on the project's SRAM model (workload)
   //   L5  decoding start after the last plane, by cycle counts (workload)
-  //   R1  codewords after core resets, a short one included, on the register file's settings (reset_core)
+  //   R1  codewords after core resets, a short one included, on the register file's settings, also right
+  //       after back-to-back CONTROL writes and after two short pulses in a row (reset_core)
   //   R2  handshake outputs change only on clock edges through resets in mid-traffic (reset_core, reset_reg)
   //   E1  U counts a row that read even but flipped a sign in the last layer (failures)
   //   E3  U of a codeword whose failed rows all lie in lane groups 8 to 15 (failures)
@@ -1561,6 +1714,11 @@ module citadelle_ldpc_tb;
     if (register_settings_after_reset > 0 && short_resets > 0)
       $display("COVER R1 %0d codewords after core resets used the register file's settings, %0d after a short pulse",
                register_settings_after_reset, short_resets);
+    if (handshake_resets > 0 && double_resets > 0)
+      $display("COVER R1 %0d pulses right after back-to-back CONTROL writes and %0d double pulses, each first frame on the register file's settings and in STATUS in time",
+               handshake_resets, double_resets);
+    if (reg_resets_with_pair > 0)
+      $display("COVER L3 STATUS and COUNT read 0 after reg_rst_n with a pair to lose, and the next codeword's pair followed");
     if (resets_mid_load + resets_mid_decode + resets_mid_unload + reg_resets > 0)
       $display("COVER R2 handshake outputs judged for changes between clock edges through %0d resets in mid-traffic",
                resets_mid_load + resets_mid_decode + resets_mid_unload + reg_resets);
@@ -1629,6 +1787,9 @@ module citadelle_ldpc_tb;
     after_reset_matched = 0;
     register_settings_after_reset = 0;
     short_resets = 0;
+    handshake_resets = 0;
+    double_resets = 0;
+    reg_resets_with_pair = 0;
     reg_resets = 0;
     resets_mid_load = 0;
     resets_mid_decode = 0;
