@@ -34,8 +34,10 @@ set register_scan_out [get_ports {scan_out[16]}]
 # held word is loaded two cycles after its request has settled.
 set crossing_bound $core_period
 
-# CONTROL handshake from reg_clk to clk. control_sent stays still while control_request is up, and
-# the core loads its copy on the synchronised request.
+# CONTROL handshake from reg_clk to clk. control_sent changes only on a send, which needs
+# control_request and the synchronised acknowledge low and the register side out of reset and out
+# of its view of a core reset. The core loads its copy only in the first cycle of the synchronised
+# request, with its end out of the restart that follows a core reset.
 set control_sources [get_cells {crossings.control_request$* crossings.control_sent*}]
 set control_targets [get_pins {crossings.control_request_sync.first_stage*/D crossings.limit_setting*/D crossings.stop_enable_setting*/D}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $control_sources -to $control_targets
@@ -47,8 +49,10 @@ set control_acknowledge_target [get_pins {crossings.control_acknowledge_sync.fir
 set_max_delay $crossing_bound -ignore_clock_latency -from $control_acknowledge -to $control_acknowledge_target
 set_false_path -hold -from $control_acknowledge -to $control_acknowledge_target
 
-# STATUS handshake from clk to reg_clk. status_sent and count_sent stay still while status_request
-# is up, and the register side loads them on the synchronised request.
+# STATUS handshake from clk to reg_clk. status_sent and count_sent change only on a send, which
+# needs status_request and the synchronised acknowledge low, a status beat pending, and the core
+# out of its reset and of its view of the register reset. The register side loads them only in the
+# first cycle of the synchronised request.
 set status_sources [get_cells {crossings.status_request$* crossings.status_sent* crossings.count_sent*}]
 set status_targets [get_pins {crossings.status_request_sync.first_stage*/D crossings.status_register*/D crossings.count_register*/D}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $status_sources -to $status_targets
@@ -59,3 +63,21 @@ set status_acknowledge [get_cells {crossings.status_acknowledge$*}]
 set status_acknowledge_target [get_pins {crossings.status_acknowledge_sync.first_stage*/D}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $status_acknowledge -to $status_acknowledge_target
 set_false_path -hold -from $status_acknowledge -to $status_acknowledge_target
+
+# RESTART after a core reset: the toggle from clk to reg_clk and its echo back, each into a
+# two-stage synchroniser.
+set restart_toggle [get_cells {crossings.restart_toggle$*}]
+set restart_toggle_target [get_pins {crossings.restart_toggle_sync.first_stage*/D}]
+set_max_delay $crossing_bound -ignore_clock_latency -from $restart_toggle -to $restart_toggle_target
+set_false_path -hold -from $restart_toggle -to $restart_toggle_target
+set restart_echo [get_cells {crossings.restart_echo$*}]
+set restart_echo_target [get_pins {crossings.restart_echo_sync.first_stage*/D}]
+set_max_delay $crossing_bound -ignore_clock_latency -from $restart_echo -to $restart_echo_target
+set_false_path -hold -from $restart_echo -to $restart_echo_target
+
+# REGISTER RESET from the register side's reset synchroniser into a two-stage synchroniser on clk,
+# which the core's STATUS end follows.
+set register_reset_source [get_cells {register_reset.fourth_stage$*}]
+set register_reset_target [get_pins {crossings.reg_reset_core_sync.first_stage*/D}]
+set_max_delay $crossing_bound -ignore_clock_latency -from $register_reset_source -to $register_reset_target
+set_false_path -hold -from $register_reset_source -to $register_reset_target

@@ -128,13 +128,20 @@ stood, and the R1 and R2 tests failed there.
        codeword after the reset ran at limit 4 (2,743 cycles where the model gives 2,239). A
        pulse of three ``clk`` cycles between ``reg_clk`` edges had the same result.
      - high
-     - A core reset clears a valid flag on the core's copy of ``CONTROL``, the first transfer
-       after the reset sets it, and ``llr_tready`` waits for it (27 to 28 cycles after
-       ``rst_n`` rises). The register side's synchroniser of the core reset is cleared by the
-       pin, so it sees a short pulse too and sends ``CONTROL`` again.
+     - A core reset clears a valid flag on the core's copy of ``CONTROL``, and ``llr_tready``
+       waits for it. The core drives a restart: on every ``clk`` edge of the reset it sets a
+       toggle to the inverse of the echo that the register side returns, and the ``reg_clk``
+       edge on which the echo changes is the register side's view of the reset, which restarts
+       its handshake ends and sends ``CONTROL`` again. The core takes ``CONTROL`` only once the
+       echo equals the toggle, so the first transfer, which sets the flag, was begun after that
+       view, also for a short pulse during a ``CONTROL`` handshake or a second pulse before the
+       echo returned (specification, "Clocks, resets and modes"). ``llr_tready`` rises 10 to 32
+       ``clk`` cycles after ``rst_n`` in the base grade's ``test=reset_core``.
      - ``test=reset_core``: restarts after resets in mid-load, mid-decode and mid-unload, a
-       ``CONTROL`` write during the reset, and a three-cycle pulse, each checked against the
-       model with the register file's settings
+       ``CONTROL`` write during the reset, a three-cycle pulse, a two-cycle pulse at each of the
+       twelve ``clk`` cycles after back-to-back ``CONTROL`` writes, and two short pulses in a row
+       twelve times with ``STATUS`` and ``COUNT`` read at the 10-cycle bound, each first codeword
+       checked against the model with the register file's settings
    * - R2
      - The port gates took the synchroniser's output, which the pin clears at once, so a reset
        could move ``llr_tready``, ``dec_tvalid`` or ``reg_ack`` just before an edge of a
@@ -300,8 +307,8 @@ Three points were suspected without a failing case, and each was checked:
   of four ``clk`` cycles fell between two ``reg_clk`` edges, the register side never saw it, and
   ``CONTROL`` was not sent again, so ``llr_tready`` stayed low. At 0.94 ns the same pulse happened
   to contain a ``reg_clk`` edge. Swept over clock periods, the old design failed from 0.6 to
-  0.9 ns. The two reset copies that cross domains now hold a test-mode reset until the first edge
-  of their own clock (specification, "Clocks, resets and modes"). Each grade's sign-off runs the
+  0.9 ns. The copy of the core reset on ``reg_clk`` holds a test-mode reset until the first
+  ``reg_clk`` edge after the pin rises (specification, "Clocks, resets and modes"). Each grade's sign-off runs the
   whole bench at its own clock, and CI repeats the workload and both reset runs at 0.833 ns.
 - The merged netlist at 0.833 ns could push the starting utilisation past the floorplan check's
   band. It reads 50.7% of the free area, inside 50 +/- 2%.

@@ -452,9 +452,9 @@ Each domain has its own active-low reset, which ``citadelle_reset_sync`` turns i
 logic reset. Its first two flip-flops are cleared by the pin, so a pulse shorter than a clock
 period is caught, and release it in two cycles. Two further flip-flops without reset retime both
 edges, so the logic reset asserts on the second rising edge after the pin falls and releases on
-the fourth after it rises. The two copies that cross to the other domain clear their fourth stage
-from the pin in ``test_mode`` only, through an OR with the inverted ``test_mode``, so that in
-functional mode that flip-flop has no reset. All other flip-flops use this reset synchronously, because ASAP7 scan
+the fourth after it rises. The copy of the core reset on ``reg_clk``, which the crossing unit uses
+in ``test_mode`` only, clears its fourth stage from the pin in ``test_mode`` only, through an OR
+with the inverted ``test_mode``, so that in functional mode that flip-flop has no reset. All other flip-flops use this reset synchronously, because ASAP7 scan
 flip-flops have no reset pin. In ``test_mode`` the synchroniser is bypassed and the pin acts
 directly.
 
@@ -467,15 +467,41 @@ reset reaches them. The gates inside the lane groups and the SRAM gates need no 
 nothing behind them resets. Flip-flops behind port handshakes are on the ungated clock.
 
 Register values cross between the domains by request and acknowledge handshakes through
-``citadelle_sync``. The register side sees every core reset through a synchroniser of its own,
-whose first stages the pin clears, so even a short core reset makes it send ``CONTROL`` again
-once both resets have ended. In ``test_mode`` this synchroniser still asserts with the pin, but
-holds the reset until the first ``reg_clk`` edge after the pin rises, because a core reset of a
-few ``clk`` cycles can fall between two ``reg_clk`` edges. The copy of the register reset on
-``clk`` does the same. The core's copy of ``CONTROL`` carries a valid flag that a core reset
-clears and the first transfer sets, and ``llr_tready`` stays low until it is set. The first
-codeword after a core reset therefore always samples the register file's settings, and not the
-reset value of the core's copy.
+``citadelle_sync``: ``CONTROL`` towards the core, and ``STATUS`` with ``COUNT`` back. Each sender
+changes its held word only on a send, which needs its request and the synchronised acknowledge low
+and its end out of reset, and the receiver loads the word only in the first cycle of the
+synchronised request. A held word is therefore stable whenever the other side may load it, during
+resets too.
+
+After a core reset the two ends are paired again by a restart that the core drives. On every
+``clk`` edge of a core reset the core sets a toggle to the inverse of the echo that the register
+side returns, each through a two-stage synchroniser, and the register side copies the
+synchronised toggle into the echo. The ``reg_clk`` edge on which the echo changes is the register
+side's view of the core reset: both of its handshake ends restart, ``STATUS`` and ``COUNT`` clear,
+and ``CONTROL`` is sent again after it. The core's ``CONTROL`` end stays in reset until the echo
+that it sees equals the toggle. The last edge of the reset leaves the toggle unequal to the echo
+that the core saw two edges before, so the echo has to change after that, later than the pin's
+fall, and the first transfer that the core takes after the reset is one that the register side
+began after its view of that reset. A second reset before the echo has returned keeps the toggle,
+and the same holds for it. The core's copy of ``CONTROL`` carries a valid flag that the core reset
+clears and the first transfer after the restart sets, and ``llr_tready`` stays low until it is set.
+The first codeword after a core reset therefore samples the register file's settings, a value
+written during a short reset or just before it included, and its status pair finds the register
+side's ``STATUS`` end restarted. Both resets are asserted at power-up, since the echo, like the
+register file, takes its first value from the register reset.
+
+The register reset clears the echo. If the toggle is 1 the core's ``CONTROL`` end waits for the
+echo again once the register reset has ended, but the valid flag stays set, so ``llr_tready`` is not
+held low. The core's ``STATUS`` end follows the register side's reset synchronised on ``clk``. When
+that starts, the pending status and a request in flight are dropped; nothing is sent while it
+lasts; and a status beat accepted from its start on is sent once it has ended. A status pair from
+before the register reset therefore never reaches ``STATUS`` and ``COUNT`` after it.
+
+In ``test_mode`` the core's ``CONTROL`` end restarts with the core reset alone, and the register
+side also takes the core reset from a synchroniser of the pin, which asserts with the pin and holds
+the reset until the first ``reg_clk`` edge after the pin rises. A core reset of a few ``clk``
+cycles can fall between two ``reg_clk`` edges, and the restart's synchronisers would not meet the
+test-mode bound.
 
 Scan has 16 chains on ``clk`` and one on ``reg_clk``, built from SDFH flip-flops (QN only, so the
 chains invert). Flip-flops are swapped and chains stitched by location after placement. The

@@ -1,4 +1,5 @@
-// Request and acknowledge handshakes that carry CONTROL to the core and STATUS and COUNT back.
+// Request and acknowledge handshakes that carry CONTROL to the core and STATUS and COUNT back,
+// and the restart that pairs their two ends again after a reset of either domain.
 module citadelle_cdc
   import citadelle_pkg::*;
 (
@@ -6,7 +7,6 @@ module citadelle_cdc
   input  logic                   rst_n,
   input  logic                   reset_n,
   input  logic                   reg_clk,
-  input  logic                   reg_rst_n,
   input  logic                   reg_reset_n,
   input  logic                   test_mode,
 
@@ -30,16 +30,62 @@ module citadelle_cdc
 
   localparam int CONTROL_WIDTH = LIMIT_WIDTH + 1;
 
-  // RESETS
-  // Each handshake is held in reset while either domain is, so that both ends restart together
-  // and every value is sent again once both resets have ended. The copies are taken from the
-  // reset pins, so that no synchronised reset is also used as an asynchronous one. In test mode
-  // they hold the pin's reset until an edge of their own clock, because a core reset of a few clk
-  // cycles can fall between two reg_clk edges and would otherwise never reach the register side.
-  logic core_reset_reg_n;                            // core reset seen on reg_clk
-  logic reg_reset_core_n;                            // register reset seen on clk
+  // RESTART AFTER A CORE RESET
+  // The register side learns of a core reset from the core itself, so that it cannot act on a
+  // reset before the core has taken it. On every clk edge of a core reset restart_toggle is set
+  // to the inverse of the echo that the register side returns. The register side copies the
+  // synchronised toggle into restart_echo, and the edge on which the echo changes is its view of
+  // the core reset: both of its handshake ends restart on it, STATUS and COUNT are cleared, and
+  // CONTROL is sent again after it. The core's CONTROL end stays in reset until the echo equals
+  // the toggle again. After the last edge of a core reset the toggle differs from the echo that
+  // the core saw two edges before, so the echo must change after that, which is after the reset
+  // pin fell: every CONTROL transfer that the core takes after a core reset was begun after the
+  // register side's view of that reset. A second reset before the echo returns leaves the toggle
+  // as it is, and the same argument holds for it.
+  //
+  // The echo changes on no other edge than a view or the register reset, which restarts the
+  // register side's ends too. The register reset clears the echo; if the toggle is 1, the core's
+  // CONTROL end waits for the echo once the register reset has ended, like after a core reset.
+  //
+  // In test mode the synchronisers of the resets are bypassed, and the core's CONTROL end restarts
+  // with the core reset. The register side then also takes the core reset from the pin, held until
+  // the first reg_clk edge after the pin rises, so that a short pulse is still seen.
+  logic restart_toggle;                              // clk
+  logic restart_toggle_reg;                          // restart_toggle synchronised on reg_clk
+  logic restart_echo;                                // reg_clk
+  logic restart_echo_core;                           // restart_echo synchronised on clk
+  logic core_view;                                   // the register side's view of a core reset
+  logic core_reset_pin_reg_n;                        // test mode: the core reset pin seen on reg_clk
+  logic control_reset_core_n;
   logic handshake_reset_reg_n;
-  logic handshake_reset_core_n;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      restart_toggle <= !restart_echo_core;
+    end
+  end
+
+  citadelle_sync restart_toggle_sync (
+    .clk      (reg_clk),
+    .reset_n  (1'b1),
+    .data_in  (restart_toggle),
+    .data_out (restart_toggle_reg)
+  );
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_reset_n) begin
+      restart_echo <= 1'b0;
+    end else begin
+      restart_echo <= restart_toggle_reg;
+    end
+  end
+
+  citadelle_sync restart_echo_sync (
+    .clk      (clk),
+    .reset_n  (1'b1),
+    .data_in  (restart_echo),
+    .data_out (restart_echo_core)
+  );
 
   citadelle_reset_sync #(
     .HOLD_TO_EDGE (1'b1)
@@ -47,22 +93,42 @@ module citadelle_cdc
     .clk         (reg_clk),
     .reset_in_n  (rst_n),
     .test_mode   (test_mode),
-    .reset_out_n (core_reset_reg_n)
+    .reset_out_n (core_reset_pin_reg_n)
   );
 
-  citadelle_reset_sync #(
-    .HOLD_TO_EDGE (1'b1)
-  ) reg_reset_sync (
-    .clk         (clk),
-    .reset_in_n  (reg_rst_n),
-    .test_mode   (test_mode),
-    .reset_out_n (reg_reset_core_n)
+  assign core_view = restart_echo != restart_toggle_reg || (test_mode && !core_reset_pin_reg_n);
+  assign handshake_reset_reg_n = reg_reset_n && !core_view;
+  assign control_reset_core_n = reset_n && (test_mode || restart_toggle == restart_echo_core);
+
+  // REGISTER RESET SEEN ON CLK
+  // The core's STATUS end follows the register side's reset itself, synchronised on clk, so that it
+  // drops what it holds only once the register side is in reset and sends again only once the
+  // register side has left it.
+  logic reg_reset_core_n;
+  logic reg_reset_core_last_n;
+  logic reg_reset_start;
+
+  citadelle_sync reg_reset_core_sync (
+    .clk      (clk),
+    .reset_n  (1'b1),
+    .data_in  (reg_reset_n),
+    .data_out (reg_reset_core_n)
   );
 
-  assign handshake_reset_reg_n = reg_reset_n && core_reset_reg_n;
-  assign handshake_reset_core_n = reset_n && reg_reset_core_n;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reg_reset_core_last_n <= 1'b0;
+    end else begin
+      reg_reset_core_last_n <= reg_reset_core_n;
+    end
+  end
+
+  assign reg_reset_start = reg_reset_core_last_n && !reg_reset_core_n;
 
   // CONTROL, REGISTER SIDE
+  // A value is sent when the register file's differs from the one last sent, and again after
+  // every restart. control_sent changes only on a send, with the request and the synchronised
+  // acknowledge low and the end out of reset.
   logic [CONTROL_WIDTH-1:0] control_value;
   logic [CONTROL_WIDTH-1:0] control_sent;
   logic                     control_resend;
@@ -72,7 +138,8 @@ module citadelle_cdc
 
   assign control_value = {control_stop_enable, control_limit};
 
-  assign control_send = !control_request && !control_acknowledge_reg && (control_resend || control_value != control_sent);
+  assign control_send = handshake_reset_reg_n && !control_request && !control_acknowledge_reg
+                        && (control_resend || control_value != control_sent);
 
   always_ff @(posedge reg_clk) begin
     if (!handshake_reset_reg_n) begin
@@ -98,13 +165,13 @@ module citadelle_cdc
 
   citadelle_sync control_request_sync (
     .clk      (clk),
-    .reset_n  (handshake_reset_core_n),
+    .reset_n  (control_reset_core_n),
     .data_in  (control_request),
     .data_out (control_request_core)
   );
 
   always_ff @(posedge clk) begin
-    if (!handshake_reset_core_n) begin
+    if (!control_reset_core_n) begin
       control_acknowledge <= 1'b0;
     end else begin
       control_acknowledge <= control_request_core;
@@ -121,8 +188,8 @@ module citadelle_cdc
     end
   end
 
-  // The copy is valid from the first transfer after a core reset. The register side sees every
-  // core reset through its own synchroniser and sends CONTROL again when it ends.
+  // The copy is valid from the first transfer after a core reset, which the restart makes one that
+  // the register side began after its view of that reset.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       settings_valid <= 1'b0;
@@ -140,7 +207,10 @@ module citadelle_cdc
 
   // STATUS, CORE SIDE
   // Status beats can follow each other faster than a handshake completes, so only the latest
-  // status and count are sent.
+  // status and count are sent. A core reset drops what is pending, and so does the start of the
+  // register reset seen on clk; beats from then on are sent once the register reset has ended.
+  // status_sent and count_sent change only on a send, with the request and the synchronised
+  // acknowledge low, outside both resets.
   logic [31:0]            latest_status;
   logic [COUNT_WIDTH-1:0] codeword_count;
   logic [31:0]            status_sent;
@@ -160,21 +230,24 @@ module citadelle_cdc
     end
   end
 
-  assign status_send = !status_request && !status_acknowledge_core && status_pending;
+  assign status_send = reset_n && reg_reset_core_n && !status_request && !status_acknowledge_core
+                       && status_pending;
 
   always_ff @(posedge clk) begin
-    if (!handshake_reset_core_n) begin
+    if (!reset_n) begin
       status_request <= 1'b0;
-      status_pending <= 1'b1;
+      status_pending <= 1'b0;
     end else begin
-      if (status_send) begin
+      if (!reg_reset_core_n) begin
+        status_request <= 1'b0;
+      end else if (status_send) begin
         status_request <= 1'b1;
       end else if (status_acknowledge_core) begin
         status_request <= 1'b0;
       end
       if (status_valid) begin
         status_pending <= 1'b1;
-      end else if (status_send) begin
+      end else if (status_send || reg_reset_start) begin
         status_pending <= 1'b0;
       end
     end
@@ -214,7 +287,7 @@ module citadelle_cdc
 
   citadelle_sync status_acknowledge_sync (
     .clk      (clk),
-    .reset_n  (handshake_reset_core_n),
+    .reset_n  (reset_n),
     .data_in  (status_acknowledge),
     .data_out (status_acknowledge_core)
   );

@@ -90,7 +90,6 @@ module citadelle_ldpc
     .rst_n               (rst_n),
     .reset_n             (reset_n),
     .reg_clk             (reg_clk),
-    .reg_rst_n           (reg_rst_n),
     .reg_reset_n         (reg_reset_n),
     .test_mode           (test_mode),
     .control_limit       (control_limit),

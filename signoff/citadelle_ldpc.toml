@@ -32,13 +32,13 @@ reason = "flip-flops are swapped to scan cells and stitched into chains after pl
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "core reset pin, captured by the two asynchronously cleared stages of a reset synchroniser on clk and of another on reg_clk for the register side's copy, and retimed by two more stages so that assertion and release both take effect on a clock edge"
+reason = "core reset pin, captured by the two asynchronously cleared stages of a reset synchroniser on clk, and of another on reg_clk whose output the crossing unit uses only in test mode, and retimed by two more stages so that assertion and release both take effect on a clock edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 modes = ["func"]
-reason = "register-port reset pin, captured by the two asynchronously cleared stages of a reset synchroniser on reg_clk and of another on clk for the handshakes, and retimed by two more stages so that assertion and release both take effect on a clock edge"
+reason = "register-port reset pin, captured by the two asynchronously cleared stages of a reset synchroniser on reg_clk and retimed by two more stages so that assertion and release both take effect on a clock edge"
 
 [[crossing]]
 scheme = "other"
@@ -49,13 +49,13 @@ reason = "test_mode bypasses the reset synchronisers, so both pins act on the fl
 # HANDSHAKES
 [[crossing]]
 scheme = "synchroniser"
-from = ["crossings.control_request", "crossings.control_acknowledge", "crossings.status_request", "crossings.status_acknowledge"]
-reason = "request and acknowledge of the CONTROL and STATUS handshakes, each through a two-stage citadelle_sync"
+from = ["crossings.control_request", "crossings.control_acknowledge", "crossings.status_request", "crossings.status_acknowledge", "crossings.restart_toggle", "crossings.restart_echo", "register_reset.fourth_stage"]
+reason = "request and acknowledge of the CONTROL and STATUS handshakes, the restart toggle and its echo, and the synchronised register reset that the core's STATUS end follows, each through a two-stage citadelle_sync"
 
 [[crossing]]
 scheme = "qualified"
 from = ["crossings.control_sent", "crossings.status_sent", "crossings.count_sent"]
-reason = "held stable while their request is raised, and loaded on the other side only after the synchronised request arrives"
+reason = "changed only on a send, which needs the request and the synchronised acknowledge low and the sending end out of its resets and restarts, so they are stable whenever the other side may load them; loaded only in the first cycle of the synchronised request"
 
 # SCAN PORTS IN FUNCTIONAL MODE
 # scan_in reaches no register while scan_en is 0, but the port still needs a budget in func. It
