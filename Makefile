@@ -40,7 +40,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-.PHONY: all synth equiv constraints place bench bench-fast early check clean model-check function-signoff ci outline-ci own-cases own-checks signoff release design-grade power-table gate-check FORCE
+.PHONY: all synth equiv constraints place bench bench-fast early check clean model-check function-signoff ci outline-ci own-cases own-checks signoff release design-grade power-table gate-check cdc-probe FORCE
 all: synth
 
 # SOURCES
@@ -161,18 +161,19 @@ function-signoff:
 
 # CONTINUOUS INTEGRATION
 # Function checks with coverage and mutants, the bench's workload and reset runs at the fast clock,
-# the clock-gate activity check and the own cases of the spare check and the mask list, once. Then
-# synthesis at the fast grade's constraints with the constraint check, and both outlines side by side
-# through placement at CI_THREADS threads each, each with its floorplan check (and the planted
-# faults that it must refuse), the spare check on the placed database, equivalence of the placed
-# netlist with the RTL and the early sign-off of its two grades. Last, the hand-off tables of all
-# four configurations and the fast grade's design file against their sources.
+# the clock-gate activity check, the crossing probe and the own cases of the spare check and the
+# mask list, once. Then synthesis at the fast grade's constraints with the constraint check, and
+# both outlines side by side through placement at CI_THREADS threads each, each with its floorplan
+# check (and the planted faults that it must refuse), the spare check on the placed database,
+# equivalence of the placed netlist with the RTL and the early sign-off of its two grades. Last, the
+# hand-off tables of all four configurations and the fast grade's design file against their sources.
 CI_THREADS := 4
 ci:
 	$(MAKE) model-check
 	$(MAKE) function-signoff
 	$(MAKE) bench-fast
 	$(MAKE) gate-check
+	$(MAKE) cdc-probe
 	$(MAKE) own-cases
 	$(MAKE) synth constraints layout-platform design-grade
 	mkdir -p $(BUILD)/ci
@@ -194,6 +195,13 @@ outline-ci:
 	$(MAKE) check-spares SPARES_DEF=$(PLACED_DEF)
 	$(MAKE) equiv
 	$(MAKE) early
+
+# CROSSING PROBE
+# tb/cdc_probe.sv drives the crossing unit and its reset synchronisers at random against the
+# interface's rules for resets and the register port, twelve seeds in each grade with status beats
+# dense and sparse. Each deliberate fault in tests/cases/faults/cdc_*.patch must fail it.
+cdc-probe:
+	bash scripts/cdc_probe.sh $(BUILD)/cdc_probe
 
 # OWN CASES
 # The cases of the checks that a later metal-only change reuses (the spare check, with its table of
@@ -229,6 +237,7 @@ signoff:
 	$(call signoff_grades,$(SIGNOFF_CONFIGS))
 	failed=0; \
 	$(MAKE) own-cases || failed=1; \
+	$(MAKE) cdc-probe || failed=1; \
 	$(MAKE) reset-x RESET_X_NETLIST= || failed=1; \
 	for outline in $(OUTLINES); do $(MAKE) OUTLINE=$$outline own-checks || failed=1; done; \
 	for config in $(SIGNOFF_CONFIGS); do \

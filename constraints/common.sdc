@@ -51,7 +51,7 @@ set_false_path -hold -from $control_acknowledge -to $control_acknowledge_target
 
 # STATUS handshake from clk to reg_clk. status_sent and count_sent change only on a send, which
 # needs status_request and the synchronised acknowledge low, a status beat pending, and the core
-# out of its reset and of its view of the register reset. The register side loads them only in the
+# out of its reset and of its view of a register reset. The register side loads them only in the
 # first cycle of the synchronised request.
 set status_sources [get_cells {crossings.status_request$* crossings.status_sent* crossings.count_sent*}]
 set status_targets [get_pins {crossings.status_request_sync.first_stage*/D crossings.status_register*/D crossings.count_register*/D}]
@@ -75,9 +75,13 @@ set restart_echo_target [get_pins {crossings.restart_echo_sync.first_stage*/D}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $restart_echo -to $restart_echo_target
 set_false_path -hold -from $restart_echo -to $restart_echo_target
 
-# REGISTER RESET from the register side's reset synchroniser into a two-stage synchroniser on clk,
-# which the core's STATUS end follows.
-set register_reset_source [get_cells {register_reset.fourth_stage$*}]
-set register_reset_target [get_pins {crossings.reg_reset_core_sync.first_stage*/D}]
-set_max_delay $crossing_bound -ignore_clock_latency -from $register_reset_source -to $register_reset_target
-set_false_path -hold -from $register_reset_source -to $register_reset_target
+# RESTART after a register reset: the two-bit Gray count from reg_clk to clk and its echo back,
+# each bit into a two-stage synchroniser.
+set register_restart [get_cells {crossings.register_restart\[*}]
+set register_restart_target [get_pins {crossings.register_restart_sync.first_stage*/D}]
+set_max_delay $crossing_bound -ignore_clock_latency -from $register_restart -to $register_restart_target
+set_false_path -hold -from $register_restart -to $register_restart_target
+set register_restart_echo [get_cells {crossings.register_restart_echo\[*}]
+set register_restart_echo_target [get_pins {crossings.register_restart_echo_sync.first_stage*/D}]
+set_max_delay $crossing_bound -ignore_clock_latency -from $register_restart_echo -to $register_restart_echo_target
+set_false_path -hold -from $register_restart_echo -to $register_restart_echo_target

@@ -604,13 +604,15 @@ Clock and reset at the pins
   the first two stages of each domain's reset synchroniser, the reset acts from the second rising
   edge of the domain's clock after the pin falls and ends on the fourth after it rises. The top
   needs no timing relation between a reset pin and either clock in functional mode, and each
-  clock must run while its reset is asserted for the reset to act (Citadelle-LDPC interface,
-  section Resets).
+  clock must run while its reset is asserted for the reset to act. Both resets are asserted
+  together at power-up. Either clock may stop at any time outside its own reset without loss: each
+  crossing completes once the clock runs again, and bounds given in cycles of a clock then count
+  that clock's edges (Citadelle-LDPC interface, section Resets).
 - In ``shift`` mode (``test_mode`` = 1) the synchronisers are bypassed and both reset pins act on
   the flip-flops directly. They are then timed as inputs with the 3.0 ns budget, removal included,
-  and must be held inactive while the chains shift. The copy of each reset in the other domain
-  holds a test-mode reset until the first edge of that domain's clock after the pin rises, so a
-  pulse between two ``reg_clk`` edges still restarts the register handshakes.
+  and must be held inactive while the chains shift. The copy of the core reset on ``reg_clk``
+  holds a test-mode reset until the first ``reg_clk`` edge after the pin rises, so a pulse between
+  two ``reg_clk`` edges still restarts the register handshakes.
 
 Scan
 ----

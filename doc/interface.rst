@@ -124,16 +124,18 @@ one codeword:
 - If the 576th beat has no ``llr_tlast``, the codeword goes on until a beat with ``llr_tlast``.
   Beats after the 576th are accepted and dropped, and the codeword is not decoded.
 
-A codeword that is not decoded gets only a status beat, with the length error set. The beat after
-``llr_tlast`` starts the next codeword.
+A codeword that is not decoded gets only a status beat, with the length error set. With
+``dec_tready`` high, that status beat is accepted 4 cycles after the ``llr_tlast`` beat. The beat
+after ``llr_tlast`` starts the next codeword.
 
 The iteration limit and the stop enable are sampled from the core's copy of ``CONTROL`` in the
 cycle that accepts a codeword's first beat. They hold for that codeword whatever is written later.
 
 ``llr_tready`` is low from the cycle after the ``llr_tlast`` beat until the codeword's status beat
 has been accepted on the decoded stream. It is high again in the next cycle, so a sender with data
-waiting starts the next codeword right after the status beat. Gaps in ``llr_tvalid`` delay the
-load and nothing else.
+waiting starts the next codeword right after the status beat. Once a reset has ended and the core
+holds ``CONTROL`` (see Resets), ``llr_tready`` is high at all other times, so a codeword loads in
+576 cycles when ``llr_tvalid`` stays high. Gaps in ``llr_tvalid`` delay the load and nothing else.
 
 Decoded stream
 --------------
@@ -200,18 +202,21 @@ that made the flip counts through its flip. U can therefore be larger or smaller
 unsatisfied checks of the decisions, and it is 0 only when that number is 0 too.
 
 ``dec_tready`` may be low at any time. The beat on the port is then held, and no data is lost.
-With ``dec_tready`` high throughout, the data beats leave in 128 consecutive cycles and the
-status beat follows in the next one.
+``dec_tvalid`` stays high from a codeword's first data beat until its status beat is accepted,
+whatever ``dec_tready`` does. With ``dec_tready`` high throughout, the data beats leave in 128
+consecutive cycles and the status beat follows in the next one.
 
 Register port
 -------------
 
 A transfer is a ``reg_clk`` cycle in which ``reg_req`` and ``reg_ack`` are both high. The
-requester holds ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable while ``reg_req`` is high.
-The block raises ``reg_ack`` for one cycle, in the cycle after it first sees ``reg_req`` high, so
-a transfer takes two cycles. ``reg_rdata`` is valid in the ``reg_ack`` cycle and is 0 for a
-write. The requester may keep ``reg_req`` high to start the next transfer, which is then
-acknowledged two cycles after the previous one. Every request is acknowledged.
+requester holds ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable from the cycle in which
+``reg_req`` rises until the transfer, and may change them after a transfer for the next one. The
+block raises ``reg_ack`` for one cycle, in the cycle after it first sees ``reg_req`` high, so a
+transfer takes two cycles. ``reg_rdata`` is valid in the ``reg_ack`` cycle, where it holds the
+register's value in the cycle before, and is 0 for a write. The requester may keep ``reg_req``
+high to start the next transfer, which is then acknowledged two cycles after the previous one.
+Every request is acknowledged.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -277,24 +282,40 @@ one of the two edges before is taken normally, and is then lost with the rest of
    * - ``rst_n`` asserted
      - The codeword being loaded, decoded or sent is lost. Both streams stop at once.
        The core's copy of ``CONTROL`` returns to limit 4 and stop enable 1. The register port
-       still answers. ``STATUS`` and ``COUNT`` read 0 while ``rst_n`` is asserted.
+       still answers. ``STATUS`` and ``COUNT`` are cleared on the fifth ``reg_clk`` edge after
+       ``rst_n`` falls at the latest, and read 0 from then on until the first status beat after the
+       reset. A read acknowledged before that edge may still return the last pair.
    * - ``rst_n`` released
-     - The register port sends ``CONTROL`` to the core again, including a value written during
-       the reset. ``llr_tready`` stays low until the core holds it, at most 6 ``reg_clk`` cycles
-       plus 6 ``clk`` cycles after ``rst_n`` rises, so the first codeword after the reset uses
-       the register file's settings. A first beat may wait on the port from the cycle in which
-       ``rst_n`` rises and is accepted on the first edge with ``llr_tready`` high. A codeword cut
-       by the reset is not resumed, so the sender starts again with a new first beat.
+     - The register port sends ``CONTROL`` to the core again, a value written during the reset
+       or just before it included. ``llr_tready`` stays low until the core holds the value that
+       the register port sent after it saw the reset, at most 6 ``reg_clk`` cycles plus 6 ``clk``
+       cycles after ``rst_n`` rises, or after ``reg_rst_n`` rises if that is later, so the first
+       codeword after the reset uses the register file's settings. A first beat may wait on the
+       port from the edge on which the reset acts and is accepted on the first edge with
+       ``llr_tready`` high. A codeword cut by the reset is not resumed, so the sender starts again
+       with a new first beat.
    * - ``reg_rst_n`` asserted
      - ``CONTROL`` returns to 0x14, ``STATUS`` and ``COUNT`` read 0, and ``reg_ack`` is low.
        The core goes on with the codeword in progress, with the settings that it sampled,
-       and its copy of ``CONTROL`` keeps its value. ``llr_tready`` is not held low.
+       and its copy of ``CONTROL`` keeps its value. ``llr_tready`` is not held low, unless a
+       core reset is waiting for ``CONTROL``.
    * - ``reg_rst_n`` released
-     - ``CONTROL`` (0x14) is sent to the core again. A request may be made in the first cycle
-       after the reset ends. ``STATUS`` and ``COUNT`` show the next status beat after it.
+     - ``CONTROL`` (0x14) is sent to the core again, and the core holds it at most 10
+       ``reg_clk`` cycles after the reset ends. A request may be made in the first cycle after the
+       reset ends. A status beat accepted before the register reset acts is lost with it. One
+       accepted from then until one ``reg_clk`` cycle plus 4 ``clk`` cycles later may be lost or
+       shown. Every later one, which includes every one accepted after the reset ends, is shown
+       in ``STATUS`` and ``COUNT`` at most 10 ``reg_clk`` cycles after the later of its acceptance
+       and the end of the reset. Until the first is shown they read 0.
 
-A request that is pending on the register port when ``reg_rst_n`` falls is not acknowledged, and
-the requester must make it again.
+A request that is pending on the register port when the register reset acts is not acknowledged.
+A request that is still high when the reset ends counts as made again, and is acknowledged two
+cycles later with the register's value.
+
+Either clock may stop at any time outside its own reset, and nothing is lost: each crossing
+completes once the clock runs again. Bounds given in cycles of a clock then count that clock's
+edges. Each clock must run while its own reset is asserted, and both resets are asserted together
+at power-up.
 
 Throughput
 ----------

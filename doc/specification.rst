@@ -452,9 +452,9 @@ Each domain has its own active-low reset, which ``citadelle_reset_sync`` turns i
 logic reset. Its first two flip-flops are cleared by the pin, so a pulse shorter than a clock
 period is caught, and release it in two cycles. Two further flip-flops without reset retime both
 edges, so the logic reset asserts on the second rising edge after the pin falls and releases on
-the fourth after it rises. The copy of the core reset on ``reg_clk``, which the crossing unit uses
-in ``test_mode`` only, clears its fourth stage from the pin in ``test_mode`` only, through an OR
-with the inverted ``test_mode``, so that in functional mode that flip-flop has no reset. All other flip-flops use this reset synchronously, because ASAP7 scan
+the fourth after it rises. The copy of the core reset on ``reg_clk`` in the crossing unit clears its
+fourth stage from the pin in ``test_mode`` only, through an OR with the inverted ``test_mode``, so
+that in functional mode that flip-flop has no reset. All other flip-flops use this reset synchronously, because ASAP7 scan
 flip-flops have no reset pin. In ``test_mode`` the synchroniser is bypassed and the pin acts
 directly.
 
@@ -492,16 +492,27 @@ register file, takes its first value from the register reset.
 
 The register reset clears the echo. If the toggle is 1 the core's ``CONTROL`` end waits for the
 echo again once the register reset has ended, but the valid flag stays set, so ``llr_tready`` is not
-held low. The core's ``STATUS`` end follows the register side's reset synchronised on ``clk``. When
-that starts, the pending status and a request in flight are dropped; nothing is sent while it
-lasts; and a status beat accepted from its start on is sent once it has ended. A status pair from
-before the register reset therefore never reaches ``STATUS`` and ``COUNT`` after it.
+held low. The acknowledge of each handshake is copied to the sender's side without a reset, so after
+a reset of either side a sender starts a transfer only once the receiver has dropped the
+acknowledge of the last one, and the receiver sees the new request rise.
+
+A register reset reaches the core's ``STATUS`` end by a second restart. On the ``reg_clk`` edge on
+which the register reset acts, the register side advances a two-bit Gray count. The core copies
+the count, synchronised on ``clk``, into an echo, and the ``clk`` edge on which the echo changes is
+the core's view of the register reset: the pending status and a request in flight are dropped, and
+a status beat accepted from then on is sent. The register side's ``STATUS`` end stays in reset
+until the echo that it sees equals the count, so it loads no request that the core made before
+its view. A count is never missed, even with ``clk`` stopped, and two register resets before the
+core has seen the first leave the count two steps on, so the echo still differs. The count is
+cleared while both resets act and the echo by the core reset, so that both start equal. A status
+pair from before a register reset therefore never reaches ``STATUS`` and ``COUNT`` after it.
 
 In ``test_mode`` the core's ``CONTROL`` end restarts with the core reset alone, and the register
 side also takes the core reset from a synchroniser of the pin, which asserts with the pin and holds
 the reset until the first ``reg_clk`` edge after the pin rises. A core reset of a few ``clk``
 cycles can fall between two ``reg_clk`` edges, and the restart's synchronisers would not meet the
-test-mode bound.
+test-mode bound. In both modes the same synchroniser tells the register side when both resets
+act.
 
 Scan has 16 chains on ``clk`` and one on ``reg_clk``, built from SDFH flip-flops (QN only, so the
 chains invert). Flip-flops are swapped and chains stitched by location after placement. The

@@ -48,8 +48,9 @@ module citadelle_cdc
   // CONTROL end waits for the echo once the register reset has ended, like after a core reset.
   //
   // In test mode the synchronisers of the resets are bypassed, and the core's CONTROL end restarts
-  // with the core reset. The register side then also takes the core reset from the pin, held until
-  // the first reg_clk edge after the pin rises, so that a short pulse is still seen.
+  // with the core reset. The register side then also takes the core reset from a synchroniser of
+  // the pin that holds it until the first reg_clk edge after the pin rises, so that a short pulse
+  // is still seen. In both modes that copy also tells the register side when both resets act.
   logic restart_toggle;                              // clk
   logic restart_toggle_reg;                          // restart_toggle synchronised on reg_clk
   logic restart_echo;                                // reg_clk
@@ -100,30 +101,62 @@ module citadelle_cdc
   assign handshake_reset_reg_n = reg_reset_n && !core_view;
   assign control_reset_core_n = reset_n && (test_mode || restart_toggle == restart_echo_core);
 
-  // REGISTER RESET SEEN ON CLK
-  // The core's STATUS end follows the register side's reset itself, synchronised on clk, so that it
-  // drops what it holds only once the register side is in reset and sends again only once the
-  // register side has left it.
-  logic reg_reset_core_n;
-  logic reg_reset_core_last_n;
-  logic reg_reset_start;
+  // RESTART AFTER A REGISTER RESET
+  // The core's STATUS end learns of a register reset from a two-bit Gray count that the register
+  // side advances on the edge on which its reset acts, so that a reset is not missed even with clk
+  // stopped. The core copies the synchronised count into register_restart_echo, and the clk edge on
+  // which the copy changes is the core's view of the register reset: it drops the pending status and
+  // a request in flight. The register side's STATUS end stays in reset until the synchronised echo
+  // equals the count, so it never loads a request that the core made before its view. The count is
+  // cleared while both resets act, and the echo by the core reset, so that both start equal.
+  logic [1:0] register_restart;                      // reg_clk
+  logic [1:0] register_restart_core;                 // register_restart synchronised on clk
+  logic [1:0] register_restart_echo;                 // clk
+  logic [1:0] register_restart_echo_reg;             // register_restart_echo synchronised on reg_clk
+  logic       reg_reset_last_n;
+  logic       register_view;                         // the core's view of a register reset
+  logic       status_reset_reg_n;
 
-  citadelle_sync reg_reset_core_sync (
+  always_ff @(posedge reg_clk) begin
+    reg_reset_last_n <= reg_reset_n;
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_reset_n && !core_reset_pin_reg_n) begin
+      register_restart <= 2'b00;
+    end else if (!reg_reset_n && reg_reset_last_n) begin
+      register_restart <= {register_restart[0], !register_restart[1]};
+    end
+  end
+
+  citadelle_sync #(
+    .WIDTH (2)
+  ) register_restart_sync (
     .clk      (clk),
     .reset_n  (1'b1),
-    .data_in  (reg_reset_n),
-    .data_out (reg_reset_core_n)
+    .data_in  (register_restart),
+    .data_out (register_restart_core)
   );
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      reg_reset_core_last_n <= 1'b0;
+      register_restart_echo <= 2'b00;
     end else begin
-      reg_reset_core_last_n <= reg_reset_core_n;
+      register_restart_echo <= register_restart_core;
     end
   end
 
-  assign reg_reset_start = reg_reset_core_last_n && !reg_reset_core_n;
+  citadelle_sync #(
+    .WIDTH (2)
+  ) register_restart_echo_sync (
+    .clk      (reg_clk),
+    .reset_n  (1'b1),
+    .data_in  (register_restart_echo),
+    .data_out (register_restart_echo_reg)
+  );
+
+  assign register_view = reset_n && register_restart_echo != register_restart_core;
+  assign status_reset_reg_n = handshake_reset_reg_n && register_restart_echo_reg == register_restart;
 
   // CONTROL, REGISTER SIDE
   // A value is sent when the register file's differs from the one last sent, and again after
@@ -198,19 +231,22 @@ module citadelle_cdc
     end
   end
 
+  // The register side's copy of the acknowledge has no reset, so that after a reset of either side it
+  // sends again only once the core has dropped the acknowledge of an earlier transfer, and the core
+  // sees the next request rise.
   citadelle_sync control_acknowledge_sync (
     .clk      (reg_clk),
-    .reset_n  (handshake_reset_reg_n),
+    .reset_n  (1'b1),
     .data_in  (control_acknowledge),
     .data_out (control_acknowledge_reg)
   );
 
   // STATUS, CORE SIDE
   // Status beats can follow each other faster than a handshake completes, so only the latest
-  // status and count are sent. A core reset drops what is pending, and so does the start of the
-  // register reset seen on clk; beats from then on are sent once the register reset has ended.
-  // status_sent and count_sent change only on a send, with the request and the synchronised
-  // acknowledge low, outside both resets.
+  // status and count are sent. A core reset drops what is pending, and so does the core's view of a
+  // register reset; a beat accepted from that view on is sent. status_sent and count_sent change
+  // only on a send, with the request and the synchronised acknowledge low, outside the core reset
+  // and the view.
   logic [31:0]            latest_status;
   logic [COUNT_WIDTH-1:0] codeword_count;
   logic [31:0]            status_sent;
@@ -230,7 +266,7 @@ module citadelle_cdc
     end
   end
 
-  assign status_send = reset_n && reg_reset_core_n && !status_request && !status_acknowledge_core
+  assign status_send = reset_n && !register_view && !status_request && !status_acknowledge_core
                        && status_pending;
 
   always_ff @(posedge clk) begin
@@ -238,7 +274,7 @@ module citadelle_cdc
       status_request <= 1'b0;
       status_pending <= 1'b0;
     end else begin
-      if (!reg_reset_core_n) begin
+      if (register_view) begin
         status_request <= 1'b0;
       end else if (status_send) begin
         status_request <= 1'b1;
@@ -247,7 +283,7 @@ module citadelle_cdc
       end
       if (status_valid) begin
         status_pending <= 1'b1;
-      end else if (status_send || reg_reset_start) begin
+      end else if (status_send || register_view) begin
         status_pending <= 1'b0;
       end
     end
@@ -266,13 +302,13 @@ module citadelle_cdc
 
   citadelle_sync status_request_sync (
     .clk      (reg_clk),
-    .reset_n  (handshake_reset_reg_n),
+    .reset_n  (status_reset_reg_n),
     .data_in  (status_request),
     .data_out (status_request_reg)
   );
 
   always_ff @(posedge reg_clk) begin
-    if (!handshake_reset_reg_n) begin
+    if (!status_reset_reg_n) begin
       status_acknowledge <= 1'b0;
       status_register <= '0;
       count_register <= '0;
@@ -285,9 +321,11 @@ module citadelle_cdc
     end
   end
 
+  // The core's copy of the acknowledge has no reset, so that after a reset of either side it sends
+  // again only once the register side has dropped the acknowledge of an earlier transfer.
   citadelle_sync status_acknowledge_sync (
     .clk      (clk),
-    .reset_n  (reset_n),
+    .reset_n  (1'b1),
     .data_in  (status_acknowledge),
     .data_out (status_acknowledge_core)
   );

@@ -37,7 +37,7 @@ reason = "flip-flops are swapped to scan cells and stitched into chains after pl
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "core reset pin, captured by the two asynchronously cleared stages of a reset synchroniser on clk, and of another on reg_clk whose output the crossing unit uses only in test mode, and retimed by two more stages so that assertion and release both take effect on a clock edge"
+reason = "core reset pin, captured by the two asynchronously cleared stages of a reset synchroniser on clk, and of another on reg_clk that tells the crossing unit when both resets act and, in test mode, gives the register side's view of a short core reset, and retimed by two more stages so that assertion and release both take effect on a clock edge"
 
 [[crossing]]
 scheme = "reset"
@@ -54,8 +54,8 @@ reason = "test_mode bypasses the reset synchronisers, so both pins act on the fl
 # HANDSHAKES
 [[crossing]]
 scheme = "synchroniser"
-from = ["crossings.control_request", "crossings.control_acknowledge", "crossings.status_request", "crossings.status_acknowledge", "crossings.restart_toggle", "crossings.restart_echo", "register_reset.fourth_stage"]
-reason = "request and acknowledge of the CONTROL and STATUS handshakes, the restart toggle and its echo, and the synchronised register reset that the core's STATUS end follows, each through a two-stage citadelle_sync"
+from = ["crossings.control_request", "crossings.control_acknowledge", "crossings.status_request", "crossings.status_acknowledge", "crossings.restart_toggle", "crossings.restart_echo", "crossings.register_restart", "crossings.register_restart_echo"]
+reason = "request and acknowledge of the CONTROL and STATUS handshakes, the core restart's toggle and echo, and the register restart's two-bit Gray count and echo, each bit through a two-stage citadelle_sync"
 
 [[crossing]]
 scheme = "qualified"
