@@ -54,11 +54,12 @@ endif
 # CONTENT STAMPS
 # A stamp is rewritten only when the contents of its prerequisites, or the words given, change, so
 # that a stage whose inputs were touched but not edited is not redone. Every stamp rule runs on each
-# call, and a missing input fails it.
+# call, and a missing input fails it. Each call writes its own temporary file, so that the two
+# outlines' makes, which run side by side and both renew the synthesis stamp, do not race.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ echo '$(strip $(1))'; sha256sum $(filter-out FORCE,$^); } > $@.next
-	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+	@next=$@.next.$$$$; { echo '$(strip $(1))'; sha256sum $(filter-out FORCE,$^); } > $$next; \
+	    if cmp -s $$next $@; then rm -f $$next; else mv -f $$next $@; fi
 endef
 
 # STAGES

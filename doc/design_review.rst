@@ -135,7 +135,7 @@ stood, and the R1 and R2 tests failed there.
        its handshake ends and sends ``CONTROL`` again. The core takes ``CONTROL`` only once the
        echo equals the toggle, so the first transfer, which sets the flag, was begun after that
        view, also for a short pulse during a ``CONTROL`` handshake or a second pulse before the
-       echo returned (specification, "Clocks, resets and modes"). ``llr_tready`` rises 10 to 32
+       echo returned (specification, "Clocks, resets and modes"). ``llr_tready`` rises 8 to 32
        ``clk`` cycles after ``rst_n`` in the base grade's ``test=reset_core``.
      - ``test=reset_core``: restarts after resets in mid-load, mid-decode and mid-unload, a
        ``CONTROL`` write during the reset, a three-cycle pulse, a two-cycle pulse at each of the

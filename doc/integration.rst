@@ -607,7 +607,8 @@ Clock and reset at the pins
   clock must run while its reset is asserted for the reset to act. Both resets are asserted
   together at power-up. Either clock may stop at any time outside its own reset without loss: each
   crossing completes once the clock runs again, and bounds given in cycles of a clock then count
-  that clock's edges (Citadelle-LDPC interface, section Resets).
+  that clock's edges, waiting too while the other clock of a crossing is stopped (Citadelle-LDPC
+  interface, section Resets).
 - In ``shift`` mode (``test_mode`` = 1) the synchronisers are bypassed and both reset pins act on
   the flip-flops directly. They are then timed as inputs with the 3.0 ns budget, removal included,
   and must be held inactive while the chains shift. The copy of the core reset on ``reg_clk``

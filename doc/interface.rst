@@ -314,8 +314,9 @@ cycles later with the register's value.
 
 Either clock may stop at any time outside its own reset, and nothing is lost: each crossing
 completes once the clock runs again. Bounds given in cycles of a clock then count that clock's
-edges. Each clock must run while its own reset is asserted, and both resets are asserted together
-at power-up.
+edges, and a bound that rests on a crossing also waits while the other clock is stopped. Each
+clock must run while its own reset is asserted, and both resets are asserted together at
+power-up.
 
 Throughput
 ----------
