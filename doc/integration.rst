@@ -21,6 +21,15 @@ U = 0) in the status beat and in ``STATUS``, and the RTL forms it by the same te
 built in metal (specification, "Clean bit"; Citadelle-LDPC interface, section Decoded stream).
 Release 2.2 and earlier send 0 in bit 3. A top that ignored bit 3 needs no change.
 
+The crossing unit restarts both handshakes after a reset of either domain by tokens that each side
+passes through a synchroniser (specification, "Clocks, resets and modes"). Against release 2.3,
+the first codeword after a core reset always runs on the register file's ``CONTROL``, also after a
+short reset during a ``CONTROL`` write or two short resets in a row, and ``STATUS`` and ``COUNT``
+never show a status beat from before a register reset after it; they are cleared by the fifth
+``reg_clk`` edge after ``rst_n`` falls. Either clock may stop outside its own reset. The port
+list, the register map and the reset timing at the pins are unchanged (Citadelle-LDPC interface,
+sections Register port and Resets).
+
 Outlines and views
 ~~~~~~~~~~~~~~~~~~
 

@@ -387,7 +387,8 @@ Units
    * - ``citadelle_registers``
      - register port and register file on ``reg_clk``
    * - ``citadelle_cdc``
-     - handshakes between ``reg_clk`` and ``clk``
+     - handshakes between ``reg_clk`` and ``clk``, and their restart after a reset of either
+       domain
    * - wrappers
      - ``citadelle_sram`` (the only file naming fakeram_256x64), ``citadelle_clock_gate``,
        ``citadelle_sync``, ``citadelle_reset_sync``
