@@ -77,11 +77,11 @@ set_false_path -hold -from $restart_echo -to $restart_echo_target
 
 # RESTART after a register reset: the two-bit Gray count from reg_clk to clk and its echo back,
 # each bit into a two-stage synchroniser.
-set register_restart [get_cells {crossings.register_restart\[*}]
-set register_restart_target [get_pins {crossings.register_restart_sync.first_stage*/D}]
-set_max_delay $crossing_bound -ignore_clock_latency -from $register_restart -to $register_restart_target
-set_false_path -hold -from $register_restart -to $register_restart_target
-set register_restart_echo [get_cells {crossings.register_restart_echo\[*}]
-set register_restart_echo_target [get_pins {crossings.register_restart_echo_sync.first_stage*/D}]
-set_max_delay $crossing_bound -ignore_clock_latency -from $register_restart_echo -to $register_restart_echo_target
-set_false_path -hold -from $register_restart_echo -to $register_restart_echo_target
+set register_epoch [get_cells {crossings.register_epoch*}]
+set register_epoch_target [get_pins {crossings.epoch_to_core_sync.first_stage*/D}]
+set_max_delay $crossing_bound -ignore_clock_latency -from $register_epoch -to $register_epoch_target
+set_false_path -hold -from $register_epoch -to $register_epoch_target
+set core_epoch [get_cells {crossings.core_epoch*}]
+set core_epoch_target [get_pins {crossings.epoch_to_register_sync.first_stage*/D}]
+set_max_delay $crossing_bound -ignore_clock_latency -from $core_epoch -to $core_epoch_target
+set_false_path -hold -from $core_epoch -to $core_epoch_target

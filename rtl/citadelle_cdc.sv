@@ -104,15 +104,15 @@ module citadelle_cdc
   // RESTART AFTER A REGISTER RESET
   // The core's STATUS end learns of a register reset from a two-bit Gray count that the register
   // side advances on the edge on which its reset acts, so that a reset is not missed even with clk
-  // stopped. The core copies the synchronised count into register_restart_echo, and the clk edge on
+  // stopped. The core copies the synchronised count into core_epoch, and the clk edge on
   // which the copy changes is the core's view of the register reset: it drops the pending status and
   // a request in flight. The register side's STATUS end stays in reset until the synchronised echo
   // equals the count, so it never loads a request that the core made before its view. The count is
   // cleared while both resets act, and the echo by the core reset, so that both start equal.
-  logic [1:0] register_restart;                      // reg_clk
-  logic [1:0] register_restart_core;                 // register_restart synchronised on clk
-  logic [1:0] register_restart_echo;                 // clk
-  logic [1:0] register_restart_echo_reg;             // register_restart_echo synchronised on reg_clk
+  logic [1:0] register_epoch;                        // reg_clk
+  logic [1:0] register_epoch_core;                   // register_epoch synchronised on clk
+  logic [1:0] core_epoch;                            // clk
+  logic [1:0] core_epoch_reg;                        // core_epoch synchronised on reg_clk
   logic       reg_reset_last_n;
   logic       register_view;                         // the core's view of a register reset
   logic       status_reset_reg_n;
@@ -123,40 +123,40 @@ module citadelle_cdc
 
   always_ff @(posedge reg_clk) begin
     if (!reg_reset_n && !core_reset_pin_reg_n) begin
-      register_restart <= 2'b00;
+      register_epoch <= 2'b00;
     end else if (!reg_reset_n && reg_reset_last_n) begin
-      register_restart <= {register_restart[0], !register_restart[1]};
+      register_epoch <= {register_epoch[0], !register_epoch[1]};
     end
   end
 
   citadelle_sync #(
     .WIDTH (2)
-  ) register_restart_sync (
+  ) epoch_to_core_sync (
     .clk      (clk),
     .reset_n  (1'b1),
-    .data_in  (register_restart),
-    .data_out (register_restart_core)
+    .data_in  (register_epoch),
+    .data_out (register_epoch_core)
   );
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      register_restart_echo <= 2'b00;
+      core_epoch <= 2'b00;
     end else begin
-      register_restart_echo <= register_restart_core;
+      core_epoch <= register_epoch_core;
     end
   end
 
   citadelle_sync #(
     .WIDTH (2)
-  ) register_restart_echo_sync (
+  ) epoch_to_register_sync (
     .clk      (reg_clk),
     .reset_n  (1'b1),
-    .data_in  (register_restart_echo),
-    .data_out (register_restart_echo_reg)
+    .data_in  (core_epoch),
+    .data_out (core_epoch_reg)
   );
 
-  assign register_view = reset_n && register_restart_echo != register_restart_core;
-  assign status_reset_reg_n = handshake_reset_reg_n && register_restart_echo_reg == register_restart;
+  assign register_view = reset_n && core_epoch != register_epoch_core;
+  assign status_reset_reg_n = handshake_reset_reg_n && core_epoch_reg == register_epoch;
 
   // CONTROL, REGISTER SIDE
   // A value is sent when the register file's differs from the one last sent, and again after

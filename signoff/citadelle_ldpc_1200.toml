@@ -54,9 +54,9 @@ reason = "test_mode bypasses the reset synchronisers, so both pins act on the fl
 # HANDSHAKES
 [[crossing]]
 scheme = "synchroniser"
-from = ["crossings.control_request", "crossings.control_acknowledge", "crossings.status_request", "crossings.status_acknowledge", "crossings.restart_toggle", "crossings.restart_echo", "crossings.register_restart", "crossings.register_restart_echo"]
+from = ["crossings.control_request", "crossings.control_acknowledge", "crossings.status_request", "crossings.status_acknowledge", "crossings.restart_toggle", "crossings.restart_echo", "crossings.register_epoch", "crossings.core_epoch"]
 reason = "request and acknowledge of the CONTROL and STATUS handshakes, the core restart's toggle and echo, and the register restart's two-bit Gray count and echo, each bit through a two-stage citadelle_sync; the request synchronisers are cleared synchronously while their end restarts, which the toggle against its synchronised echo and the Gray count against its synchronised echo decide"
-gated_by = ["crossings.restart_toggle", "crossings.restart_echo", "crossings.restart_toggle_sync.second_stage", "crossings.restart_echo_sync.second_stage", "crossings.register_restart", "crossings.register_restart_echo_sync.second_stage", "crossings.core_reset_sync.fourth_stage"]
+gated_by = ["crossings.restart_toggle", "crossings.restart_echo", "crossings.restart_toggle_sync.second_stage", "crossings.restart_echo_sync.second_stage", "crossings.register_epoch", "crossings.epoch_to_register_sync.second_stage", "crossings.core_reset_sync.fourth_stage"]
 
 [[crossing]]
 scheme = "qualified"
