@@ -83,6 +83,54 @@ Checks
   sparse) pass; a lone beat took at most 4 ``reg_clk`` edges, also next to a register reset. Each
   of three deliberate faults (tests/cases/faults/cdc_old_pair.patch, cdc_value_in_flight.patch,
   cdc_early_load.patch) fails it, and so does the crossing unit of 0318d1f, on both settings and
-  pairs. With ``clk`` stopped through a register reset, a beat took up to 30 ``reg_clk`` edges,
-  because the handshake waits for ``clk``; the interface counts such bounds in edges of both
-  clocks of a crossing.
+  pairs. With ``clk`` stopped through a register reset (up to 20 ``reg_clk`` periods after it
+  ends), a beat accepted soon after ``clk`` ran again took from 4 ``reg_clk`` edges to more
+  than the probe's limit of 30, depending on how long ``clk`` had stood, because the restart and
+  the handshake wait for ``clk``.
+  These beats are not judged against the bound; the interface says that a bound over a crossing
+  also waits while the other clock is stopped.
+
+Constraints and crossing check
+------------------------------
+
+The three new crossings (the toggle, its echo, the count and its echo) are bounded in
+constraints/common.sdc by the core period like the others, with hold not checked. Sign-off's
+crossing check first refused the ``CONTROL`` and ``STATUS`` request synchronisers, whose stages are
+now cleared while their end restarts; the restart's signals are listed under ``gated_by`` in the
+four configurations, and the check passes (7 of 7) on the final netlists of the rectangle and the
+L.
+
+The first layouts chose the count's flip-flops with a bracket pattern (``register_restart\[*``)
+that matched in the synthesised netlist but not in the placed design. CI's early sign-off on a
+clean clone of commit 51ddaf3 then failed on ``sdc`` and ``exceptions`` in both outlines (four
+exceptions matching no path), and those layouts had run without the bound on these two
+crossings. A recorded sign-off already started on them was stopped. The count and its echo are now
+named ``register_epoch`` and ``core_epoch``, which no other cell's name starts with, and plain
+wildcards take exactly them; the early sign-off of the L passed ``sdc`` (21 of 21), ``exceptions``
+and ``constrained`` in both grades on the new placement (commit dd04214).
+
+Layouts
+-------
+
+Both outlines were laid out again from the netlist of commit dd04214 with the floorplans, pins,
+SRAM slots and spare plans of release 3.0, at 8 threads each. The flow's own timer after the ECO
+stage, at 0.833 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L
+     - Rectangle
+   * - setup at SS
+     - +47.6 ps
+     - +43.8 ps
+   * - hold at FF
+     - +13.4 ps
+     - +13.3 ps
+   * - slew, capacitance and fanout violations
+     - 0
+     - 0
+
+The L's tree (``make clock-report`` on that build) spreads the flip-flops 21.7 ps at SS, against
+25.1 ps in the first recorded run of release 3.0; the own target of 20 ps stays missed.
