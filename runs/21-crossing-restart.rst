@@ -84,11 +84,12 @@ Checks
   of three deliberate faults (tests/cases/faults/cdc_old_pair.patch, cdc_value_in_flight.patch,
   cdc_early_load.patch) fails it, and so does the crossing unit of 0318d1f, on both settings and
   pairs. With ``clk`` stopped through a register reset (up to 20 ``reg_clk`` periods after it
-  ends), a beat accepted soon after ``clk`` ran again took from 4 ``reg_clk`` edges to more
-  than the probe's limit of 30, depending on how long ``clk`` had stood, because the restart and
-  the handshake wait for ``clk``.
-  These beats are not judged against the bound; the interface says that a bound over a crossing
-  also waits while the other clock is stopped.
+  ends), the core sees the reset only once ``clk`` runs again. A beat accepted on its first few
+  edges may then be dropped, as the interface allows when its 4 ``clk`` cycles are counted in
+  ``clk`` edges, and the next beat is shown (seed 6 at 0.94 ns: beat 848); another took 12
+  ``reg_clk`` edges (beat 199 of the same run), since the restart waits for ``clk`` too. These
+  beats are not judged against the bound; the interface says that a bound over a crossing also
+  waits while the other clock is stopped.
 
 Constraints and crossing check
 ------------------------------
