@@ -557,7 +557,7 @@ and "Rectangular outline".
        fails ``lock`` in every configuration.
      - serious
      - Old releases are rebuilt from a fresh clone of their commit in a work area without
-       ``../shared``, where sign-off reports the lock not applicable. Each old release's files are
+       the lock beside it, where sign-off reports the lock not applicable. Each old release's files are
        fixed by its commit, and the README says so.
      - ``signoff lock`` on fresh clones of 0de41ae: not applicable without a lock beside it, and
        failing on the ten changed and two missing files beside the current one (run record

@@ -64,15 +64,16 @@ Old releases and the lock
 
 The lock now holds release 2.3's patched testbench and vectors and the rectangle's two limits
 files, which a checkout of 0de41ae (release 2.3) does not carry. A fresh clone of 0de41ae is
-therefore rebuilt in a work area with no ``../shared`` beside it, where sign-off reports the lock
+therefore rebuilt in a work area with no lock beside it, where sign-off reports the lock
 not applicable; its files are fixed by its commit. Beside the current lock the same clone fails
 ``lock`` on the ten changed files and the two missing ones. Both were run on fresh clones of
-0de41ae:
+0de41ae. In the output below, <lock folder> stands for the path at which the sign-off command
+looks for the lock:
 
 .. code-block:: text
 
-   $ signoff lock                # clone in a work area without ../shared
-   LOCK N/A: there is no ../shared, so nothing was compared
+   $ signoff lock                # clone in a work area without the lock
+   LOCK N/A: there is no <lock folder>, so nothing was compared
 
    $ signoff lock                # clone beside the current lock
    fail files: 12 of 39 locked files are missing or changed: signoff/citadelle_ldpc_rectangle.limits.toml,
@@ -82,7 +83,7 @@ not applicable; its files are fixed by its commit. Beside the current lock the s
    LOCK FAIL
 
    $ signoff run signoff/citadelle_ldpc_eco2.toml --only lock --out build/signoff/lock_citadelle_ldpc_eco2
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         there is no <lock folder>, so nothing was compared
 
 The ten changed files are the testbench and the nine vector files that eco/eco2.patch changes
 (failures, limits, malformed and short outputs, the four noise files and the workload output).
