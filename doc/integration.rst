@@ -68,10 +68,10 @@ whole spare plan. Both databases are new, and each outline takes a full mask set
 Figures
 ~~~~~~~
 
-Release 3.0's figures come from the recorded sign-off of all four configurations on the sources of
-commit 0318d1f (run records "The L from the merged RTL" and "Rectangular outline"); the release
-run of a clean checkout has not been made. The figures under the later sections are release 2.2's
-unless they name another release.
+Release 3.0's figures come from its release run, ``make release`` on a clean clone of commit
+0c800eb, which gave SIGNOFF PASS in all four configurations with the record compared (run record
+"Crossing restart"). The figures under the later sections are release 2.2's unless they name
+another release.
 
 .. list-table::
    :header-rows: 1
@@ -82,30 +82,30 @@ unless they name another release.
      - Rectangle, 0.940 ns
      - Rectangle, 0.833 ns
    * - power at TT on the workload
-     - 84.97 mW
-     - 95.77 mW
-     - 85.31 mW
-     - 96.16 mW
+     - 85.33 mW
+     - 96.17 mW
+     - 84.92 mW
+     - 95.71 mW
    * - setup at SS (``dec_tready``)
-     - +142.7 ps
-     - +35.7 ps
-     - +148.0 ps
-     - +41.0 ps
+     - +152.6 ps
+     - +45.6 ps
+     - +150.8 ps
+     - +43.8 ps
    * - hold at FF
-     - +13.6 ps
-     - +13.6 ps
-     - +13.7 ps
-     - +13.7 ps
+     - +13.3 ps
+     - +13.3 ps
+     - +13.2 ps
+     - +13.2 ps
    * - shift removal at FF
-     - +25.6 ps
-     - +25.6 ps
-     - +27.3 ps
-     - +27.3 ps
+     - +22.3 ps
+     - +22.3 ps
+     - +26.2 ps
+     - +26.2 ps
    * - static IR drop, VDD
-     - 1.33%
-     - 1.50%
-     - 1.27%
-     - 1.44%
+     - 1.34%
+     - 1.51%
+     - 1.35%
+     - 1.52%
 
 The routed trees, at SS (``make clock-report``):
 
@@ -118,21 +118,20 @@ The routed trees, at SS (``make clock-report``):
      - ``reg_clk``
      - worst hold into an SRAM at FF
    * - L
-     - 252.8 to 277.9 ps, mean 267.7 ps
-     - mean 269.3 ps, 1.6 ps after the flip-flops'
-     - mean 61.6 ps
+     - 227.7 to 249.4 ps, mean 236.6 ps
+     - mean 245.0 ps, 8.4 ps after the flip-flops'
+     - mean 65.7 ps
      - 19.5 ps
    * - rectangle
-     - 227.5 to 249.2 ps, mean 240.2 ps
-     - mean 250.4 ps, 10.2 ps after the flip-flops'
-     - mean 78.1 ps
-     - 18.6 ps
+     - 253.1 to 267.6 ps, mean 261.6 ps
+     - mean 260.2 ps, 1.4 ps before the flip-flops'
+     - mean 89.4 ps
+     - 18.8 ps
 
-Against release 2.3, the L's views change with the new database: the abstract is the same file,
-byte for byte, and the pins, pin order, outline, chain lengths and port budgets are unchanged, but
-every Liberty arc, the SPEF and the SDC views' reference registers are rebuilt. The L's flip-flops
-are clocked 2 ps earlier on average at SS than in release 2.2 (270 ps). Both outlines keep 17 scan
-chains, the longest 1,173 flip-flops.
+Against release 2.3, the L's views change with the new database: the pins, pin order, outline,
+chain lengths and port budgets are unchanged, but every Liberty arc, the SPEF and the SDC views'
+reference registers are rebuilt. The L's flip-flops are clocked 34 ps earlier on average at SS
+than in release 2.2 (270 ps). Both outlines keep 17 scan chains, the longest 1,173 flip-flops.
 
 Release 2.3
 -----------

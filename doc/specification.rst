@@ -679,11 +679,11 @@ floorplan check's band of 2 points.
      - The L
      - The rectangle
    * - cells in the synthesised netlist
-     - 73,105 in release 3.0 (sign-off's count); 71,762 when the outline was derived (commit
+     - 72,719 in release 3.0 (sign-off's count); 71,762 when the outline was derived (commit
        a40a06d), 72,347 in release 2.0 and 72,960 in releases 2.1 and 2.2
-     - 73,105, the same netlist
+     - 72,719, the same netlist
    * - standard-cell area, and after the scan swap
-     - 10,763 and 12,137 um2 in release 3.0 (10,568 and 11,923 um2 when the outline was derived)
+     - 10,766 and 12,141 um2 in release 3.0 (10,568 and 11,923 um2 when the outline was derived)
      - the same
    * - spare cells
      - 900 in 60 modules, 117 um2
@@ -818,34 +818,35 @@ clock pins are tied, so they are not sinks.
      - 1.0 (0.9)
      - 1.4 (0.8)
 
-Release 3.0's trees, from the recorded sign-off on the sources of commit 0318d1f, at SS:
+Release 3.0's trees, from its release run on commit 0c800eb (run record "Crossing restart"), at
+SS:
 
 .. list-table::
    :header-rows: 1
 
    * - Outline
-     - ``clk`` at 18,766 flip-flops
+     - ``clk`` at 18,771 flip-flops
      - Spread at SS (ps)
      - Spread at FF (ps)
      - ``clk`` at the 12 SRAMs
    * - L
-     - 252.8 to 277.9, mean 267.7
-     - 25.1
-     - 16.2
-     - mean 269.3, spread 13.9
-   * - rectangle
-     - 227.5 to 249.2, mean 240.2
+     - 227.7 to 249.4, mean 236.6
      - 21.7
-     - 14.9
-     - mean 250.4, spread 10.4
+     - 17.0
+     - mean 245.0, spread 21.5
+   * - rectangle
+     - 253.1 to 267.6, mean 261.6
+     - 14.4
+     - 14.5
+     - mean 260.2, spread 10.1
 
-Both miss the 20 ps target. The builder's own estimate of the L's tree is 17.2 ps on the merged
-netlist against 13.6 ps on release 2.2's, and routing adds the rest. The spread sits at a few
-leaves of the lane groups' gated branches: a single-sink leaf and three ungated leaves at the early
-end, and two leaves of group 0's gate at the late end. A builder target of 14 ps and level
-balancing of the gated branches each gave the same tree, cell for cell, and a buffer ahead of each
-of the 50 earliest leaves delayed them by 35 to 45 ps, three times as much as meant (run record
-"The L from the merged RTL"), so the settings stay as in release 2.2.
+The rectangle meets the 20 ps target and the L misses it. On the first recorded netlist of release
+3.0 (commit 0318d1f) the L's tree spread 25.1 ps and the rectangle's 21.7 ps. There the spread sat
+at a few leaves of the lane groups' gated branches: a single-sink leaf and three ungated leaves at
+the early end, and two leaves of group 0's gate at the late end. A builder target of 14 ps and
+level balancing of the gated branches each gave the same tree, cell for cell, and a buffer ahead
+of each of the 50 earliest leaves delayed them by 35 to 45 ps, three times as much as meant (run
+record "The L from the merged RTL"), so the settings stay as in release 2.2.
 
 In release 2.2 the SRAMs are clocked 2.5 ps after the flip-flops' mean at SS (8 ps in release 2.1, 24 ps in
 release 2.0). Hold on the SRAM inputs at FF is 19.0 ps or more on every SRAM (18.7 ps in release
@@ -1041,8 +1042,8 @@ Release 3.0 keeps the plan in both outlines. The L's spare map equals release 2.
 stage reads only the floorplan. The rectangle's modules come from the same query on its own rows,
 with the two register-file modules 9 um in from the west edge, 1.5 um below and 6.5 um above the
 lowest register pin, as the L's stand to its register pins: 41 modules take one row and 19 take
-two, and the farthest sampled row point is 20.6 um from a module. In the recorded sign-off of
-release 3.0 the farthest flip-flop outside the lanes is 17.3 um from a spare in the L and 18.3 um
+two, and the farthest sampled row point is 20.6 um from a module. In the release run of
+release 3.0 the farthest flip-flop outside the lanes is 17.7 um from a spare in the L and 18.6 um
 in the rectangle, and all 900 spares are free in both.
 
 Clean bit

@@ -135,3 +135,105 @@ stage, at 0.833 ns:
 
 The L's tree (``make clock-report`` on that build) spreads the flip-flops 21.7 ps at SS, against
 25.1 ps in the first recorded run of release 3.0; the own target of 20 ps stays missed.
+
+Recorded sign-off
+-----------------
+
+The four configurations were signed off with ``--record`` on clean clones of commit dd04214 with
+an empty HOME, at 8 threads. A ``make signoff`` in one clone rebuilt synthesis, both layouts,
+views, clock reports and floorplan checks; it was stopped after citadelle_ldpc had started, so that
+the rectangle could run beside it. citadelle_ldpc ran on in that clone, followed by
+citadelle_ldpc_1200 and then the project's own checks of both outlines (own cases, crossing
+probe, four-state reset on the RTL, and on each database scan shift, four-state reset on the
+netlist, SLVT share, withdrawn shape, abstract and spare check). A second clone rebuilt synthesis
+and the rectangle's layout, views, clock report and floorplan check, and signed off
+citadelle_ldpc_rectangle and citadelle_ldpc_rectangle_1200; its final DEF is byte-equal to the
+first clone's. The L's final DEF is byte-equal to the layout judged above. A run with
+``--release --record`` together was refused by the sign-off command ("CI and releases compare
+figures with the record; write it in a run of your own"), so the release run was made apart,
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L, 0.940 ns
+     - L, 0.833 ns
+     - Rectangle, 0.940 ns
+     - Rectangle, 0.833 ns
+   * - verdict
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+   * - power at TT on the workload
+     - 85.33 mW
+     - 96.17 mW
+     - 84.92 mW
+     - 95.71 mW
+   * - setup at SS
+     - +152.6 ps
+     - +45.6 ps
+     - +150.8 ps
+     - +43.8 ps
+   * - hold at FF
+     - +13.3 ps
+     - +13.3 ps
+     - +13.2 ps
+     - +13.2 ps
+   * - shift removal at FF
+     - +22.3 ps (``rst_n``)
+     - +22.3 ps
+     - +26.2 ps
+     - +26.2 ps
+   * - IR drop, VDD
+     - 1.34%
+     - 1.51%
+     - 1.35%
+     - 1.52%
+   * - placed cells, cell area
+     - 85,125, 13,295 um2
+     - the same database
+     - 85,285, 13,259 um2
+     - the same database
+   * - wire length
+     - 455,504 um
+     - the same
+     - 431,422 um
+     - the same
+
+Against the first record of release 3.0 (commit 0318d1f), the synthesised netlist is 386 cells
+smaller (72,719 against 73,105) with the copy of the register reset on ``clk`` gone, the fast
+grade's setup margin on ``dec_tready`` rose from +35.7 to +45.6 ps on the L, and shift removal, now
+worst on ``rst_n`` into the core's reset synchroniser, is +22.3 ps on the L against +25.6 ps on
+``reg_rst_n`` before. Every own check passed on both databases. The same five mutants survive in
+every configuration.
+
+Release run
+-----------
+
+Commit 0c800eb adds that record (runs/signoff.csv, the L's rows from the first clone and the
+rectangle's from the second) to the sources of dd04214. ``make release`` on a clean clone of
+0c800eb, with an empty HOME and 8 threads, rebuilt synthesis, both layouts, views, clock reports
+and floorplan checks, signed off the four configurations under ``--release`` and ran every own
+check, in 165 minutes with nothing else on the machine:
+
+.. code-block:: text
+
+   SIGNOFF PASS citadelle_ldpc: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS citadelle_ldpc_1200: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS citadelle_ldpc_rectangle: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS citadelle_ldpc_rectangle_1200: 31 passed; not applicable: frozen, antenna, levels
+   PASS  record       18 of 18 items passed, 0 s          (each configuration)
+   CDC PROBE PASS: 48 runs of the crossing unit, and each of 3 faults fails it
+   own checks of the outline l: PASS
+   own checks of the outline rectangle: PASS
+
+The record item compared 18 figures in each configuration and found each equal to the recorded
+one; every figure in the table above is the release run's as well. The same five mutants (8, 14,
+23, 103, 108) survive in all four. The fast rectangle's figures, from the release run:
+shift setup +596.9 ps, shift removal +26.2 ps on ``rst_n`` into the core's reset synchroniser,
+port registers 3.4 ps from the mean arrival in ``func`` (at most 41.7) and 7.4 ps in shift, IR
+drop 1.52% on VDD and 0.97% on VSS, clock slew 44.1 ps. The clock reports of both databases
+equal those above (L 21.7 ps at SS, rectangle 14.4 ps), and the spare check's farthest flip-flop
+outside the lanes lies 17.7 um (L) and 18.6 um (rectangle) from a spare.

@@ -591,6 +591,46 @@ which only the flow times. Area is standard-cell area without fill and taps. Row
      - 0
      - 13,270 (L), 13,321 (rectangle)
      - 19-l-merged-rtl.rst, 20-rectangular-outline.rst
+   * - crossing restart, first layouts of both outlines (not kept: the Gray count's bound matched nothing in the placed design)
+     - 51ddaf3
+     - final and GDS; CI's early sign-off FAIL on sdc and exceptions; the record run started on them stopped
+     - +37.2 (L), +38.1 (rectangle) (flow, 0.833 ns)
+     - 0
+     - +13.3 (L), +14.3 (rectangle) (flow)
+     - 0
+     - 0
+     - not measured
+     - 21-crossing-restart.rst
+   * - crossing restart, both outlines
+     - dd04214
+     - final and GDS; early sign-off of the L PASS (sdc 21 of 21); crossings 7 of 7
+     - +47.6 (L), +43.8 (rectangle) (flow, 0.833 ns)
+     - 0
+     - +13.4 (L), +13.3 (rectangle) (flow)
+     - 0
+     - 0
+     - not measured
+     - 21-crossing-restart.rst
+   * - release 3.0 recorded sign-off with the crossing restart, both outlines, both grades
+     - dd04214
+     - ``signoff run --record`` of the four configurations in two clean clones: SIGNOFF PASS in all four (30 checks each), every own check PASS on both databases; shift removal +22.3 (L) and +26.2 (rectangle)
+     - L +45.6, rectangle +43.8 (sign-off, 0.833 ns); +152.6 and +150.8 (0.940 ns)
+     - 0
+     - +13.3 (L), +13.2 (rectangle)
+     - 0
+     - 0
+     - 13,295 (L), 13,259 (rectangle)
+     - 21-crossing-restart.rst
+   * - release 3.0 release run, both outlines, both grades
+     - 0c800eb
+     - ``make release`` on a clean clone: SIGNOFF PASS in all four under ``--release`` (31 checks each, record 18 of 18), every own check PASS, 165 minutes
+     - L +45.6, rectangle +43.8 (sign-off, 0.833 ns); +152.6 and +150.8 (0.940 ns)
+     - 0
+     - +13.3 (L), +13.2 (rectangle)
+     - 0
+     - 0
+     - 13,295 (L), 13,259 (rectangle)
+     - 21-crossing-restart.rst
 
    * - the L, trial: a buffer ahead of the 50 earliest clock leaves (not kept)
      - c4ff5f4 with the trial's tree stage
@@ -611,8 +651,10 @@ citadelle_ldpc_eco1_cells.png are the pictures of ECO 1's final layout at commit
 flow/eco1_image.tcl with the ECO's cells highlighted (the whole die, and the box of the new cells)
 and scaled down to 600 pixels. signoff.csv holds the figures that the sign-off command recorded
 with ``--record``: under citadelle_ldpc, citadelle_ldpc_1200, citadelle_ldpc_rectangle and
-citadelle_ldpc_rectangle_1200 in ``make signoff SIGNOFF_FLAGS=--record`` on the sources of commit
-0318d1f, for release 3.0. Earlier releases' records are kept by their own commits: under
+citadelle_ldpc_rectangle_1200 in ``signoff run --record`` of each configuration on clean clones of
+commit dd04214, for release 3.0 with the crossing restart. The first record of release 3.0, made
+by ``make signoff SIGNOFF_FLAGS=--record`` on the sources of commit 0318d1f, is kept by commit
+54c0033. Earlier releases' records are kept by their own commits: under
 citadelle_ldpc and citadelle_ldpc_1200 in ``make signoff`` on a clean clone of commit c14dc92,
 which the release 2.2 run compared with (release 2.1's run compared with
 those recorded at commit 428af21, which commit 4cd744f keeps), and under citadelle_ldpc_eco1 in

@@ -30,30 +30,33 @@ releases.
 Status
 ------
 
-**Release 2.3 (commit 0de41ae) is the latest declared release.** Main holds release 3.0, which
-is not yet declared: ECO 2's status bit 3 `clean` merged into the RTL, the L laid out again from
-the merged netlist, and the rectangular derivative. `make signoff SIGNOFF_FLAGS=--record` on the
-sources of commit 0318d1f (the later commits change documents only) rebuilt both databases and
-gave **SIGNOFF PASS** for citadelle_ldpc, citadelle_ldpc_1200, citadelle_ldpc_rectangle and
-citadelle_ldpc_rectangle_1200 (30 checks each, the record renewed), with every own check passing
-on both databases, in 113 minutes on 8 threads (run records "The L from the merged RTL" and
-"Rectangular outline"). The release run, `make release` on a clean checkout with the release bars
-and the record compared, has not been made, so release 3.0 is not declared. Every figure below
-comes from that recorded run unless it names another.
+**Release 3.0 (commit 0c800eb) is the latest release.** It holds ECO 2's status bit 3 `clean`
+merged into the RTL, the crossing unit's restart after a reset of either domain, both outlines
+laid out from that netlist, and the rectangular derivative. `make release` on a clean clone of
+0c800eb with an empty HOME rebuilt synthesis, both layouts, views, clock reports and floorplan
+checks and gave **SIGNOFF PASS** under `--release` for citadelle_ldpc, citadelle_ldpc_1200,
+citadelle_ldpc_rectangle and citadelle_ldpc_rectangle_1200 (31 checks each, the record compared
+18 of 18), with every own check passing on both databases, in 165 minutes on 8
+threads (run record "Crossing restart"). The record it compared with was made with `--record` on
+the sources of commit dd04214 in two clean clones; 0c800eb adds the record and changes no source.
+Every figure below comes from the release run, and equals the recorded one.
 
-The testbench and the vectors are release 2.3's patched ones, equal to the locked files, so the
-bench checks bit 3 in every status beat and every `STATUS` read as release 2.3's did (run record
-"Release 3.0: ECO 2 merged"). The L keeps release 2.2's outline, pins, pin order, SRAM slots and
-spare plan, and doc/pin_order.tsv, doc/sram_map.tsv and doc/spare_map.tsv equal release 2.2's;
-its chains, tree and placement are new, and every spare cell is free again. The rectangle has
-its own pin order, SRAM map and spare map in doc/rectangle/.
+The testbench and the vectors are the locked files. The testbench's `reset_core` run pulses the
+core reset for two `clk` cycles at each of the twelve cycles after back-to-back `CONTROL` writes
+and gives two short core resets in a row twelve times, and its `reset_reg` run resets the
+register port after two codewords and reads `STATUS` and `COUNT` from the first cycle after; both
+fail on the crossing unit of the first recorded release 3.0 (commit 0318d1f) and pass on this
+one at both grades (run record "Crossing restart"). The L keeps release 2.2's outline, pins, pin
+order, SRAM slots and spare plan, and doc/pin_order.tsv, doc/sram_map.tsv and doc/spare_map.tsv
+equal release 2.2's; its chains, tree and placement are new, and every spare cell is free again.
+The rectangle has its own pin order, SRAM map and spare map in doc/rectangle/.
 
 Older releases
 --------------
 
 The lock now holds release 2.3's patched testbench and vectors and the rectangle's limits, which
 no earlier commit carries as files. An older release is therefore rebuilt from a fresh clone of
-its own commit in a work area without the current lock beside it (no `../shared`), where sign-off
+its own commit in a work area without the current lock beside it, where sign-off
 reports the lock item not applicable and the release's files are fixed by its commit; beside the
 current lock, a clone of 0de41ae fails `lock` on the ten locked files that eco/eco2.patch changes and the
 two limits files it lacks (run record "Release 3.0: ECO 2 merged"):
@@ -94,7 +97,7 @@ give the block at its pins. Every view serves both grades but the SDC.
 Targets and results
 -------------------
 
-Every figure of release 3.0 comes from the recorded run above: from the sign-off report of the
+Every figure of release 3.0 comes from the release run above: from the sign-off report of the
 configuration where the source says "sign-off", and from the project's own checks and reports in
 the same run otherwise. Release 2.3's figure (the L, from its release run of 0de41ae) follows in
 brackets beside the L's where it differs. Bench figures are those of sign-off's bench check on the
@@ -107,40 +110,42 @@ involves the SRAMs rests on their typical-only view (derated by 10%) and is an e
 | die area, at most 41,248 um2 (the L) and 36,504 um2 (the rectangle) | 41,248 um2 bounding box, 222.37 x 185.49 um (the L itself 35,470 um2) | the same database | 36,452 um2, 233.98 x 155.79 um | the same database | sign-off, goals |
 | starting utilisation, 50 +/- 2% of the free area | 51.3% (2.3: 51.3%) | the same | 49.3% | the same | floorplan check |
 | status bit 3 `clean` and U in every status beat and `STATUS` read equal the model's | 12 of 12 runs | 12 of 12 runs | 12 of 12 runs | 12 of 12 runs | sign-off, bench |
-| power at TT on the workload, activity at the grade's clock | 84.97 mW (at most 98.5; 2.3: 84.84): 36.0 fixed for the SRAMs, clock network 5.5 | 95.77 mW (at most 111.0; 2.3: 95.63) | 85.31 mW (at most 98.5) | 96.16 mW (at most 111.0) | sign-off, power and goals |
+| first codeword after a core reset on the register file's `CONTROL`, no `STATUS`/`COUNT` pair from before a register reset | `reset_core`, `reset_reg` pass | pass | pass | pass | sign-off, bench; make cdc-probe |
+| power at TT on the workload, activity at the grade's clock | 85.33 mW (at most 98.5; 2.3: 84.84): 36.0 fixed for the SRAMs, clock network 5.8 | 96.17 mW (at most 111.0; 2.3: 95.63) | 84.92 mW (at most 98.5) | 95.71 mW (at most 111.0) | sign-off, power and goals |
 | layer | 168 cycles (at most 180) | 168 (at most 168) | 168 (at most 180) | 168 (at most 168) | sign-off, bench and goals |
 | iteration | 1,344 cycles (at most 1,440) | 1,344 (at most 1,344) | 1,344 (at most 1,440) | 1,344 (at most 1,344) | sign-off, bench and goals |
 | codeword at four iterations, load and unload included | 6,271 cycles (at most 6,500) | 6,271 (at most 6,271) | 6,271 (at most 6,500) | 6,271 (at most 6,271) | sign-off, bench and goals |
-| setup at SS 0.63 V 100 C, 5% OCV, 28 ps, at least 0 | +142.7 ps (`dec_tready`; 2.3: +131.7) | +35.7 ps (`dec_tready`; 2.3: +24.7) | +148.0 ps (`dec_tready`) | +41.0 ps (`dec_tready`) | sign-off, slack |
-| hold at every corner, 8 ps | +13.6 ps (FF; 2.3: +13.2) | +13.6 ps | +13.7 ps | +13.7 ps | sign-off, slack |
+| setup at SS 0.63 V 100 C, 5% OCV, 28 ps, at least 0 | +152.6 ps (`dec_tready`; 2.3: +131.7) | +45.6 ps (`dec_tready`; 2.3: +24.7) | +150.8 ps (`dec_tready`) | +43.8 ps (`dec_tready`) | sign-off, slack |
+| hold at every corner, 8 ps | +13.3 ps (FF; 2.3: +13.2) | +13.3 ps | +13.2 ps | +13.2 ps | sign-off, slack |
 | register-port clock 200 MHz | met | met | met | met | sign-off, slack |
-| shift mode 100 MHz, setup / removal at FF | +691.7 / +25.6 ps (2.3: +689.7 / +14.8) | +584.7 / +25.6 ps (2.3: +582.7 / +14.8) | +707.7 / +27.3 ps | +600.7 / +27.3 ps | sign-off, slack |
-| port registers against the mean arrival, func (5% of the period) and shift | 5.2 ps (at most 47; 2.3: 3.8), 10.1 ps (2.3: 8.6) | 5.2 ps (at most 41.7), 10.1 ps | 12.5 ps (at most 47), 12.9 ps | 12.5 ps (at most 41.7), 12.9 ps | sign-off, clocks |
-| clock slew at TT, at most 60 ps | 45.5 ps (2.3: 48.4) | 45.5 ps | 42.5 ps | 42.5 ps | sign-off, clocks |
-| clock tree skew target, 20 ps at SS over the flip-flops | **25.1 ps, missed** (2.3: 17.8); 16.2 ps at FF | the same tree | **21.7 ps, missed**; 14.9 ps at FF | the same tree | make clock-report |
-| SRAM clock pins against the flip-flops' mean at SS; hold into the SRAMs at FF | +1.6 ps (2.3: +2.4); 19.5 ps or more | the same tree | +10.2 ps; 18.6 ps or more | the same tree | make clock-report |
+| shift mode 100 MHz, setup / removal at FF | +681.5 / +22.3 ps (2.3: +689.7 / +14.8) | +574.5 / +22.3 ps (2.3: +582.7 / +14.8) | +703.9 / +26.2 ps | +596.9 / +26.2 ps | sign-off, slack |
+| port registers against the mean arrival, func (5% of the period) and shift | 6.7 ps (at most 47; 2.3: 3.8), 7.9 ps (2.3: 8.6) | 6.7 ps (at most 41.7), 7.9 ps | 3.4 ps (at most 47), 7.4 ps | 3.4 ps (at most 41.7), 7.4 ps | sign-off, clocks |
+| clock slew at TT, at most 60 ps | 40.7 ps (2.3: 48.4) | 40.7 ps | 44.1 ps | 44.1 ps | sign-off, clocks |
+| clock tree skew target, 20 ps at SS over the flip-flops | **21.7 ps, missed** (2.3: 17.8); 17.0 ps at FF | the same tree | 14.4 ps; 14.5 ps at FF | the same tree | make clock-report |
+| SRAM clock pins against the flip-flops' mean at SS; hold into the SRAMs at FF | +8.4 ps (2.3: +2.4); 19.5 ps or more | the same tree | -1.4 ps; 18.8 ps or more | the same tree | make clock-report |
 | port budgets (330, 470, 2,500 ps; 3.0 ns in shift) | held | held | held | held | sign-off, sdc and slack |
-| SLVT share, at most 32% | 0.07% | the same cells | 0.06% | the same cells | scripts/check_slvt.py |
+| SLVT share, at most 32% | 0.04% | the same cells | 0.06% | the same cells | scripts/check_slvt.py |
 | signal layers | M2 to M7 (M1 to M7 allowed) | the same | M2 to M7 | the same | sign-off, routing |
-| static IR drop per rail, at most 3% | 1.33% VDD, 0.87% VSS at 3.0 mW per SRAM | 1.50% VDD, 0.98% VSS at 3.4 mW per SRAM | 1.27% VDD, 0.86% VSS | 1.44% VDD, 0.97% VSS | sign-off, ir |
+| static IR drop per rail, at most 3% | 1.34% VDD, 0.87% VSS at 3.0 mW per SRAM | 1.51% VDD, 0.98% VSS at 3.4 mW per SRAM | 1.35% VDD, 0.86% VSS | 1.52% VDD, 0.97% VSS at 3.4 mW per SRAM | sign-off, ir |
 | no 256x128 in netlist, DEF, GDS or abstract | none | the same files | none | the same files | scripts/check_withdrawn.py |
 | router and DRC violations | 0, 0 | 0, 0 | 0, 0 | 0, 0 | sign-off, routing and drc |
 | LVS | clean | clean | clean | clean | sign-off, lvs |
-| equivalence of the final netlist with the synthesis and with the RTL | 18,884 registers' next states, 18,871 clocks and resets, 100 outputs | the same | the same counts | the same | sign-off, equiv and rtl |
-| line and branch coverage, at least 90% | 100%, 98.7% | 100%, 98.7% | 100%, 98.7% | 100%, 98.7% | sign-off, coverage |
+| equivalence of the final netlist with the synthesis and with the RTL | 18,899 registers' next states, 18,886 clocks and resets, 100 outputs | the same | the same counts | the same | sign-off, equiv and rtl |
+| line and branch coverage, at least 90% | 100%, 98.8% | 100%, 98.8% | 100%, 98.8% | 100%, 98.8% | sign-off, coverage |
 | mutants caught (all, control; bars 85%, 70%) | 90%, 90% | 90%, 90% | 90%, 90% | 90%, 90% | sign-off, mutants |
-| cells (locked limit 100,000) | 73,105 synthesised (2.3: 73,105), 85,793 placed (900 of them spares) | the same | 73,105 synthesised, 85,907 placed | the same | sign-off, size |
+| cells (locked limit 100,000) | 72,719 synthesised (2.3: 73,105), 85,125 placed (900 of them spares) | the same | 72,719 synthesised, 85,285 placed | the same | sign-off, size |
 | scan chains shift end to end, spare flip-flops on none | 17 chains, longest 1,173 | the same | 17 chains, longest 1,173 | the same | scan-shift simulation |
 | four-state reset, RTL and final netlist | no unknown | the same | no unknown | the same | reset simulation |
-| spares tied, unloaded, in their map; every flip-flop outside the lanes within 25 um of one | 900 of 900 free; 17.3 um at most | the same | 900 of 900 free; 18.3 um at most | the same | scripts/check_spares.py |
-| abstract against the DEF and the pin order | the notch free, 249 pins; byte-equal to release 2.2's | the same | the rectangle covered whole, 249 pins on their edges | the same | scripts/check_abstract.py |
+| spares tied, unloaded, in their map; every flip-flop outside the lanes within 25 um of one | 900 of 900 free; 17.7 um at most | the same | 900 of 900 free; 18.6 um at most | the same | scripts/check_spares.py |
+| abstract against the DEF and the pin order | the notch free, 249 pins | the same | the rectangle covered whole, 249 pins on their edges | the same | scripts/check_abstract.py |
 | pin order, SRAM map, spare map and design_1200.json equal to the build | 4 of 4 (the L's tables equal release 2.2's) | 4 of 4 | 4 of 4 | 4 of 4 | sign-off, rebuilt |
 
 What is closed and what is open
 -------------------------------
 
-Closed on main, in the recorded run: every check of the sign-off command in all four
-configurations, the power goals of both grades and the die-area goal of each outline, the
+Closed in release 3.0, in its release run: the crossing unit's restart after a reset of either domain
+(the locked `reset_core` and `reset_reg` runs at both grades, and the crossing probe with its three
+planted faults), every check of the sign-off command in all four configurations, the power goals of both grades and the die-area goal of each outline, the
 project's own checks on both databases (scan shift through all 17 chains, four-state reset on the
 RTL and on each final netlist, SLVT share, withdrawn shape, abstract against the final DEF and pin
 order, spare check), each of which sign-off also sees fail on a planted fault in every
@@ -150,18 +155,22 @@ earlier reviews, whose tests stay in the bench. The pending list is empty.
 
 Open, or judged only in part:
 
-- Release 3.0 is not declared: `make release` on a clean checkout has not been run on these
-  sources, so the record has not yet been compared under the release bars.
-- The clock tree's own target of 20 ps at SS is missed on both outlines: 25.1 ps on the L and
-  21.7 ps on the rectangle (release 2.2: 17.8 ps). The builder's own estimate is 17.2 ps on the
-  merged netlist against 13.6 ps on release 2.2's. Three attempts failed: a builder target of
-  14 ps and level balancing of the gated branches gave the same tree cell for cell, and a buffer
-  ahead of each of the 50 earliest leaves delayed them three times as much as meant, to a spread
-  of 74.3 ps (run record "The L from the merged RTL"). Hold, clock slew and port skew, which
-  sign-off judges, all pass.
-- The fast grade's setup margin is +35.7 ps on the L and +41.0 ps on the rectangle, both on
-  `dec_tready`, whose path is mostly logic after the port buffer; the tree stage's setup margin of
-  24 ps gained 5.1 ps there (run record "The L from the merged RTL").
+- The record that the release run compared with was made in two clean clones side by side (the
+  L's grades with the own checks in one, the rectangle's grades in the other), not in one
+  `make signoff`, because the sign-off command refuses `--record` together with `--release`.
+- The crossing probe is a random test of the crossing unit alone, with its checks written from
+  the interface; it proves nothing. Its bound check judges lone status beats only, and beats near
+  a register reset during which `clk` stood are not judged against the bound (run record
+  "Crossing restart").
+- The clock tree's own target of 20 ps at SS is missed on the L: 21.7 ps (release 2.2: 17.8 ps);
+  the rectangle's tree meets it at 14.4 ps. On the first recorded netlist of release 3.0 three
+  attempts failed on the L: a builder target of 14 ps and level balancing of the gated branches
+  gave the same tree cell for cell, and a buffer ahead of each of the 50 earliest leaves delayed
+  them three times as much as meant, to a spread of 74.3 ps (run record "The L from the merged
+  RTL"). Hold, clock slew and port skew, which sign-off judges, all pass.
+- The fast grade's setup margin is +45.6 ps on the L and +43.8 ps on the rectangle, both on
+  `dec_tready`, whose path is mostly logic after the port buffer (run record "The L from the
+  merged RTL").
 - The rectangle's floorplan is the first proposal. Its first placement showed no cause to move a
   slot or a pin (run record "Rectangular outline"), but no second floorplan was tried against it.
 - The rectangle's starting utilisation is 49.3%, inside the band, under the plan's 49.9% to 50.6%,
@@ -172,7 +181,7 @@ Open, or judged only in part:
   project's clock-gate activity check (`make gate-check`, in CI) fails on that fault. Sign-off's
   draw put no mutant on the clean bit's two lines; four deliberate breaks of them each fail the
   bench (run record "Release 3.0: ECO 2 merged").
-- Branch coverage is 98.7%: the hold branches of the four lane register groups behind the lane
+- Branch coverage is 98.8%: the hold branches of the four lane register groups behind the lane
   gates are only reachable with the gates forced on in shift mode, which the bench does not run.
 - The fast grade's power was taken with the bench's clock at 0.834 ns, because the bench's half
   period is a whole number of picoseconds. Its SRAM power for IR drop is the specification's
@@ -180,8 +189,8 @@ Open, or judged only in part:
 - Two parts of U's logic cannot be seen at the ports: a missing clear of the window on reset, and
   the output unit's forcing of U to 0 on a length error (design review, "Review of ECO 1").
 - The DRC deck ran on 88 of the L's 437 windows and 77 of the rectangle's 384, drawn at random in
-  each run, and the markers in the 15 or 16 rules that stock ASAP7 blocks also break (51,676 on the
-  L, 46,820 on the rectangle) were not judged.
+  each run, and the markers in the 15 rules that stock ASAP7 blocks also break (51,675 on the L,
+  46,101 on the rectangle) were not judged.
 - ASAP7 has no LVS deck, so LVS traced metal and vias to cell pins and extracted no devices. The
   kit has no layout for fakeram_256x64, so the SRAMs are black boxes in the GDS.
 - SRAM timing, power and IR drop rest on the SRAM's typical-only view and are estimates. Power
@@ -205,8 +214,9 @@ Open, or judged only in part:
 Building and testing
 --------------------
 
-The test command, which CI runs on every landing (`.ci/run` took 19.4 minutes on a clean clone
-of commit bff875e with an empty HOME and the machine otherwise idle):
+The test command, which CI runs on every landing (`.ci/run` took 30.2 minutes on a clean clone
+of commit dd04214 with an empty HOME, beside a sign-off run on the same machine; 19.4 minutes on
+commit bff875e with the machine idle):
 
     make ci
 
@@ -215,8 +225,10 @@ model's self-test and the vector check, the sign-off groups lock, design, bench,
 mutants, the bench's workload and both reset runs again at the fast grade's 0.833 ns, the
 clock-gate activity check (the workload with a check bound into every lane group and SRAM wrapper
 that fails on a gated edge without its load condition, and must fail on a copy of the RTL whose
-record gates are always on), the own cases of the spare check, the mask list and the abstract
-check, and synthesis at the fast grade's constraints with a constraint check of every mode of both
+record gates are always on), the crossing probe (tb/cdc_probe.sv: 48 random runs of the crossing
+unit with its reset synchronisers against the interface's rules for resets and the register port,
+which must fail on each of three planted faults of the unit), the own cases of the spare check,
+the mask list and the abstract check, and synthesis at the fast grade's constraints with a constraint check of every mode of both
 grades. Then both outlines run side by side at 4 threads each through detailed placement, each
 with its floorplan check (and that check refusing copies with an SRAM turned R90, another R270 and
 an LLR pin moved off its edge), the spare check on the placed DEF, equivalence of the placed
@@ -230,7 +242,7 @@ rebuilds every result from a clean checkout: one synthesis, the L's layout, GDS 
 rectangle's, and runs the whole sign-off of citadelle_ldpc, citadelle_ldpc_1200,
 citadelle_ldpc_rectangle and citadelle_ldpc_rectangle_1200, one after another, and then the
 project's own checks: the own cases of the spare check, the mask list and the abstract check, the
-four-state reset simulation on the RTL, and on each outline's database the scan shift simulation
+crossing probe, the four-state reset simulation on the RTL, and on each outline's database the scan shift simulation
 through all 17 chains, the four-state reset simulation on the final netlist, the SLVT share, the
 search for the withdrawn 256x128 shape, the abstract against the final DEF and the pin order, and
 the spare check (module mix, every spare fixed at its place in the map, inputs on their module's
@@ -251,7 +263,7 @@ pin and leaf), `make spare-picture`, `make path-classes PATH_CLASS_STAGE=11_glob
 path of every endpoint sorted into the closure classes, with `LAYOUT_SDC=constraints/flow.sdc` at
 the base grade's period), `make own-checks`, and `make hand-off-tables` and `make spare-map`, which
 copy the build's tables into the outline's doc folder after a change to the pin, macro or spare
-stage. `make power-table` sums each configuration's sign-off power by unit. `make bench` runs every
+stage. `make power-table` sums each configuration's sign-off power by unit, and `make cdc-probe` runs the crossing probe. `make bench` runs every
 bench run at 0.94 ns and `make bench-fast` the workload and reset runs at 0.833 ns. Results go to
 build/, which is never committed.
 
@@ -268,10 +280,10 @@ Layout of the repository
 | rtl/ | SystemVerilog, one module per file; citadelle_code_pkg.sv is generated by model/construct_code.py |
 | model/ | code construction and schedule check, bit-exact reference model, vector generator |
 | tests/cases/ | generated test vectors, the broken code tables that the schedule check must reject, the planted faults of sign-off (faults/), and the hand-written cases of the power table (power_table/), the spare check (spares/), the mask list (mask_list/) and the abstract check (abstract/) |
-| tb/ | top-level testbench, the SRAM and clock-gate models, scan shift and four-state reset benches, the clock-gate activity check, and the pending list (empty) |
+| tb/ | top-level testbench (the locked copy), the SRAM and clock-gate models, scan shift and four-state reset benches, the clock-gate activity check, the crossing probe, and the pending list (empty) |
 | constraints/ | SDC by mode (func, shift) for each grade (the fast grade's files end in _1200), and the flow's own |
 | flow/ | layout stages, one Tcl script each, read by both outlines, with the outline's settings in flow/settings.tcl; the path-class report; their make fragment |
-| scripts/ | floorplan, SLVT, withdrawn-shape, abstract and spare checks, clock report, path classes, power table, GDS merge, pictures, the mask list and design_grade.py |
+| scripts/ | floorplan, SLVT, withdrawn-shape, abstract and spare checks, the crossing probe's runner, clock report, path classes, power table, GDS merge, pictures, the mask list and design_grade.py |
 | signoff/ | sign-off configurations of both outlines and both grades, and their locked limits |
 | design.json, design_1200.json | the design for sign-off; the second is generated from the first by scripts/design_grade.py, with clk at 0.833 ns |
 | tools/ | everything that names the team's tools |
