@@ -284,7 +284,7 @@ one of the two edges before is taken normally, and is then lost with the rest of
        The core's copy of ``CONTROL`` returns to limit 4 and stop enable 1. The register port
        still answers. ``STATUS`` and ``COUNT`` are cleared on the fifth ``reg_clk`` edge after
        ``rst_n`` falls at the latest, and read 0 from then on until the first status beat after the
-       reset. A read acknowledged before that edge may still return the last pair.
+       reset. A read acknowledged on or before that edge may still return the last pair.
    * - ``rst_n`` released
      - The register port sends ``CONTROL`` to the core again, a value written during the reset
        or just before it included. ``llr_tready`` stays low until the core holds the value that
@@ -304,9 +304,9 @@ one of the two edges before is taken normally, and is then lost with the rest of
        ``reg_clk`` cycles after the reset ends. A request may be made in the first cycle after the
        reset ends. A status beat accepted before the register reset acts is lost with it. One
        accepted from then until one ``reg_clk`` cycle plus 4 ``clk`` cycles later may be lost or
-       shown. Every later one, which includes every one accepted after the reset ends, is shown
-       in ``STATUS`` and ``COUNT`` at most 10 ``reg_clk`` cycles after the later of its acceptance
-       and the end of the reset. Until the first is shown they read 0.
+       shown. Every later one, which with ``clk`` running includes every one accepted after the
+       reset ends, is shown in ``STATUS`` and ``COUNT`` at most 10 ``reg_clk`` cycles after the
+       later of its acceptance and the end of the reset. Until the first is shown they read 0.
 
 A request that is pending on the register port when the register reset acts is not acknowledged.
 A request that is still high when the reset ends counts as made again, and is acknowledged two
@@ -314,9 +314,10 @@ cycles later with the register's value.
 
 Either clock may stop at any time outside its own reset, and nothing is lost: each crossing
 completes once the clock runs again. Bounds given in cycles of a clock then count that clock's
-edges, and a bound that rests on a crossing also waits while the other clock is stopped. Each
-clock must run while its own reset is asserted, and both resets are asserted together at
-power-up.
+edges, and a bound that rests on a crossing also waits while the other clock is stopped. If four
+or more register resets act while ``clk`` is stopped, ``STATUS`` and ``COUNT`` may show a pair
+from before the first of them until the next status beat. Each clock must run while its own
+reset is asserted, and both resets are asserted together at power-up.
 
 Throughput
 ----------
