@@ -25,8 +25,9 @@ The crossing unit restarts both handshakes after a reset of either domain by tok
 passes through a synchroniser (specification, "Clocks, resets and modes"). Against release 2.3,
 the first codeword after a core reset always runs on the register file's ``CONTROL``, also after a
 short reset during a ``CONTROL`` write or two short resets in a row, and ``STATUS`` and ``COUNT``
-never show a status beat from before a register reset after it; they are cleared by the fifth
-``reg_clk`` edge after ``rst_n`` falls. Either clock may stop outside its own reset. The port
+show no status beat from before a register reset after it, unless four or more register resets
+act while ``clk`` is stopped. They are cleared by the fifth ``reg_clk`` edge after ``rst_n``
+falls. Either clock may stop outside its own reset. The port
 list, the register map and the reset timing at the pins are unchanged (Citadelle-LDPC interface,
 sections Register port and Resets).
 
@@ -615,8 +616,9 @@ Clock and reset at the pins
   clock must run while its reset is asserted for the reset to act. Both resets are asserted
   together at power-up. Either clock may stop at any time outside its own reset without loss: each
   crossing completes once the clock runs again, and bounds given in cycles of a clock then count
-  that clock's edges, waiting too while the other clock of a crossing is stopped (Citadelle-LDPC
-  interface, section Resets).
+  that clock's edges, waiting too while the other clock of a crossing is stopped. Four or more
+  register resets while ``clk`` is stopped may bring back a status pair from before them
+  (Citadelle-LDPC interface, section Resets).
 - In ``shift`` mode (``test_mode`` = 1) the synchronisers are bypassed and both reset pins act on
   the flip-flops directly. They are then timed as inputs with the 3.0 ns budget, removal included,
   and must be held inactive while the chains shift. The copy of the core reset on ``reg_clk``

@@ -502,11 +502,12 @@ which the register reset acts, the register side advances a two-bit Gray count. 
 the count, synchronised on ``clk``, into an echo, and the ``clk`` edge on which the echo changes is
 the core's view of the register reset: the pending status and a request in flight are dropped, and
 a status beat accepted from then on is sent. The register side's ``STATUS`` end stays in reset
-until the echo that it sees equals the count, so it loads no request that the core made before
-its view. A count is never missed, even with ``clk`` stopped, and two register resets before the
-core has seen the first leave the count two steps on, so the echo still differs. The count is
-cleared while both resets act and the echo by the core reset, so that both start equal. A status
-pair from before a register reset therefore never reaches ``STATUS`` and ``COUNT`` after it.
+until the echo that it sees equals the count. The count advances on every register reset, also
+with ``clk`` stopped, and tells at most three register resets apart before the core has seen the
+first, which only a stopped ``clk`` allows. Within that range the ``STATUS`` end loads no request
+that the core made before its view, and the interface gives the outcome of more resets
+(Citadelle-LDPC interface, section Resets). The count is cleared while both resets act and the
+echo by the core reset, so that both start equal.
 
 In ``test_mode`` the core's ``CONTROL`` end restarts with the core reset alone, and the register
 side also takes the core reset from a synchroniser of the pin, which asserts with the pin and holds

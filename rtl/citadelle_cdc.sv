@@ -103,12 +103,12 @@ module citadelle_cdc
 
   // RESTART AFTER A REGISTER RESET
   // The core's STATUS end learns of a register reset from a two-bit Gray count that the register
-  // side advances on the edge on which its reset acts, so that a reset is not missed even with clk
-  // stopped. The core copies the synchronised count into core_epoch, and the clk edge on
-  // which the copy changes is the core's view of the register reset: it drops the pending status and
-  // a request in flight. The register side's STATUS end stays in reset until the synchronised echo
-  // equals the count, so it never loads a request that the core made before its view. The count is
-  // cleared while both resets act, and the echo by the core reset, so that both start equal.
+  // side advances on the edge on which its reset acts, also with clk stopped. The core copies the
+  // synchronised count into core_epoch, and the clk edge on which the copy changes is the core's
+  // view of the register reset: it drops the pending status and a request in flight. The register
+  // side's STATUS end stays in reset until the synchronised echo equals the count. Four register
+  // resets with clk stopped bring the count back to the echo, so a pair from before them may load.
+  // The count is cleared while both resets act and the echo by the core reset, so both start equal.
   logic [1:0] register_epoch;                        // reg_clk
   logic [1:0] register_epoch_core;                   // register_epoch synchronised on clk
   logic [1:0] core_epoch;                            // clk
