@@ -91,6 +91,25 @@ Checks
   beats are not judged against the bound; the interface says that a bound over a crossing also
   waits while the other clock is stopped.
 
+Limits with clk stopped
+-----------------------
+
+Two limits of the restart with ``clk`` stopped came to light after the release. Their causes
+below are read from the crossing unit, and the interface, specification and integration notes
+now state them. No logic, test or layout changed, and no run was made for them.
+
+- The count has two bits. Four register resets while ``clk`` stands bring it back to the value
+  that the core last echoed, so the register side's ``STATUS`` end leaves reset with the echo
+  equal to the count and loads the request that the core raised before ``clk`` stopped. The pair
+  from before the first reset then shows until the next status beat or a fifth reset. Up to three
+  resets leave the count apart from the echo. The probe stops ``clk`` through one register reset
+  at a time and never reaches the case.
+- After ``clk`` runs again, the core sees the reset on the second ``clk`` edge, when its copy of
+  the count changes, and on the third drops a beat taken on the first two. Such a beat falls in the interface's
+  window of possible loss of one ``reg_clk`` cycle plus 4 ``clk`` cycles counted in ``clk`` edges,
+  but the interface also said that every beat accepted after the reset ends is shown. That clause
+  now holds with ``clk`` running. The probe saw such beats dropped (Checks, above).
+
 Constraints and crossing check
 ------------------------------
 

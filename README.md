@@ -39,7 +39,8 @@ citadelle_ldpc_rectangle and citadelle_ldpc_rectangle_1200 (31 checks each, the 
 18 of 18), with every own check passing on both databases, in 165 minutes on 8
 threads (run record "Crossing restart"). The record it compared with was made with `--record` on
 the sources of commit dd04214 in two clean clones; 0c800eb adds the record and changes no source.
-Every figure below comes from the release run, and equals the recorded one.
+Every figure below comes from the release run, and equals the recorded one. Later commits on main
+change documents, run records and one comment in the crossing unit's RTL, and no logic.
 
 The testbench and the vectors are the locked files. The testbench's `reset_core` run pulses the
 core reset for two `clk` cycles at each of the twelve cycles after back-to-back `CONTROL` writes
@@ -110,7 +111,7 @@ involves the SRAMs rests on their typical-only view (derated by 10%) and is an e
 | die area, at most 41,248 um2 (the L) and 36,504 um2 (the rectangle) | 41,248 um2 bounding box, 222.37 x 185.49 um (the L itself 35,470 um2) | the same database | 36,452 um2, 233.98 x 155.79 um | the same database | sign-off, goals |
 | starting utilisation, 50 +/- 2% of the free area | 51.3% (2.3: 51.3%) | the same | 49.3% | the same | floorplan check |
 | status bit 3 `clean` and U in every status beat and `STATUS` read equal the model's | 12 of 12 runs | 12 of 12 runs | 12 of 12 runs | 12 of 12 runs | sign-off, bench |
-| first codeword after a core reset on the register file's `CONTROL`, no `STATUS`/`COUNT` pair from before a register reset | `reset_core`, `reset_reg` pass | pass | pass | pass | sign-off, bench; make cdc-probe |
+| first codeword after a core reset on the register file's `CONTROL`, no `STATUS`/`COUNT` pair from before a register reset (at most three register resets while `clk` is stopped) | `reset_core`, `reset_reg` pass | pass | pass | pass | sign-off, bench; make cdc-probe |
 | power at TT on the workload, activity at the grade's clock | 85.33 mW (at most 98.5; 2.3: 84.84): 36.0 fixed for the SRAMs, clock network 5.8 | 96.17 mW (at most 111.0; 2.3: 95.63) | 84.92 mW (at most 98.5) | 95.71 mW (at most 111.0) | sign-off, power and goals |
 | layer | 168 cycles (at most 180) | 168 (at most 168) | 168 (at most 180) | 168 (at most 168) | sign-off, bench and goals |
 | iteration | 1,344 cycles (at most 1,440) | 1,344 (at most 1,344) | 1,344 (at most 1,440) | 1,344 (at most 1,344) | sign-off, bench and goals |
@@ -162,6 +163,14 @@ Open, or judged only in part:
   the interface; it proves nothing. Its bound check judges lone status beats only, and beats near
   a register reset during which `clk` stood are not judged against the bound (run record
   "Crossing restart").
+- With `clk` stopped, the register restart's two-bit count tells at most three register resets
+  apart. From a fourth, `STATUS` and `COUNT` may show a pair from before the first of them until
+  the next status beat. The interface states this limit (section Resets), and the crossing probe
+  stops `clk` through one register reset at a time, so no test of the project runs the case.
+- With `clk` stopped through a register reset, a status beat taken on the first two `clk` edges
+  after `clk` runs again can be dropped, as the core sees the reset only on the second edge. The
+  interface's bound for beats after a register reset holds with `clk` running, and counts the
+  window of possible loss in `clk` edges otherwise.
 - The clock tree's own target of 20 ps at SS is missed on the L: 21.7 ps (release 2.2: 17.8 ps);
   the rectangle's tree meets it at 14.4 ps. On the first recorded netlist of release 3.0 three
   attempts failed on the L: a builder target of 14 ps and level balancing of the gated branches
