@@ -278,7 +278,8 @@ build/, which is never committed.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and OpenSTA, Yosys,
 Verilator, KLayout with its Python module, Python 3 with NumPy, and the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`. Synthesis, place and route, simulation and equivalence
+OpenROAD-flow-scripts under `$FLOW_HOME`. The Python that has the KLayout module is taken from
+`$PYTHON_EXE`, which .ci/run does not set: with it unset, CI fails at the mask list's own cases. Synthesis, place and route, simulation and equivalence
 use the team's tools; tools/README.rst names them, their versions and the step each one runs.
 
 Layout of the repository
