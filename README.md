@@ -223,9 +223,9 @@ Open, or judged only in part:
 Building and testing
 --------------------
 
-The test command, which CI runs on every landing (`.ci/run` took 30.2 minutes on a clean clone
-of commit dd04214 with an empty HOME, beside a sign-off run on the same machine; 19.4 minutes on
-commit bff875e with the machine idle):
+The test command, which CI runs on every landing (`.ci/run` took 16.3 minutes on a clean clone
+of commit 43f3845 with an empty HOME and the machine idle, and 30.2 minutes on commit dd04214
+beside a sign-off run on the same machine):
 
     make ci
 
